@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below
+came with a concrete failing case. The plan, and then the specification,
+carry every fix. The last column names the bench run (``+test=NAME`` of
+``mpls_lookup_tb``) or the flow step that covers the finding.
+
+A second reading of the plan against the requirements gave findings 14
+and 15. Both held for the plan as written and are fixed in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The kit's SRAM models OR a write into the old word. Way 3 updated
+       from label 0x00010 to 0x00001 would hold 0x00011 and miss, and the
+       reset clear would leave unknown words behind.
+     - serious
+     - Own simulation models of both SRAMs, in which a write replaces the
+       word, as the Liberty ``memory_write`` states. They are the macros'
+       models in the sign-off configuration.
+     - ``config`` (a word overwritten with one that clears bits, read back
+       and looked up); four-state reset simulation (not yet written)
+   * - 2
+     - With prefix 0xABC, the stack [7, EL 0xABC05, 3000] took the entropy
+       label as a context label. In [context 0x00F42, 7, EL, 5000] the
+       label 5000 was looked up in the interface's table.
+     - serious
+     - Each entry is classified once, when the header is taken, and the
+       class travels with the packet. Map copy i is indexed by the nearest
+       context label above entry i with only pop-only entries between.
+     - ``classes``
+   * - 3
+     - Through-bus beats at edges 10 and 15: with both stages enabled by
+       ``pkt_in_valid``, stage 2 took beat X at edge 15, not 11.
+     - serious
+     - Stage 2 is enabled by stage 1's valid. The valid flops are not
+       gated.
+     - ``throughbus`` (random gaps, every beat checked at exactly two
+       cycles)
+   * - 4
+     - A packet with three entries on bank 3 needs edges 3 to 5. The next
+       packet, taken before the first one's banks were known, also wants
+       bank 3 at edge 5.
+     - serious
+     - An issue queue of four packets after the hash register, passed
+       straight through when empty. ``hdr_ready`` falls while it holds two
+       or more.
+     - ``conflicts``; the rate figure of ``workload``
+   * - 5
+     - A credit is held about 16 cycles, so eight queue entries just
+       sustain two cycles a packet, and one more stage in the loop misses
+       the rate.
+     - serious
+     - Result and statistics queues of 16 entries. The plan derives the
+       depth from the latency and the credit return.
+     - ``workload`` (``cycles_per_packet``); ``backpressure``
+   * - 6
+     - The rate limit of 2.1 cycles a packet cannot hold below eight banks
+       (2 + (4N-2)/N^3 gives 2.10 at six and 2.14 at five).
+     - serious
+     - The limit holds for eight banks. A lower bank count after synthesis
+       re-sets the limit for that count.
+     - ``workload`` at the chosen ``NUM_BANKS``
+   * - 7
+     - Banks draw about 2 W/mm2. Scaled from the kit's measured case, the
+       top's drop over a bank reaches about 2%, above its planned share.
+     - serious
+     - Split of the 2% as 0.3% in the bank and 1.7% at the top, dense M8
+       and M9 straps over the banks, supplies fed at the chip's bump
+       sites.
+     - sign-off ``ir`` at both levels (not yet run)
+   * - 8
+     - A prefix write changed the class of packets already in flight at
+       one stage but not at another.
+     - minor
+     - Covered by finding 2: classes are computed once and carried.
+     - ``classes`` (CONTEXT written between two packets that use it)
+   * - 9
+     - A duplicate key in ways 2 and 5 and a single-bit error in way 6
+       could not both be flagged in two error bits.
+     - minor
+     - Three error flags.
+     - ``errors``
+   * - 10
+     - An uncorrectable word is counted on every scrub pass, so a 16-bit
+       counter wraps and the word cannot be found.
+     - minor
+     - Saturating counters, and the bucket and way of the last
+       uncorrectable word.
+     - ``errors`` (planted double-bit error, repeated counter reads)
+   * - 11
+     - With fewer than eight banks, a command to a missing bank had no
+       defined reply.
+     - minor
+     - The reply's status is NO_BANK.
+     - ``config``
+   * - 12
+     - Placed utilization rises above the synthesized figure (scan flops,
+       taps, hold buffers), so an outline set from synthesis gives about
+       65%.
+     - minor
+     - Utilization is set and measured on the placed, scan-inserted
+       design with taps.
+     - floorplan check at placement
+   * - 13
+     - With five to seven banks the multiply after the hash overruns the
+       context-map cycle at SS.
+     - minor
+     - Register the hash before the multiply when ``NUM_BANKS`` is not a
+       power of two.
+     - placed timing at SS at the chosen ``NUM_BANKS``
+   * - 14
+     - After the reset clear every map entry is invalid with table ID 0.
+       A packet on interface 5 with label 1000, where key {0, 1000} is
+       loaded but map entry 5 is not, could either fall back to the
+       platform space and be forwarded, or miss.
+     - serious
+     - An invalid map entry forces a miss for the entry it governs. That
+       entry is not looked up. The platform space needs a valid map entry
+       with table ID 0.
+     - ``classes`` (invalid map entry, platform space with and without a
+       valid entry)
+   * - 15
+     - A reset of this block alone, while the parser sends a packet word
+       every cycle, cleared the through-bus valid flops and lost every
+       word in the two stages and all words sent during reset. The bus has
+       no ready, so the parser cannot be held off.
+     - serious
+     - The two valid flops are not reset, and the bus runs during reset
+       and the clear.
+     - ``reset`` (through-bus checked across the reset)

@@ -1,0 +1,169 @@
+MPLS label lookup: plan
+=======================
+
+``mpls_lookup`` is the incoming label lookup and stack processor of one
+packet pipeline of a core router. It looks up the top four entries of
+every MPLS stack at once in eight hashed table banks, walks past the
+entries that only pop, and hands the first terminating action to the
+header editor. The die holds six copies, one per pipeline. Its ports,
+registers, commands and field layouts are in the interface specification
+(MPLS label lookup: interface). This document covers the pipeline, the
+memories, the floorplan, the clock and the budgets that follow from them.
+
+Levels
+------
+
+============== ============ ===============================================================
+Level          Module       Contents
+============== ============ ===============================================================
+top            mpls_lookup  the spine: header stage, context maps, hash, issue queue and
+                            scheduler, request and response registers, resolver,
+                            configuration, result and statistics queues, through-bus,
+                            and eight bank instances
+partition      mpls_bank    one table bank of 2,048 entries: eight way SRAMs, SEC-DED
+                            correction and compare for every way, scrubber, counters
+============== ============ ===============================================================
+
+There is one clock, ``clk``, at 741 ps (1.35 GHz), and one synchronous
+reset, ``rst_n``. The modes are ``func`` and ``shift`` (scan shift at
+10 ns). The bank count is the parameter ``NUM_BANKS`` of ``mpls_lookup``,
+8 as built and 4 to 8 accepted.
+
+Pipeline
+--------
+
+Edges count from the one that takes the header. A packet's lookups go out
+in two issue cycles, A and B, one request per bank in each.
+
+======= ========================================== ==========================
+Edge    Stage                                      Place
+======= ========================================== ==========================
+0       header register, entry classes             north spine
+1       context-map SRAMs take their addresses     north spine
+2       table IDs, hash, bank and bucket           north spine
+2       issue queue, passed through when empty     spine middle
+3, 4    issue cycles A and B                       spine middle
+5, 6    request register beside the bank pair      spine, at each pair
+6, 7    bank input register                        bank port band
+7, 8    way SRAMs take the address                 bank
+8, 9    SRAM data registered, each way             bank channels
+9, 10   corrected words registered                 bank channels
+10, 11  compare, select, bank output register      bank port band
+11, 12  response register beside the bank pair     spine, at each pair
+13      resolver has both A and B results          spine middle
+14      result and statistics into their queues    south spine
+======= ========================================== ==========================
+
+The header-to-result latency is therefore 14 cycles without bank
+conflicts, against a limit of 16. The bank is four cycles from port to
+port. Every bank has the same request and response stages however far it
+sits from the middle, so the latency is the same for all eight. The two
+spare cycles are kept for the spine's long wires.
+
+A packet whose lookups put three or four entries on one bank takes a third
+or fourth issue cycle. Its banks are known only at edge 2, when the next
+header may already be taken, so the issue queue of four packets holds the
+headers in flight while the scheduler catches up. ``hdr_ready`` falls
+while the queue holds two or more.
+
+Rate
+----
+
+With N banks and four random ORDINARY entries a packet, the expected issue
+time is 2 + (4N - 2)/N^3 cycles a packet: 2.06 with eight banks, 2.10 with
+six and 2.22 with four. The requirement of 2.1 holds for eight banks; 400
+Gb/s of minimum frames needs 2.27.
+
+Queues and credits
+------------------
+
+A header is taken only while the result and statistics queues have a free
+entry for every header in flight. A credit is held from the edge that takes
+the header (edge 0) until the record leaves the queue (edge 15 at the
+earliest, with ``res_ready`` high) and the freed credit is registered back
+at the header stage (edge 16). At the sustained rate of one packet every
+two cycles this loop needs 8 credits, and 9 if the two spare latency
+cycles are used. Headers also arrive in bursts of up to one a cycle until
+the issue queue holds two, which adds up to four more in flight. Queues of
+16 entries cover the loop with both spare cycles used and the burst.
+
+Memories
+--------
+
+=============== ================= ====== ============== ======================================
+Instance        Macro             Count  Size (um)      Place
+=============== ================= ====== ============== ======================================
+context map     fakeram7_256x32   4      8.36 x 42      north quarter of the spine
+bank way        fakeram_256x128   64     16.72 x 84     eight in each bank, two rows of four
+=============== ================= ====== ============== ======================================
+
+Both macros have their pins on one long edge on M4 and block M1 to M4.
+Their Liberty is typical only, so they get a 10% timing derate. Clock to
+output is 218 ps, setup and hold 50 ps. Each sits behind a wrapper
+(``sram_256x128``, ``sram_256x32``), as does each clock gate
+(``clock_gate``). The kit's simulation models OR a write into the stored
+word. The project's own models replace it, as the Liberty states, and
+serve every simulation.
+
+Clocking and scan
+-----------------
+
+The clock enters on the north edge. The top's tree runs down the spine
+with a tap at each bank pair, and drives each bank's clock pin early by
+the bank's own insertion delay, so that the bank's port registers and the
+spine's request and response registers see the same arrival. Skew between
+them stays within 30 ps, the sign-off rule for port registers on ASAP7.
+Clock gates are ``ICGx1`` cells with ``scan_en`` on their test enable.
+
+Every flop is a scan flop (``SDFH``, which has only an inverted output, so
+chains invert). A chain holds at most 800 flops, and is stitched by
+location to about 700. The bank has five chains and the top sixteen of its
+own. Each bank's chains go to top-level ports without logic. The SRAMs'
+chip enables are held off while ``scan_en`` is high, and a reset with its
+clear follows any scan session.
+
+Floorplan
+---------
+
+**Bank.** The master is drawn with its ports on the west edge. From the
+west edge there is a port band, then four columns of two SRAMs. Columns 1
+and 3 are mirrored (MY, pins east), columns 2 and 4 are not (pins west),
+so each pair of columns faces a shared channel holding the correction and
+compare logic of its four ways. Columns 2 and 3 stand back to back. The
+SRAMs take 11,236 um2. At 62% utilization, with the estimate of 3,500 um2
+of cells, the outline is about 135 by 176 um: two rows of 84 um plus
+margins in height, a 16 um port band and two 24 um channels in width. The
+outline is set from the placed, scan-inserted area with taps. Ports sit in
+the middle of the west edge on M4 and M6, requests above responses.
+
+**Top.** Four mirrored pairs of banks stand on each side of a vertical
+spine. The west bank of each pair is placed MY and the east one R0, so all
+bank ports face the spine. Channels between banks are 10 um (limit 12).
+The height is 4 x 176 + 3 x 10 plus margins, about 744 um, and an outline
+1.7 times taller than wide is then about 438 um wide, which leaves a spine
+of about 168 um. A middle band of about 50 um carries the through-bus on
+M5 and M7 with its two register stages at about 30% and 70% of the height.
+The context maps and the hash sit in the north quarter, issue and resolver
+just above and below the middle, and the queues and output registers near
+the south edge. Bank buses run vertically on M3 and M5 in the logic
+columns and turn into the banks on M4 and M6, so they meet the
+through-bus only in vias.
+
+Routing and power
+-----------------
+
+The bank routes on M1 to M6 and brings its supplies up as M6 pins. The top
+routes signals on M1 to M7 and power on M8 and M9, with M7 straps over the
+banks landing on their M6 pins. The static drop budget of 2% per rail is
+shared as 0.3% in the bank and 1.7% at the top, since the banks draw about
+2 W/mm2 and the top's thin M9 takes most of the drop. SRAM power for the
+drop analysis is 6 mW for each 256x128 and 2 mW for each 256x32, both
+estimates.
+
+Port budgets
+------------
+
+In the functional mode, against the mean clock arrival at the registers:
+header 330 ps in and out, result and statistics 330 ps, through-bus 300 ps
+each way. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
+5 fF.
