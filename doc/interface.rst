@@ -371,7 +371,10 @@ Bits        Field
 
 With the clear bit set, both counts and the record are zero after the
 read. The counts come from the scrubber alone: each scrub read adds one
-to a count for each way with a corrected or an uncorrectable error.
+to a count for each way with a corrected or an uncorrectable error. When
+one scrub read finds several uncorrectable ways, the highest way is
+recorded. A word whose write-back was dropped is found and counted again
+on the next pass.
 
 Registers:
 
@@ -451,8 +454,11 @@ A command to a bank at or above NUM_BANKS                reply with NO_BANK, not
 ======================================================== ===============================================
 
 The scrubber reads one bucket (all ways) in each cycle in which its bank
-has no request, and writes back each corrected way in a later idle cycle.
-With no traffic, every bucket is scrubbed within 4,096 cycles.
+has no request. Three cycles later, if the bank again has no request, it
+writes back every way of that bucket that had a corrected error, all in
+that one cycle. If a request takes that cycle, or a write to the bucket
+came in between, the write-back is dropped and the next pass repairs the
+word. With no traffic, every bucket is scrubbed within 4,096 cycles.
 
 Reset
 -----
@@ -522,8 +528,9 @@ A write with ``req_key[8]`` clear stores the payload with check bits
 computed by the bank. With it set, the bank stores ``req_key[7:0]`` as the
 check bits, unchanged, so single and double-bit errors can be planted. A
 write is seen by every request sampled after it. For a read, ``rsp_err``
-holds the corrected and uncorrectable flags of that way. A write and a
-read-counters request return ``rsp_hit`` and ``rsp_way`` zero.
+holds the corrected and uncorrectable flags of that way. A read, a write
+and a read-counters request return ``rsp_hit`` and ``rsp_way`` zero, and a
+write and a read-counters request return ``rsp_err`` zero.
 
 After reset the bank clears its 256 buckets, one bucket (all ways) a
 cycle, and the spine sends no request until the clear is over. During the
