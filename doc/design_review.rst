@@ -53,8 +53,9 @@ specification.
        bank 3 at edge 5.
      - serious
      - An issue queue of four packets after the hash register, passed
-       straight through when empty. ``hdr_ready`` falls while it holds two
-       or more.
+       straight through when empty. ``hdr_ready`` falls while four headers
+       are taken and not yet issued, which counts those still on their way
+       to the queue.
      - ``conflicts``; the rate figure of ``workload``
    * - 5
      - A credit is held about 16 cycles, so eight queue entries just

@@ -255,8 +255,8 @@ entries, at most ``d``. When ``k < d``, entry k is the terminating entry.
 The first rule that applies gives the result:
 
 1. The TTL of entry 0 is 0 or 1: TTL_EXPIRED.
-2. ``k = d < 4``: PAYLOAD.
-3. ``k = d = 4``: STACK_EXCEPTION.
+2. ``k = d`` and one of the four entries has S set: PAYLOAD.
+3. ``k = 4`` and none of the four has S set: STACK_EXCEPTION.
 4. Entry k missed, or its map entry is invalid: DROP.
 5. Entry k hit: the action and fields of the matching word.
 
@@ -315,7 +315,8 @@ Bits        Field
 
 An entry that is not consumed reports zero in all 16 bits. A consumed
 entry reports the bank and bucket of its key even when it was not looked
-up. The key of a pop-only entry uses the table that its map copy gives, as
+up, and the hit and way of its own lookup whatever the action, so a
+TTL_EXPIRED packet reports the lookup of entry k as it came back. The key of a pop-only entry uses the table that its map copy gives, as
 for any entry.
 
 Commands
@@ -481,11 +482,13 @@ clear is taken like any other.
 Packet data through-bus
 -----------------------
 
-A word taken with ``pkt_in_valid`` high at edge t appears on
-``pkt_out_data`` with ``pkt_out_valid`` high after edge t + 2. When
-``pkt_in_valid`` is low at edge t, ``pkt_out_valid`` is low after edge
-t + 2 and ``pkt_out_data`` keeps its last value. The bus has no ready and
-never stalls. ``pkt_out_valid`` is known from two edges after
+The bus has two register stages, so a word reaches the output two cycles
+after it is offered. A word taken with ``pkt_in_valid`` high at edge t is
+on ``pkt_out_data``, with ``pkt_out_valid`` high, in the cycle after edge
+t + 1, and the header editor takes it at edge t + 2. When ``pkt_in_valid``
+is low at edge t, ``pkt_out_valid`` is low after edge t + 1 and
+``pkt_out_data`` keeps its last value. The bus has no ready and
+never stalls. ``pkt_out_valid`` is known from the second edge after
 ``pkt_in_valid`` is first driven.
 
 Scan

@@ -64,7 +64,11 @@ A packet whose lookups put three or four entries on one bank takes a third
 or fourth issue cycle. Its banks are known only at edge 2, when the next
 header may already be taken, so the issue queue of four packets holds the
 headers in flight while the scheduler catches up. ``hdr_ready`` falls
-while the queue holds two or more.
+while four or more headers have been taken and not yet fully issued.
+Counting only the queue's own entries, with a limit of two, gives 2.29
+cycles a packet, because a header reaches the queue three cycles after
+the edge that takes it. The count of every header not yet issued keeps
+the queue within its four entries and gives 2.06.
 
 Rate
 ----

@@ -89,9 +89,9 @@ module spine_classify
     early = 1'b1;
     if (ttl_in <= 8'd1)
       early_action = ACTION_TTL_EXPIRED;
-    else if (pop_count[2])
+    else if (pop_count[2] & ~bottom[3])
       early_action = ACTION_STACK_EXCEPTION;
-    else if (!present[pop_count[1:0]])
+    else if (pop_count[2] | ~present[pop_count[1:0]])
       early_action = ACTION_PAYLOAD;
     else begin
       early = 1'b0;
