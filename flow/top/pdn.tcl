@@ -1,0 +1,38 @@
+# Power grid of the top: rails and spine straps up to M7, M8 and M9 mesh
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Spine: M1 and M2 rails, light straps on the signal layers, and the dense
+# M8 and M9 mesh, which runs on over the banks to the die's edges.
+# M5 to M7 carry the spine's buses, so their straps only tie the rails to
+# the mesh above.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.8 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Banks: dense M7 straps landing on their M6 supply pins
+# The V6 cuts are spread to keep the deck's cut spacing, which pdngen's
+# default arrays break.
+define_pdn_grid -macro -cells mpls_bank -name bank -voltage_domains CORE
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid bank -layers {M7 M8}
+
+# Context maps: M5 straps over their M4 supply pins
+define_pdn_grid -macro -cells fakeram7_256x32 -name context_map -voltage_domains CORE -halo 2
+add_pdn_stripe -grid context_map -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid context_map -layers {M4 M5}
+add_pdn_connect -grid context_map -layers {M5 M6}
