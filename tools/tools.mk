@@ -1,0 +1,14 @@
+# Tools of each step
+
+# Synthesis
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Place and route, in OpenROAD's command language
+PNR = /usr/local/bin/laypnr
+PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
+
+# The flow's make with the router in place of OpenROAD
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS)
+
+# Pictures, in OpenROAD itself
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
