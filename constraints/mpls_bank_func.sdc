@@ -1,0 +1,47 @@
+# Table bank, functional mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 741 [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The way SRAMs have a typical view only, so they take twice the cells' derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Mode
+# Scan shift is off in functional operation; the shift mode times the scan paths.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Requests and reset
+# Outside: the clock to output of the spine's register beside the pair, and up to 150 um of spine wire.
+# No hold credit is taken from the outside.
+set request_budget 330
+set_input_delay {*}$outside -max $request_budget [get_ports {req_* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {req_* rst_n}]
+
+# Responses
+# Outside: up to 150 um of spine wire to the response register beside the pair, and its setup.
+set response_budget 330
+set_output_delay {*}$outside -max $response_budget [get_ports rsp_*]
+set_output_delay {*}$outside -min 0 [get_ports rsp_*]
+
+# Scan chain ends
+# The chains' end flops see these ports in this mode too; they keep the request and response budgets.
+set_input_delay {*}$outside -max $request_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $response_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
