@@ -1,0 +1,114 @@
+# Build of one level: TOP=mpls_bank (the default) or TOP=mpls_lookup, also as LEVEL=bank or LEVEL=top
+
+LEVEL ?= bank
+TOP ?= $(if $(filter top,$(LEVEL)),mpls_lookup,mpls_bank)
+LEVEL_FLOW := flow/$(if $(filter mpls_bank,$(TOP)),bank,top)
+THREADS := 8
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build/$(TOP)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place timing image FORCE
+
+# Stage inputs by content
+# A stage is redone when the sum over its inputs changes, whatever their dates.
+define record_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+# Synthesis
+RTL_FILES ?= rtl/mpls_pkg.sv $(filter-out rtl/mpls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/$(TOP)_func.sdc
+# The bank keeps each way's module, so that its cells carry the way's name and the floorplan
+# can hold them in their channel.
+ifeq ($(TOP),mpls_bank)
+SYNTH_MACROS := fakeram_256x128
+SYNTH_BLACKBOXES :=
+SYNTH_KEEP_MODULES := bank_way
+else
+SYNTH_MACROS := fakeram7_256x32
+SYNTH_BLACKBOXES := mpls_bank
+SYNTH_KEEP_MODULES :=
+endif
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+NETLIST := $(BUILD)/synth/$(TOP).v
+
+synth: $(NETLIST)
+
+$(BUILD)/synth.sum: FORCE
+	$(call record_sum,$(SYNTH_INPUTS),$(TOP) $(RTL_FILES) $(SYNTH_MACROS) $(SYNTH_BLACKBOXES) $(SYNTH_KEEP_MODULES))
+
+$(NETLIST): $(BUILD)/synth.sum
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_TOP=$(TOP) SYNTH_OUTPUT=$(@D) SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_MACRO_LIBS="$(foreach macro,$(SYNTH_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
+	SYNTH_MACRO_LEFS="$(foreach macro,$(SYNTH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cat $(@D)/reports/cells.txt
+
+# Layout stages in the flow's folders, each saved as a database and DEF in build/TOP
+RESULTS := $(BUILD)/flow/results/asap7/$(TOP)/base
+FLOW_SETTINGS = DESIGN_CONFIG=$(ROOT)/$(LEVEL_FLOW)/config.mk WORK_HOME=$(BUILD)/flow LEVEL_BUILD=$(BUILD)
+FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# The top's own stages and settings
+-include flow/top/top.mk
+
+FLOORPLAN_SCRIPTS ?= $(addprefix $(LEVEL_FLOW)/,config.mk macros.tcl pdn.tcl pins.tcl) flow/common/scan_swap.tcl
+PLACE_SCRIPTS ?= $(LEVEL_FLOW)/config.mk flow/common/scan_stitch.tcl flow/common/placed_repair.tcl
+FLOORPLAN_INPUTS = $(NETLIST) $(BUILD)/synth/$(TOP).sdc $(FLOORPLAN_SCRIPTS) tools/tools.mk
+PLACE_INPUTS = $(BUILD)/floorplan.odb $(PLACE_SCRIPTS) tools/tools.mk
+TIMING_INPUTS = $(BUILD)/placed.odb $(SDC_FUNC) flow/common/placed_timing.tcl tools/tools.mk
+
+define write_def
+	DATABASE=$(1) DEF=$(2) $(PNR_RUN) flow/common/write_def.tcl > $(2).log 2>&1
+endef
+
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/placed.odb
+timing: $(BUILD)/reports/placed_timing.txt
+image: $(BUILD)/placed.png
+
+$(BUILD)/floorplan.sum: $(NETLIST) FORCE
+	$(call record_sum,$(FLOORPLAN_INPUTS))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(BUILD)/synth/$(TOP).sdc $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) $(FLOW_SETTINGS) $(FLOW_KEEP) floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+	$(call write_def,$@,$(@:.odb=.def))
+
+$(BUILD)/place.sum: $(BUILD)/floorplan.odb FORCE
+	$(call record_sum,$(PLACE_INPUTS))
+
+$(BUILD)/placed.odb: $(BUILD)/place.sum
+	rm -f $(RESULTS)/3_*
+	$(FLOW) $(FLOW_SETTINGS) $(FLOW_KEEP) -o $(RESULTS)/2_floorplan.odb -o $(RESULTS)/2_floorplan.sdc place
+	cp $(RESULTS)/3_place.odb $@
+	$(call write_def,$@,$(@:.odb=.def))
+
+$(BUILD)/timing.sum: $(BUILD)/placed.odb FORCE
+	$(call record_sum,$(TIMING_INPUTS))
+
+$(BUILD)/reports/placed_timing.txt: $(BUILD)/timing.sum
+	mkdir -p $(@D)
+	DATABASE=$(BUILD)/placed.odb SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR_RUN) flow/common/placed_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+	grep -E '^(cells|area|utilization|wns|tns)' $@
+
+$(BUILD)/placed.png: $(BUILD)/placed.odb flow/common/save_image.tcl
+	DEF=$(BUILD)/placed.def IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) flow/common/save_image.tcl
+
+FORCE:

@@ -1,0 +1,3 @@
+# DEF of a saved stage
+read_db $::env(DATABASE)
+write_def $::env(DEF)
