@@ -23,3 +23,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Port budgets of the bank, from the spine's request and response registers beside each pair
+[[timing.port]]
+name = ["req_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func"]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
