@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = mpls_lookup
 # Netlist and constraints from synthesis, bank views from its placed database
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/mpls_lookup.v
 export SDC_FILE = $(LEVEL_BUILD)/synth/mpls_lookup.sdc
-BANK_ABSTRACT_DIR ?= $(LEVEL_BUILD)/bank_abstract
+BANK_ABSTRACT_DIR ?= $(LEVEL_BUILD)/../mpls_bank/abstract
 
 # Cells, context maps and banks
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -45,6 +45,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/place.tcl
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../../tools/top_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_LIMIT = 800

@@ -31,16 +31,19 @@ foreach bank $banks {
 }
 
 # Context maps in the north quarter, two on each side of the middle band
-# Their pins face the band, where the header register and the hash sit
-# between the four maps. Copies 0 and 1 stand west, 2 and 3 east.
+# Their pins face the band, where the hash sits between the four maps. The
+# maps stand at the quarter's south edge: their read data and the hash must
+# reach the issue queue in the cycle after the 218 ps read, while the header
+# register has a whole cycle to bring the address down to them. Copies 0
+# and 1 stand west, 2 and 3 east.
 set maps [instances_of fakeram7_256x32]
 set map_master [[ord::get_db] findMaster fakeram7_256x32]
 set map_width [expr {[$map_master getWidth] / double($dbu)}]
 set map_height [expr {[$map_master getHeight] / double($dbu)}]
-set map_center [expr {round(0.875 * $die_height / $track_grid) * $track_grid}]
+set map_bottom [expr {ceil(0.75 * $die_height / $track_grid) * $track_grid}]
 foreach map $maps {
   set index [lsearch -exact $maps $map]
-  set y [expr {$index % 2 == 0 ? $map_center : $map_center - $map_height}]
+  set y [expr {$index % 2 == 0 ? $map_bottom + $map_height : $map_bottom}]
   if { $index < 2 } {
     place_macro -macro_name $map -location [list [expr {$band_west - $map_width}] $y] -orientation MY
   } else {
