@@ -46,6 +46,6 @@ export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../../tools/top_place.tcl
-export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../common/placed_repair.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_LIMIT = 800

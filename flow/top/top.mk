@@ -11,7 +11,7 @@ FLOW_SETTINGS += BANK_ABSTRACT_DIR=$(BANK_ABSTRACT)
 
 FLOORPLAN_SCRIPTS = $(addprefix flow/top/,config.mk geometry.tcl die.tcl macros.tcl pins.tcl pdn.tcl layer_rc.tcl) \
   flow/common/scan_swap.tcl $(BANK_VIEWS)
-PLACE_SCRIPTS = $(addprefix flow/top/,config.mk place.tcl place_repair.tcl) flow/common/scan_stitch.tcl \
+PLACE_SCRIPTS = $(addprefix flow/top/,config.mk place.tcl) flow/common/scan_stitch.tcl flow/common/placed_repair.tcl \
   tools/top_place.tcl
 
 .PHONY: bank-abstract top-timing top-image
