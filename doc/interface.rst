@@ -464,14 +464,23 @@ word. With no traffic, every bucket is scrubbed within 4,096 cycles.
 Reset
 -----
 
-While ``rst_n`` is low, and for the 256-cycle clear after it, ``hdr_ready``,
-``res_valid`` and ``stat_valid`` are low. ``hdr_ready`` is low in the same
-cycle as ``rst_n``, so no header is taken at an edge at which ``rst_n`` is
-low. Everything in flight is dropped: no result, reply or statistics
-record is sent for a header taken before the reset. The clear writes every
-word of every bank to zero (valid clear, check bits zero) and every map
-entry to zero, and CONTEXT returns to zero. The error counters are zero
-after reset.
+``rst_n`` is registered at the north edge before it reaches the logic,
+and again beside each bank pair, so the block is reset at the second edge
+at which ``rst_n`` is low (call it edge R), and the banks one edge later.
+``hdr_ready`` is gated by ``rst_n`` itself, so it is low in the same cycle
+as ``rst_n`` and no header is taken at an edge at which ``rst_n`` is low.
+
+A result or statistics record can still be taken at the first edge at
+which ``rst_n`` is low and at edge R. After edge R, ``res_valid`` and
+``stat_valid`` stay low until the clear is over and new headers have come
+through, and nothing taken before the reset is ever sent. The reset must
+last at least one edge.
+
+The clear starts when ``rst_n`` rises and lasts 256 cycles. It writes
+every word of every bank to zero (valid clear, check bits zero) and every
+map entry to zero. CONTEXT and the error counters are zero after reset.
+``hdr_ready`` rises within 264 cycles of the first edge at which ``rst_n``
+is high.
 
 The through-bus is not reset and keeps running during reset and the
 clear, so the parser is never held off and no word is lost.
