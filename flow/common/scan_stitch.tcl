@@ -44,7 +44,7 @@ proc buffer_input {block master port} {
   set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [[[lindex $loads 0] getInst] findITerm Y] getNet]
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
   set driven [odb::dbNet_create $block [plain_name $port]_buffered]
   foreach iterm $loads {
