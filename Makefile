@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place timing image FORCE
+.PHONY: synth floorplan place timing image check-floorplan ci ci-function ci-flow FORCE
 
 # Stage inputs by content
 # A stage is redone when the sum over its inputs changes, whatever their dates.
@@ -110,5 +110,47 @@ $(BUILD)/reports/placed_timing.txt: $(BUILD)/timing.sum
 
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/common/save_image.tcl
 	DEF=$(BUILD)/placed.def IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) flow/common/save_image.tcl
+
+# Floorplan, pin, Vt and scan rules on the placed design
+HALO_UM := 2
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(if $(filter mpls_bank,$(TOP)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef, \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(ROOT)/build/mpls_bank/abstract/mpls_bank.lef)
+CHECK_ENV = LEVEL=$(TOP) LEFS="$(CHECK_LEFS)" HALO_UM=$(HALO_UM) \
+  MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(LEVEL_FLOW)/config.mk)
+CHECKER = openroad -exit -no_splash -no_init -threads 4 scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/placed.odb
+	$(CHECK_ENV) DEF=$(BUILD)/placed.def $(CHECKER)
+
+check-floorplan-fault: $(BUILD)/placed.odb
+	$(CHECK_ENV) scripts/check_floorplan_fault.sh $(BUILD)/placed.def $(BUILD)/turned.def $(CHECKER)
+
+# Continuous integration
+# Function checks and the layout flow run side by side; each step records its outcome.
+CI_STEPS := 12
+STEP = scripts/ci_step.sh
+
+ci:
+	rm -rf build/ci
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	scripts/ci_report.sh build/ci/outcomes $(CI_STEPS)
+
+ci-function:
+	$(STEP) lookup_function signoff run signoff/mpls_lookup.toml -j 4 --only lock,design,bench,mutants --out build/ci/lookup_function
+	$(STEP) bank_function signoff run signoff/mpls_bank.toml -j 4 --only lock,design --out build/ci/bank_function
+
+ci-flow:
+	$(STEP) bank_place $(MAKE) --no-print-directory TOP=mpls_bank place timing
+	$(STEP) bank_slack scripts/check_slack.sh build/mpls_bank/reports/placed_timing.txt -37
+	$(STEP) bank_floorplan $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan
+	$(STEP) bank_floorplan_fault $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan-fault
+	$(STEP) lookup_place $(MAKE) --no-print-directory TOP=mpls_lookup place top-timing
+	$(STEP) lookup_slack scripts/check_slack.sh build/mpls_lookup/reports/top_timing.txt -37
+	$(STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
+	$(STEP) lookup_floorplan_fault $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan-fault
+	$(STEP) bank_early signoff run signoff/mpls_bank.toml -j 4 --early build/mpls_bank/placed.def --out build/ci/bank_early
+	$(STEP) lookup_early signoff run signoff/mpls_lookup.toml -j 4 --early build/mpls_lookup/placed.def --out build/ci/lookup_early
 
 FORCE:
