@@ -66,9 +66,9 @@ set_input_delay {*}$outside -max 200 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan chains
-# No scan data moves at this clock. The ports keep a delay of zero, which
-# leaves the whole cycle to the wires between the chain ends and the edge.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# No scan data moves at this clock. The ports keep a token 10 ps, which
+# leaves nearly the whole cycle to the wires between the chain ends and the edge.
+set_input_delay {*}$outside -max 10 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 10 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

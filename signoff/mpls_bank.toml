@@ -26,15 +26,29 @@ reason = "scan chains are stitched after global placement"
 
 # Port budgets of the bank, from the spine's request and response registers beside each pair
 [[timing.port]]
-name = ["req_*", "rst_n"]
+name = ["req_*", "rst_n", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["rsp_*"]
+name = ["rsp_*", "scan_out*"]
 modes = ["func"]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan shift at 10 ns: every port keeps at least the functional budget
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.330]
 output_ns = [0.0, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
