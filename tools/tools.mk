@@ -10,5 +10,8 @@ PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
 # The flow's make with the router in place of OpenROAD
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS)
 
+# Four-state simulation of a bench, from a list of sources
+SIMULATE = tools/simulate.sh
+
 # Pictures, in OpenROAD itself
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
