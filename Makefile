@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place timing image check-floorplan ci ci-function ci-flow FORCE
+.PHONY: synth floorplan place timing image cts check-floorplan ci ci-function ci-flow FORCE
 
 # Stage inputs by content
 # A stage is redone when the sum over its inputs changes, whatever their dates.
@@ -110,6 +110,43 @@ $(BUILD)/reports/placed_timing.txt: $(BUILD)/timing.sum
 
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/common/save_image.tcl
 	DEF=$(BUILD)/placed.def IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) flow/common/save_image.tcl
+
+# Timing of the later stages at both corners
+cell_libs = $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib))
+STAGE_MACRO_LIBS ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+STAGE_TIMING_INPUTS = $(SDC_FUNC) flow/common/stage_timing.tcl tools/tools.mk
+
+define stage_timing
+	mkdir -p $(@D)
+	DATABASE=$(1) SDC=$(SDC_FUNC) PARASITICS=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_LIB_FILES="$(call cell_libs,SS) $(STAGE_MACRO_LIBS)" FAST_LIB_FILES="$(call cell_libs,FF) $(STAGE_MACRO_LIBS)" \
+	$(PNR_RUN) flow/common/stage_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+	grep -E '^(cells|thresholds|utilization|slow|fast)' $@
+endef
+
+# Clock tree
+CTS_SCRIPTS ?= $(addprefix $(LEVEL_FLOW)/,config.mk tree_prepare.tcl) flow/common/tree_repair.tcl
+CTS_INPUTS = $(BUILD)/placed.odb $(SDC_FUNC) $(CTS_SCRIPTS) tools/tools.mk
+
+cts: $(BUILD)/cts.odb $(BUILD)/reports/cts_timing.txt
+
+$(BUILD)/cts.sum: $(BUILD)/placed.odb FORCE
+	$(call record_sum,$(CTS_INPUTS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	rm -f $(RESULTS)/4_*
+	$(FLOW) $(FLOW_SETTINGS) $(FLOW_KEEP) -o $(RESULTS)/3_place.odb -o $(RESULTS)/3_place.sdc cts
+	cp $(RESULTS)/4_cts.odb $@
+	$(call write_def,$@,$(@:.odb=.def))
+
+$(BUILD)/cts_timing.sum: $(BUILD)/cts.odb FORCE
+	$(call record_sum,$(BUILD)/cts.odb $(STAGE_TIMING_INPUTS))
+
+$(BUILD)/reports/cts_timing.txt: $(BUILD)/cts_timing.sum
+	$(call stage_timing,$(BUILD)/cts.odb,placement)
 
 # Floorplan, pin, Vt and scan rules on the placed design
 HALO_UM := 2

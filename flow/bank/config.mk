@@ -47,3 +47,16 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../common/placed_repair.tcl
 export SCAN_CHAINS = 5
 export SCAN_CHAIN_LIMIT = 800
+
+# Clock tree
+# A tree of LVT buffers up to BUFx12. The skew bound keeps the tree builder from spending skew on
+# timing, and stays within the 30 ps that registers on port paths may lie from the mean.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(DESIGN_DIR)/tree_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/../common/tree_repair.tcl
+export TREE_SDC_FILE = $(LEVEL_BUILD)/synth/mpls_bank.sdc
+# Repair keeps 20 ps of setup for routing, and 10 ps of hold for flat timing across the levels.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
