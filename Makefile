@@ -164,9 +164,12 @@ check-floorplan: $(BUILD)/placed.odb
 check-floorplan-fault: $(BUILD)/placed.odb
 	$(CHECK_ENV) scripts/check_floorplan_fault.sh $(BUILD)/placed.def $(BUILD)/turned.def $(CHECKER)
 
+# Four-state reset and scan shift
+include scripts/checks.mk
+
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 12
+CI_STEPS := 18
 STEP = scripts/ci_step.sh
 
 ci:
@@ -177,16 +180,22 @@ ci:
 ci-function:
 	$(STEP) lookup_function signoff run signoff/mpls_lookup.toml -j 4 --only lock,design,bench,mutants --out build/ci/lookup_function
 	$(STEP) bank_function signoff run signoff/mpls_bank.toml -j 4 --only lock,design --out build/ci/bank_function
+	$(STEP) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
+	$(STEP) reset_xcheck_fault $(MAKE) --no-print-directory reset-xcheck-fault
 
 ci-flow:
 	$(STEP) bank_place $(MAKE) --no-print-directory TOP=mpls_bank place timing
 	$(STEP) bank_slack scripts/check_slack.sh build/mpls_bank/reports/placed_timing.txt -37
 	$(STEP) bank_floorplan $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan
 	$(STEP) bank_floorplan_fault $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan-fault
+	$(STEP) bank_scan_shift $(MAKE) --no-print-directory TOP=mpls_bank scan-shift
+	$(STEP) bank_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_bank scan-shift-fault
 	$(STEP) lookup_place $(MAKE) --no-print-directory TOP=mpls_lookup place top-timing
 	$(STEP) lookup_slack scripts/check_slack.sh build/mpls_lookup/reports/top_timing.txt -37
 	$(STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
 	$(STEP) lookup_floorplan_fault $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan-fault
+	$(STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift
+	$(STEP) lookup_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift-fault
 	$(STEP) bank_early signoff run signoff/mpls_bank.toml -j 4 --early build/mpls_bank/placed.def --out build/ci/bank_early
 	$(STEP) lookup_early signoff run signoff/mpls_lookup.toml -j 4 --early build/mpls_lookup/placed.def --out build/ci/lookup_early
 
