@@ -1,0 +1,1814 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of mpls_lookup; +test=NAME selects the run
+module mpls_lookup_tb;
+  import mpls_model_pkg::*;
+  import mpls_bench_pkg::*;
+
+  localparam int LATENCY = 14;
+  localparam int RESET_READY_LIMIT = 264;
+  localparam int QUEUE_DEPTH = 16;
+  localparam int SCRUB_PASS_CYCLES = 4096;
+  localparam int STALL_LIMIT = 5000;
+  localparam int ERROR_STOP_LIMIT = 200;
+
+  // Ports
+  logic                   clk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic                   hdr_valid = 1'b0;
+  logic                   hdr_ready;
+  logic [175:0]           hdr_data = '0;
+  logic                   res_valid;
+  logic                   res_ready = 1'b0;
+  logic [127:0]           res_data;
+  logic                   stat_valid;
+  logic                   stat_ready = 1'b0;
+  logic [95:0]            stat_data;
+  logic                   pkt_in_valid = 1'b0;
+  logic [575:0]           pkt_in_data = '0;
+  logic                   pkt_out_valid;
+  logic [575:0]           pkt_out_data;
+  logic                   scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  mpls_lookup dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hdr_valid     (hdr_valid),
+    .hdr_ready     (hdr_ready),
+    .hdr_data      (hdr_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .stat_valid    (stat_valid),
+    .stat_ready    (stat_ready),
+    .stat_data     (stat_data),
+    .pkt_in_valid  (pkt_in_valid),
+    .pkt_in_data   (pkt_in_data),
+    .pkt_out_valid (pkt_out_valid),
+    .pkt_out_data  (pkt_out_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Clock
+  real period_ns = 0.741;
+  real high_ns = 0.370;
+  real low_ns = 0.371;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // Bench state
+  typedef struct packed {
+    bit [127:0] data;
+    bit [127:0] mask;
+    int id;
+    int unsigned accepted;
+  } expected_result_t;
+
+  typedef struct packed {
+    bit [95:0] data;
+    int id;
+    int unsigned accepted;
+  } expected_statistics_t;
+
+  mpls_model model;
+  mpls_bench bench;
+  string test_name = "workload";
+  int unsigned cycle = 0;
+  int unsigned cycle_limit = 400000;
+
+  int presented_id = 0;
+  int unsigned headers_accepted = 0;
+  int unsigned results_received = 0;
+  int unsigned stats_received = 0;
+
+  expected_result_t result_expected [$];
+  expected_statistics_t stat_expected [$];
+  bit result_waiting = 1'b0;
+  int unsigned result_first_seen = 0;
+  logic [127:0] result_held = '0;
+  bit stat_waiting = 1'b0;
+  int unsigned stat_first_seen = 0;
+  logic [95:0] stat_held = '0;
+
+  // Input policies, changed by the runs
+  int header_gap_percent = 0;
+  int header_spacing = 0;
+  int spacing_wait = 0;
+  int res_ready_percent = 100;
+  int stat_ready_percent = 100;
+  bit res_hold_low = 1'b0;
+  bit stat_hold_low = 1'b0;
+  int pkt_valid_percent = 50;
+  bit bus_script [$];
+  int reset_cycles_left = 8;
+
+  // Reset tracking: the block resets one edge after rst_n is first sampled low (edge R)
+  bit power_on = 1'b1;
+  bit reset_pending = 1'b0;
+  bit clearing = 1'b1;
+  bit clear_done = 1'b0;
+  bit clear_late_reported = 1'b0;
+  int unsigned reset_edge = 0;
+  int unsigned release_edges = 0;
+  int unsigned clear_cycles = 0;
+  bit ready_edge_taken = 1'b0;
+  bit reset_edge_offered = 1'b0;
+  int unsigned resets_seen = 0;
+
+  // Through-bus history, newest first
+  bit bus_valid_history [2] = '{1'b0, 1'b0};
+  logic [575:0] bus_data_history [2];
+  int unsigned bus_samples = 0;
+  logic [575:0] bus_last_data = '0;
+  bit bus_last_known = 1'b0;
+  int unsigned bus_words_in = 0;
+  int unsigned bus_words_out = 0;
+
+  int unsigned stall_cycles = 0;
+  bit transfer_seen = 1'b0;
+
+  // Reporting
+  function automatic void fail(string message);
+    bench.fail(message);
+  endfunction
+
+  function automatic void finish_bench();
+    $display("test %s: %0d cycles, %0d headers, %0d results and replies, %0d statistics, %0d bus words, %0d resets",
+             test_name, cycle, headers_accepted, results_received, stats_received, bus_words_out, resets_seen);
+    if (bench.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", bench.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Monitor and drivers
+  always @(posedge clk) begin
+    bit header_taken;
+    cycle++;
+    bench.cycle = cycle;
+    transfer_seen = 1'b0;
+    header_taken = hdr_valid && (hdr_ready === 1'b1);
+    check_through_bus();
+    observe_edge(header_taken);
+    drive_inputs(header_taken);
+    watch_progress(header_taken);
+  end
+
+  function automatic void check_through_bus();
+    if (bus_samples >= 2) begin
+      if (pkt_out_valid !== bus_valid_history[1]) begin
+        fail($sformatf("pkt_out_valid is %b after edge t + 1, pkt_in_valid was %b at edge t", pkt_out_valid,
+                       bus_valid_history[1]));
+      end
+      if (bus_valid_history[1]) begin
+        if (pkt_out_data !== bus_data_history[1]) begin
+          fail($sformatf("pkt_out_data after edge t + 1 is not the word taken at edge t (%h, expected %h)",
+                         pkt_out_data[63:0], bus_data_history[1][63:0]));
+        end
+        bus_last_data = bus_data_history[1];
+        bus_last_known = 1'b1;
+        bus_words_out++;
+      end else if (bus_last_known && pkt_out_data !== bus_last_data) begin
+        fail("pkt_out_data changed without a word");
+      end
+    end
+    bus_valid_history[1] = bus_valid_history[0];
+    bus_valid_history[0] = pkt_in_valid;
+    bus_data_history[1] = bus_data_history[0];
+    bus_data_history[0] = pkt_in_data;
+    if (pkt_in_valid) begin
+      bus_words_in++;
+    end
+    bus_samples++;
+  endfunction
+
+  function automatic void observe_edge(bit header_taken);
+    bit reset_low;
+    reset_low = (rst_n !== 1'b1);
+    if (reset_low && hdr_ready !== 1'b0) begin
+      fail($sformatf("hdr_ready is %b at an edge with rst_n low", hdr_ready));
+    end
+
+    // First edge of a reset
+    if (reset_low && !reset_pending && !clearing) begin
+      reset_pending = 1'b1;
+      reset_edge = cycle + 1;
+    end else if (reset_low && !reset_pending && power_on && reset_edge == 0) begin
+      reset_pending = 1'b1;
+      reset_edge = cycle + 1;
+    end
+
+    // Records may still leave up to edge R; the block resets at R
+    if (reset_pending) begin
+      if (header_taken) begin
+        fail($sformatf("header taken at an edge at which the block %s", reset_low ? "has rst_n low" : "resets (edge R)"));
+      end
+      if (!power_on) begin
+        observe_result(1'b1);
+        observe_statistics(1'b1);
+      end
+      if (cycle == reset_edge) begin
+        reset_edge_offered = hdr_valid;
+        model.reset();
+        result_expected.delete();
+        stat_expected.delete();
+        result_waiting = 1'b0;
+        stat_waiting = 1'b0;
+        resets_seen++;
+        reset_pending = 1'b0;
+        power_on = 1'b0;
+        clearing = 1'b1;
+        clear_done = 1'b0;
+        clear_late_reported = 1'b0;
+        release_edges = reset_low ? 0 : 1;
+      end
+      return;
+    end
+
+    // Reset and clear
+    if (clearing) begin
+      if (power_on) begin
+        return;
+      end
+      if (res_valid !== 1'b0 || stat_valid !== 1'b0) begin
+        fail($sformatf("res_valid %b, stat_valid %b after edge R, before new headers", res_valid, stat_valid));
+      end
+      if (reset_low) begin
+        release_edges = 0;
+        return;
+      end
+      if (hdr_ready === 1'b1) begin
+        clearing = 1'b0;
+        clear_done = 1'b1;
+        clear_cycles = release_edges;
+        ready_edge_taken = header_taken;
+      end else begin
+        if (hdr_ready !== 1'b0) begin
+          fail("hdr_ready unknown after reset");
+        end
+        if (release_edges > RESET_READY_LIMIT && !clear_late_reported) begin
+          fail($sformatf("hdr_ready still low %0d edges after rst_n rose, the limit is %0d", release_edges,
+                         RESET_READY_LIMIT));
+          clear_late_reported = 1'b1;
+        end
+        release_edges++;
+        return;
+      end
+    end
+
+    // Running
+    if (hdr_ready !== 1'b0 && hdr_ready !== 1'b1) begin
+      fail("hdr_ready unknown");
+    end
+    if (header_taken) begin
+      accept_header(hdr_data);
+    end
+    observe_result(1'b0);
+    observe_statistics(1'b0);
+  endfunction
+
+  function automatic void accept_header(bit [175:0] header);
+    bit [127:0] result;
+    bit [127:0] mask;
+    bit [95:0] statistics;
+    int id;
+    id = presented_id;
+    headers_accepted++;
+    bench.accept_cycle[id] = cycle;
+    transfer_seen = 1'b1;
+    if (header[168]) begin
+      model.accept_command(header, result, mask);
+    end else begin
+      model.accept_packet(header, result, mask, statistics);
+      bench.extra_cycles[id] = model.last_extra_cycles;
+      stat_expected.push_back('{data: statistics, id: id, accepted: cycle});
+    end
+    result_expected.push_back('{data: result, mask: mask, id: id, accepted: cycle});
+  endfunction
+
+  function automatic void observe_result(bit reset_window);
+    expected_result_t expected;
+    if (res_valid === 1'b1) begin
+      if (result_expected.size() == 0) begin
+        fail($sformatf("res_valid with nothing expected: %s", describe_result(res_data)));
+        return;
+      end
+      if (!result_waiting) begin
+        result_waiting = 1'b1;
+        result_first_seen = cycle;
+        result_held = res_data;
+      end else if (res_data !== result_held) begin
+        fail("res_data changed while res_valid was high without a transfer");
+      end
+      if (res_ready === 1'b1) begin
+        expected = result_expected.pop_front();
+        result_waiting = 1'b0;
+        results_received++;
+        transfer_seen = 1'b1;
+        bench.result_latency[expected.id] = int'(result_first_seen) - 1 - int'(expected.accepted);
+        bench.replies[expected.id] = res_data;
+        if (((res_data ^ expected.data) & expected.mask) !== '0) begin
+          fail($sformatf("header %0d taken at cycle %0d:\n  expected %s\n  got      %s\n  differing bits %h",
+                         expected.id, expected.accepted, describe_result(expected.data),
+                         describe_result(res_data), (res_data ^ expected.data) & expected.mask));
+        end
+      end
+    end else begin
+      if (res_valid !== 1'b0) begin
+        fail("res_valid unknown");
+      end else if (result_waiting && !reset_window) begin
+        fail("res_valid fell before the transfer");
+      end
+      result_waiting = 1'b0;
+    end
+  endfunction
+
+  function automatic void observe_statistics(bit reset_window);
+    expected_statistics_t expected;
+    if (stat_valid === 1'b1) begin
+      if (stat_expected.size() == 0) begin
+        fail($sformatf("stat_valid with nothing expected: %s", describe_statistics(stat_data)));
+        return;
+      end
+      if (!stat_waiting) begin
+        stat_waiting = 1'b1;
+        stat_first_seen = cycle;
+        stat_held = stat_data;
+      end else if (stat_data !== stat_held) begin
+        fail("stat_data changed while stat_valid was high without a transfer");
+      end
+      if (stat_ready === 1'b1) begin
+        expected = stat_expected.pop_front();
+        stat_waiting = 1'b0;
+        stats_received++;
+        transfer_seen = 1'b1;
+        bench.stat_latency[expected.id] = int'(stat_first_seen) - 1 - int'(expected.accepted);
+        if (stat_data !== expected.data) begin
+          fail($sformatf("statistics of header %0d taken at cycle %0d:\n  expected %s\n  got      %s",
+                         expected.id, expected.accepted, describe_statistics(expected.data),
+                         describe_statistics(stat_data)));
+        end
+      end
+    end else begin
+      if (stat_valid !== 1'b0) begin
+        fail("stat_valid unknown");
+      end else if (stat_waiting && !reset_window) begin
+        fail("stat_valid fell before the transfer");
+      end
+      stat_waiting = 1'b0;
+    end
+  endfunction
+
+  function automatic bit [575:0] random_bus_word();
+    bit [575:0] word;
+    for (int i = 0; i < 18; i++) begin
+      word[32 * i +: 32] = $urandom;
+    end
+    return word;
+  endfunction
+
+  function automatic void drive_inputs(bit header_taken);
+    queued_header_t next;
+    bit bus_valid;
+    if (header_taken && header_spacing > 1) begin
+      spacing_wait = header_spacing - 1;
+    end
+    if (!hdr_valid || header_taken) begin
+      if (spacing_wait > 0) begin
+        spacing_wait--;
+        hdr_valid <= 1'b0;
+        hdr_data <= bench.random_header_bits();
+      end else if (bench.header_queue.size() > 0 && $urandom_range(99) >= header_gap_percent) begin
+        next = bench.header_queue.pop_front();
+        presented_id = next.id;
+        hdr_valid <= 1'b1;
+        hdr_data <= next.header;
+      end else begin
+        hdr_valid <= 1'b0;
+        hdr_data <= bench.random_header_bits();
+      end
+    end
+    // rst_n is driven here with the other inputs: set from a run's own process,
+    // it could change before this block samples it at the same edge.
+    if (reset_cycles_left > 0) begin
+      rst_n <= 1'b0;
+      reset_cycles_left--;
+    end else begin
+      rst_n <= 1'b1;
+    end
+    res_ready <= !res_hold_low && ($urandom_range(99) < res_ready_percent);
+    stat_ready <= !stat_hold_low && ($urandom_range(99) < stat_ready_percent);
+    if (bus_script.size() > 0) begin
+      bus_valid = bus_script.pop_front();
+    end else begin
+      bus_valid = $urandom_range(99) < pkt_valid_percent;
+    end
+    pkt_in_valid <= bus_valid;
+    pkt_in_data <= random_bus_word();
+  endfunction
+
+  function automatic void watch_progress(bit header_taken);
+    bit pending;
+    pending = bench.header_queue.size() > 0 || hdr_valid || result_expected.size() > 0 || stat_expected.size() > 0;
+    if (transfer_seen || header_taken || !pending || clearing || reset_pending) begin
+      stall_cycles = 0;
+    end else begin
+      stall_cycles++;
+    end
+    if (stall_cycles > STALL_LIMIT) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles with %0d headers queued, %0d results and %0d statistics outstanding",
+                     STALL_LIMIT, bench.header_queue.size(), result_expected.size(), stat_expected.size()));
+      finish_bench();
+    end
+    if (bench.errors >= ERROR_STOP_LIMIT) begin
+      $display("ERROR too many mismatches, run stopped");
+      finish_bench();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      finish_bench();
+    end
+  endfunction
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle();
+    @(posedge clk);
+    while (bench.header_queue.size() > 0 || hdr_valid || result_expected.size() > 0 || stat_expected.size() > 0
+           || !clear_done) begin
+      @(posedge clk);
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic wait_reply(int id, output bit [127:0] reply);
+    while (!bench.replies.exists(id)) begin
+      @(posedge clk);
+    end
+    reply = bench.replies[id];
+  endtask
+
+  task automatic apply_reset(int low_cycles);
+    reset_cycles_left = low_cycles;
+    while (reset_cycles_left > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_clear();
+    @(posedge clk);
+    while (!clear_done || reset_pending) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Latency of one header on an empty pipeline
+  task automatic measure_latency(bit [175:0] header, bit must_match, output int latency);
+    int id;
+    wait_idle();
+    id = bench.push_header(header);
+    while (!bench.result_latency.exists(id) || (!header[168] && !bench.stat_latency.exists(id))) begin
+      @(posedge clk);
+    end
+    latency = bench.result_latency[id];
+    if (must_match && latency != LATENCY + bench.extra_cycles[id]) begin
+      fail($sformatf("header %0d alone: result %0d cycles after the header, expected %0d with %0d extra issue cycles",
+                     id, latency, LATENCY + bench.extra_cycles[id], bench.extra_cycles[id]));
+    end
+    if (!header[168] && bench.stat_latency[id] != latency) begin
+      fail($sformatf("header %0d: statistics record %0d cycles after the header, result %0d", id, bench.stat_latency[id],
+                     latency));
+    end
+  endtask
+
+  // Runs
+  function automatic real edge_ns(int unsigned edge_number);
+    return low_ns + real'(edge_number - 1) * period_ns;
+  endfunction
+
+  // Sustained workload, latency and rate of every bank
+  task automatic run_workload();
+    localparam int PACKETS = 2000;
+    localparam int RATE_PACKETS = 33;
+    bit [15:0] tables [2];
+    bit [7:0] interfaces [2];
+    int bank_latency [NUM_BANKS];
+    real bank_rate [NUM_BANKS];
+    int order [NUM_BANKS];
+    bit [3:0][19:0] labels;
+    int latency;
+    int first_id;
+    int last_id;
+    int id;
+    int table_choice;
+    int swap_with;
+    int saved;
+    int min_latency;
+    int max_latency;
+    int unsigned window;
+    real cycles_per_packet;
+
+    tables[0] = 16'h1000 + 16'($urandom_range(255));
+    tables[1] = 16'h2000 + 16'($urandom_range(255));
+    interfaces[0] = 8'h11;
+    interfaces[1] = 8'h22;
+    for (int t = 0; t < 2; t++) begin
+      bench.map_interface(interfaces[t], tables[t]);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        repeat (12) void'(bench.load_key(tables[t], b, -1));
+      end
+    end
+    wait_idle();
+
+    // One lookup on each bank
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      labels = '0;
+      labels[0] = bench.pool_pick(tables[0], b).label;
+      measure_latency(bench.stack_header(labels, 0, interfaces[0]), 1'b1, latency);
+      bank_latency[b] = latency;
+      first_id = -1;
+      for (int n = 0; n < RATE_PACKETS; n++) begin
+        labels[0] = bench.pool_pick(tables[0], b).label;
+        id = bench.send_stack(labels, 0, interfaces[0]);
+        if (first_id < 0) begin
+          first_id = id;
+        end
+        last_id = id;
+      end
+      wait_idle();
+      bank_rate[b] = real'(bench.accept_cycle[last_id] - bench.accept_cycle[first_id]) / real'(RATE_PACKETS - 1);
+    end
+
+    // Other stacks without a conflict
+    for (int i = 0; i < NUM_BANKS; i++) begin
+      order[i] = i;
+    end
+    for (int i = NUM_BANKS - 1; i > 0; i--) begin
+      swap_with = $urandom_range(i);
+      saved = order[i];
+      order[i] = order[swap_with];
+      order[swap_with] = saved;
+    end
+    for (int i = 0; i < 4; i++) begin
+      labels[i] = bench.pool_pick(tables[0], order[i]).label;
+    end
+    measure_latency(bench.stack_header(labels, 3, interfaces[0]), 1'b1, latency);
+    labels = bench.bank_labels(tables[0], order[0], order[1], 2);
+    measure_latency(bench.stack_header(labels, 3, interfaces[0]), 1'b1, latency);
+    labels = '0;
+    labels[1] = 20'd2;
+    measure_latency(bench.stack_header(labels, 1, interfaces[0]), 1'b1, latency);
+    labels[0] = bench.find_label(tables[0], -1, -1);
+    measure_latency(bench.stack_header(labels, 0, interfaces[0]), 1'b1, latency);
+
+    // Sustained random four-label stacks
+    model.clear_bank_lookups();
+    first_id = -1;
+    for (int n = 0; n < PACKETS; n++) begin
+      table_choice = $urandom_range(1);
+      for (int i = 0; i < 4; i++) begin
+        if ($urandom_range(99) < 85) begin
+          labels[i] = bench.pool_pick(tables[table_choice], -1).label;
+        end else begin
+          labels[i] = 20'($urandom_range(20'hFFFFF, 16));
+        end
+      end
+      id = bench.send_stack(labels, 3, interfaces[table_choice]);
+      if (first_id < 0) begin
+        first_id = id;
+      end
+      last_id = id;
+    end
+    wait_idle();
+
+    window = bench.accept_cycle[last_id] - bench.accept_cycle[first_id];
+    cycles_per_packet = real'(window) / real'(PACKETS - 1);
+    min_latency = bank_latency[0];
+    max_latency = bank_latency[0];
+    for (int b = 1; b < NUM_BANKS; b++) begin
+      min_latency = (bank_latency[b] < min_latency) ? bank_latency[b] : min_latency;
+      max_latency = (bank_latency[b] > max_latency) ? bank_latency[b] : max_latency;
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      $display("bank %0d: latency %0d cycles, single lookups at %0.2f cycles a packet, %0.3f workload lookups a cycle",
+               b, bank_latency[b], bank_rate[b], real'(model.bank_lookups[b]) / real'(window));
+    end
+    $display("workload: %0d packets in %0d cycles", PACKETS, window);
+    $display("FIGURE cycles_per_packet %0.3f", cycles_per_packet);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    $display("FIGURE latency_spread_cycles %0d", max_latency - min_latency);
+    $display("FIGURE workload_start_ns %0.3f", edge_ns(bench.accept_cycle[first_id]));
+    $display("FIGURE workload_end_ns %0.3f", edge_ns(bench.accept_cycle[last_id]));
+  endtask
+
+  // Three and four lookups on one bank, back to back
+  task automatic run_conflicts();
+    bit [15:0] table_id;
+    bit [15:0] table_context;
+    bit [7:0] interface_index;
+    bit [3:0][19:0] labels;
+    table_key_t same_bucket [4];
+    int latency;
+    int offset;
+    int other;
+    int first;
+    int second;
+
+    table_id = 16'h3C3C;
+    table_context = 16'h5A5A;
+    while (key_bank({table_context ^ table_id, 20'h0}) == 0) begin
+      table_context++;
+    end
+    interface_index = 8'h33;
+    bench.map_interface(interface_index, table_id);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      repeat (8) void'(bench.load_key(table_id, b, -1));
+    end
+    same_bucket[0] = bench.load_key(table_id, 0, -1);
+    for (int i = 1; i < 4; i++) begin
+      same_bucket[i] = bench.load_key(table_id, 0, same_bucket[0].bucket);
+    end
+    wait_idle();
+
+    // Alone on an empty pipeline: one issue cycle more for each lookup beyond two on a bank
+    for (int count = 1; count <= 4; count++) begin
+      labels = bench.bank_labels(table_id, 0, 1, count);
+      measure_latency(bench.stack_header(labels, 3, interface_index), 1'b1, latency);
+      $display("packet with %0d lookups on bank 0 and %0d on bank 1: result %0d cycles after the header", count,
+               4 - count, latency);
+    end
+
+    // Entries below an ordinary one use the interface's table, which decides whether three meet on a bank
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1C0C));
+    bench.map_interface(8'h5A, table_context);
+    bench.avoid_prefix = 12'hC0C;
+    // The hash is linear, so a label's banks in the two tables differ by a fixed offset
+    offset = key_bank({table_context ^ table_id, 20'h0});
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int same = 0; same < 2; same++) begin
+        labels[0] = 20'hC0C5A;
+        labels[1] = bench.find_label(table_context, b, -1);
+        labels[2] = bench.find_label(table_id, same ? b : b ^ offset, -1);
+        labels[3] = bench.find_label(table_id, same ? b : b ^ offset, -1);
+        measure_latency(bench.stack_header(labels, 3, interface_index), 1'b1, latency);
+      end
+    end
+    bench.avoid_prefix = -1;
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0));
+
+    // Patterns on every bank
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      other = (b + 1 + $urandom_range(NUM_BANKS - 2)) % NUM_BANKS;
+      void'(bench.send_stack(bench.bank_labels(table_id, b, other, 3), 3, interface_index));
+      void'(bench.send_stack(bench.bank_labels(table_id, b, other, 4), 3, interface_index));
+      labels = bench.bank_labels(table_id, b, other, 4);
+      void'(bench.send_stack(labels, 0, interface_index));
+      void'(bench.send_stack(bench.bank_labels(table_id, b, other, 2), 3, interface_index));
+      void'(bench.send_stack(bench.bank_labels(table_id, b, other, 4), 3, interface_index));
+      void'(bench.send_stack(bench.bank_labels(table_id, b, other, 3), 2, interface_index));
+      labels = bench.bank_labels(table_id, b, other, 4);
+      labels[$urandom_range(3)] = bench.find_label(table_id, b, -1);
+      void'(bench.send_stack(labels, 3, interface_index));
+      labels = bench.bank_labels(table_id, b, other, 4);
+      labels[1] = labels[0];
+      labels[2] = labels[0];
+      labels[3] = labels[0];
+      void'(bench.send_stack(labels, 3, interface_index));
+      labels = bench.bank_labels(table_id, b, other, 4);
+      labels[0] = 20'd0;
+      void'(bench.send_stack(labels, 3, interface_index));
+      void'(bench.send_stack(bench.bank_labels(table_id, b, other, 4), 3, interface_index));
+      void'(bench.send_stack(bench.bank_labels(table_id, b, other, 1), 0, interface_index));
+    end
+    for (int i = 0; i < 4; i++) begin
+      labels[i] = same_bucket[i].label;
+    end
+    void'(bench.send_stack(labels, 3, interface_index));
+    void'(bench.send_stack(labels, 3, interface_index));
+    void'(bench.send_stack(labels, 1, interface_index));
+    wait_idle();
+
+    // Stream on two banks at a time
+    for (int phase = 0; phase < 2; phase++) begin
+      res_ready_percent = (phase == 0) ? 100 : 70;
+      stat_ready_percent = (phase == 0) ? 100 : 80;
+      for (int n = 0; n < 300; n++) begin
+        first = $urandom_range(NUM_BANKS - 1);
+        second = (first + 1 + $urandom_range(NUM_BANKS - 2)) % NUM_BANKS;
+        for (int i = 0; i < 4; i++) begin
+          labels[i] = bench.pool_pick(table_id, $urandom_range(3) == 0 ? second : first).label;
+        end
+        void'(bench.send_stack(labels, $urandom_range(3), interface_index));
+      end
+      wait_idle();
+    end
+    res_ready_percent = 100;
+    stat_ready_percent = 100;
+  endtask
+
+  // One output port held low from an empty pipeline: exactly one queue of headers is taken
+  task automatic check_credits(bit stop_statistics, bit [7:0] interface_index, bit [15:0] table_id);
+    bit [3:0][19:0] labels;
+    int unsigned accepted_before;
+    int unsigned results_before;
+    int unsigned stats_before;
+    int unsigned accepted;
+    int unsigned delivered;
+    wait_idle();
+    if (stop_statistics) begin
+      stat_hold_low = 1'b1;
+    end else begin
+      res_hold_low = 1'b1;
+    end
+    wait_cycles(2);
+    accepted_before = headers_accepted;
+    results_before = results_received;
+    stats_before = stats_received;
+    repeat (40) begin
+      for (int i = 0; i < 4; i++) begin
+        labels[i] = bench.pool_pick(table_id, -1).label;
+      end
+      void'(bench.send_stack(labels, $urandom_range(3), interface_index));
+    end
+    wait_cycles(300);
+    accepted = headers_accepted - accepted_before;
+    delivered = stop_statistics ? results_received - results_before : stats_received - stats_before;
+    $display("%s held low: %0d headers taken, %0d records left on the other port",
+             stop_statistics ? "stat_ready" : "res_ready", accepted, delivered);
+    if (accepted != QUEUE_DEPTH) begin
+      fail($sformatf("%s held low: %0d headers taken, the queues hold %0d",
+                     stop_statistics ? "stat_ready" : "res_ready", accepted, QUEUE_DEPTH));
+    end
+    if (delivered != accepted) begin
+      fail($sformatf("%s held low: %0d of %0d records left on the other port",
+                     stop_statistics ? "stat_ready" : "res_ready", delivered, accepted));
+    end
+    stat_hold_low = 1'b0;
+    res_hold_low = 1'b0;
+    wait_idle();
+  endtask
+
+  // Random and long stalls of both outputs
+  task automatic run_backpressure();
+    bit [15:0] table_id;
+    bit [7:0] interface_index;
+    int length;
+
+    table_id = 16'h4B4B;
+    interface_index = 8'h44;
+    bench.map_interface(interface_index, table_id);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      repeat (8) void'(bench.load_key(table_id, b, -1));
+    end
+    wait_idle();
+
+    // Random ready on both ports
+    res_ready_percent = 50;
+    stat_ready_percent = 50;
+    header_gap_percent = 20;
+    repeat (400) void'(bench.send_random_item(interface_index, table_id, 10));
+    wait_idle();
+    res_ready_percent = 100;
+    stat_ready_percent = 100;
+    header_gap_percent = 0;
+
+    // Room for exactly one queue of headers
+    check_credits(1'b1, interface_index, table_id);
+    check_credits(1'b0, interface_index, table_id);
+
+    // Long stretches
+    repeat (1200) void'(bench.send_random_item(interface_index, table_id, 10));
+    for (int stretch = 0; stretch < 16; stretch++) begin
+      length = $urandom_range(400, 50);
+      case (stretch % 5)
+        0: res_hold_low = 1'b1;
+        1: stat_hold_low = 1'b1;
+        2: begin
+          res_hold_low = 1'b1;
+          stat_hold_low = 1'b1;
+        end
+        3: begin
+          res_ready_percent = 10;
+          stat_ready_percent = 90;
+        end
+        default: begin
+          res_ready_percent = 90;
+          stat_ready_percent = 10;
+        end
+      endcase
+      wait_cycles(length);
+      res_hold_low = 1'b0;
+      stat_hold_low = 1'b0;
+      res_ready_percent = 100;
+      stat_ready_percent = 100;
+      wait_cycles($urandom_range(30, 3));
+    end
+    wait_idle();
+  endtask
+
+  // Commands, registers, reads, and commands between lookups
+  task automatic run_config();
+    bit [15:0] table_id;
+    bit [15:0] table_other;
+    bit [7:0] interface_index;
+    bit [119:0] payload;
+    bit [119:0] payload_first;
+    bit [119:0] payload_second;
+    bit [19:0] label_first;
+    bit [19:0] label_second;
+    bit [3:0][19:0] labels;
+    table_key_t keys [NUM_BANKS];
+    table_key_t k;
+    int bank;
+    int way;
+    int bucket;
+    int copy;
+    int index;
+    int id;
+    int choice;
+    int bad_indices [5] = '{2, 3, 16, 128, 255};
+
+    table_id = 16'h6C6C;
+    table_other = 16'h7D7D;
+    interface_index = 8'h66;
+
+    // Registers
+    void'(bench.register_read(REGISTER_INFO));
+    void'(bench.register_read(REGISTER_CONTEXT));
+    repeat (4) begin
+      void'(bench.register_write(REGISTER_CONTEXT, $urandom));
+      void'(bench.register_read(REGISTER_CONTEXT));
+    end
+    void'(bench.register_write(REGISTER_INFO, $urandom));
+    void'(bench.register_read(REGISTER_INFO));
+    void'(bench.register_read(REGISTER_CONTEXT));
+    foreach (bad_indices[i]) begin
+      void'(bench.register_write(bad_indices[i], $urandom));
+      void'(bench.register_read(bad_indices[i]));
+    end
+    void'(bench.register_read(REGISTER_CONTEXT));
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0));
+
+    // Map entries
+    repeat (64) begin
+      copy = $urandom_range(3);
+      index = $urandom_range(255);
+      void'(bench.map_write(copy, index, $urandom));
+      void'(bench.map_read(copy, index));
+    end
+    repeat (16) void'(bench.map_read($urandom_range(3), $urandom_range(255)));
+    for (int c = 0; c < MAP_COPIES; c++) begin
+      void'(bench.map_write(c, 8'hA5, $urandom));
+    end
+    for (int c = 0; c < MAP_COPIES; c++) begin
+      void'(bench.map_read(c, 8'hA5));
+    end
+
+    // Words, both halves read back
+    repeat (48) begin
+      bank = $urandom_range(NUM_BANKS - 1);
+      way = $urandom_range(WAYS - 1);
+      bucket = $urandom_range(BUCKETS - 1);
+      payload = {$urandom, $urandom, $urandom, $urandom};
+      void'(bench.word_write(bank, way, bucket, payload));
+      void'(bench.word_read(0, bank, way, bucket));
+      void'(bench.word_read(1, bank, way, bucket));
+    end
+    repeat (16) begin
+      bank = $urandom_range(NUM_BANKS - 1);
+      way = $urandom_range(WAYS - 1);
+      bucket = $urandom_range(BUCKETS - 1);
+      payload = {$urandom, $urandom, $urandom, $urandom};
+      void'(bench.word_write_raw(bank, way, bucket, encode_word(payload)));
+      void'(bench.word_read(1, bank, way, bucket));
+      void'(bench.word_read(0, bank, way, bucket));
+    end
+    wait_idle();
+
+    // A word overwritten with one that clears bits, in way 3
+    bench.map_interface(interface_index, table_id);
+    label_first = bench.find_label(table_id, 3, -1);
+    bucket = key_bucket({table_id, label_first});
+    label_second = bench.find_label(table_id, 3, bucket);
+    payload_first = table_payload(1'b1, table_id, label_first, ACTION_SWAP_PUSH2, 20'hFFFFF, 20'hFFFFF, 20'hFFFFF,
+                                  16'hFFFF, 3'b111);
+    payload_second = table_payload(1'b1, table_id, label_second, ACTION_SWAP, 20'h00001, 20'h00000, 20'h00010,
+                                   16'h0001, 3'b000);
+    for (int w = 0; w < WAYS; w++) begin
+      void'(bench.word_write(3, w, bucket, 120'h0));
+    end
+    void'(bench.word_write(3, 3, bucket, payload_first));
+    labels = '0;
+    labels[0] = label_first;
+    bench.expect_fields(bench.send_stack(labels, 0, interface_index), ACTION_SWAP_PUSH2, 0, 1'b1);
+    void'(bench.word_read(0, 3, 3, bucket));
+    void'(bench.word_read(1, 3, 3, bucket));
+    void'(bench.word_write(3, 3, bucket, payload_second));
+    void'(bench.word_read(0, 3, 3, bucket));
+    void'(bench.word_read(1, 3, 3, bucket));
+    bench.expect_fields(bench.send_stack(labels, 0, interface_index), ACTION_DROP, 0, 1'b0);
+    labels[0] = label_second;
+    bench.expect_fields(bench.send_stack(labels, 0, interface_index), ACTION_SWAP, 0, 1'b1);
+    void'(bench.word_write_raw(3, 3, bucket, encode_word(payload_first)));
+    void'(bench.word_write_raw(3, 3, bucket, encode_word(payload_second & ~120'hFF)));
+    void'(bench.word_read(0, 3, 3, bucket));
+    void'(bench.word_read(1, 3, 3, bucket));
+    wait_idle();
+
+    // Opcodes 0 and 9 to 15 change nothing
+    void'(bench.map_write(2, 8'h77, $urandom));
+    void'(bench.map_write(0, 8'h00, $urandom));
+    void'(bench.word_write(5, 6, 8'h77, {$urandom, $urandom, $urandom, $urandom}));
+    void'(bench.word_write(0, 0, 8'h00, {$urandom, $urandom, $urandom, $urandom}));
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1ABC));
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      if (opcode >= 1 && opcode <= 8) continue;
+      void'(bench.command(4'(opcode), bench.word_address(-1, 5, 6, 8'h77), bench.random_data()));
+      void'(bench.command(4'(opcode), 24'h0, bench.random_data()));
+      void'(bench.command(4'(opcode), 24'h010000, bench.random_data()));
+    end
+    void'(bench.map_read(2, 8'h77));
+    void'(bench.map_read(0, 8'h00));
+    void'(bench.word_read(0, 5, 6, 8'h77));
+    void'(bench.word_read(1, 5, 6, 8'h77));
+    void'(bench.word_read(0, 0, 0, 8'h00));
+    void'(bench.word_read(1, 0, 0, 8'h00));
+    void'(bench.register_read(REGISTER_CONTEXT));
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0));
+
+    // With eight banks every bank number exists, so NO_BANK cannot be produced
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      void'(bench.counter_read(b, 1'b0));
+      void'(bench.counter_read(b, 1'b1));
+      void'(bench.counter_read(b, 1'b0));
+    end
+    wait_idle();
+
+    // Commands between lookups of the entries they change
+    bench.loader_reset();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      keys[b] = bench.load_key(table_id, b, -1);
+      void'(bench.load_payload(table_other, keys[b].label, bench.random_payload(table_other, keys[b].label)));
+      for (int c = 0; c < MAP_COPIES; c++) begin
+        if (keys[b].label[7:0] != interface_index) begin
+          void'(bench.map_write(c, keys[b].label[7:0], {1'b1, 15'h0, table_other}));
+        end
+      end
+    end
+    bench.map_interface(interface_index, table_id);
+    wait_idle();
+    repeat (500) begin
+      k = keys[$urandom_range(NUM_BANKS - 1)];
+      choice = $urandom_range(99);
+      if (choice < 35) begin
+        for (int i = 0; i < 4; i++) begin
+          labels[i] = keys[$urandom_range(NUM_BANKS - 1)].label;
+        end
+        if ($urandom_range(3) == 0) begin
+          labels[0] = 20'd0;
+        end
+        void'(bench.send_stack(labels, $urandom_range(4) - 1, interface_index));
+      end else if (choice < 48) begin
+        payload = bench.random_payload(table_id, k.label);
+        payload[119] = ($urandom_range(9) != 0);
+        void'(bench.word_write(k.bank, k.way, k.bucket, payload));
+      end else if (choice < 53) begin
+        void'(bench.word_write(k.bank, $urandom_range(WAYS - 1), k.bucket, bench.random_payload(table_id, k.label)));
+      end else if (choice < 66) begin
+        case ($urandom_range(2))
+          0: void'(bench.map_write($urandom_range(3), interface_index, {1'b1, 15'($urandom), table_id}));
+          1: void'(bench.map_write($urandom_range(3), interface_index, {1'b1, 15'($urandom), table_other}));
+          default: void'(bench.map_write($urandom_range(3), interface_index, {1'b0, 15'($urandom), table_id}));
+        endcase
+      end else if (choice < 76) begin
+        void'(bench.register_write(REGISTER_CONTEXT, {19'($urandom), 1'($urandom), k.label[19:8]}));
+      end else if (choice < 90) begin
+        void'(bench.word_read($urandom_range(1), k.bank, k.way, k.bucket));
+      end else if (choice < 95) begin
+        void'(bench.map_read($urandom_range(3), interface_index));
+      end else begin
+        void'(bench.register_read(REGISTER_CONTEXT));
+      end
+    end
+    wait_idle();
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0));
+  endtask
+
+  // Correctable errors in way 3 of every bucket of bank 2, then overwritten while the scrubber repairs them
+  task automatic cancel_sweep(bit descending);
+    int order [BUCKETS];
+    int swap_with;
+    int saved;
+    int start;
+    int bucket;
+    bit [127:0] word;
+    int flip;
+    for (int i = 0; i < BUCKETS; i++) begin
+      order[i] = i;
+    end
+    for (int i = BUCKETS - 1; i > 0; i--) begin
+      swap_with = $urandom_range(i);
+      saved = order[i];
+      order[i] = order[swap_with];
+      order[swap_with] = saved;
+    end
+    for (int i = 0; i < BUCKETS; i++) begin
+      word = encode_word(bench.random_payload(16'hCA5E, 20'($urandom)));
+      flip = $urandom_range(127);
+      word[flip] = ~word[flip];
+      void'(bench.word_write_raw(2, 3, order[i], word));
+    end
+    start = $urandom_range(BUCKETS - 1);
+    for (int i = 0; i < BUCKETS; i++) begin
+      bucket = descending ? (start - i) & 8'hFF : (start + i) & 8'hFF;
+      void'(bench.word_write(2, 3, bucket, bench.random_payload(16'hBEEF, 20'($urandom))));
+    end
+    for (int i = 0; i < BUCKETS; i++) begin
+      void'(bench.word_read(1, 2, 3, i));
+    end
+    wait_idle();
+  endtask
+
+  // Planted errors, duplicates, scrubbing and the error counters
+  task automatic run_errors();
+    bit [15:0] table_id;
+    bit [7:0] interface_index;
+    table_key_t single [$];
+    table_key_t double [$];
+    table_key_t k;
+    table_key_t record_key;
+    bit [19:0] label;
+    bit [19:0] label_other;
+    bit [119:0] payload;
+    bit [127:0] word;
+    int bucket;
+    int corrected_words [NUM_BANKS];
+    int uncorrectable_words [NUM_BANKS];
+    int first_read [NUM_BANKS];
+    int second_read [NUM_BANKS];
+    int id_clear;
+    int id_after;
+    int id_later;
+    int id;
+    bit [127:0] reply;
+    bit [127:0] reply_after;
+    int flip;
+
+    table_id = 16'h5E5E;
+    interface_index = 8'h55;
+    for (int i = 0; i < BUCKETS; i++) begin
+      bench.loader_ways[2][i][3] = 1'b1;
+    end
+    bench.map_interface(interface_index, table_id);
+    wait_idle();
+
+    // Single-bit errors in matching words
+    for (int n = 0; n < 16; n++) begin
+      k = bench.plant_key(table_id, n % NUM_BANKS, 1);
+      single.push_back(k);
+      void'(bench.send_lookup(k.label, interface_index));
+      void'(bench.word_read(0, k.bank, k.way, k.bucket));
+      void'(bench.word_read(1, k.bank, k.way, k.bucket));
+    end
+
+    // Double-bit errors: one word in bank 6, two in banks 0 and 1
+    record_key = bench.plant_key(table_id, 6, 2);
+    double.push_back(record_key);
+    for (int n = 0; n < 4; n++) begin
+      double.push_back(bench.plant_key(table_id, n / 2, 2));
+    end
+    foreach (double[i]) begin
+      void'(bench.send_lookup(double[i].label, interface_index));
+      void'(bench.word_read(0, double[i].bank, double[i].way, double[i].bucket));
+      void'(bench.word_read(1, double[i].bank, double[i].way, double[i].bucket));
+    end
+
+    // A double-bit error in way 2 and the same key intact in way 6
+    label = bench.fresh_bucket_label(table_id, 0);
+    bucket = key_bucket({table_id, label});
+    bench.loader_ways[0][bucket] = 8'hFF;
+    word = encode_word(bench.random_payload(table_id, label)) ^ (128'h3 << $urandom_range(100));
+    void'(bench.word_write_raw(0, 2, bucket, word));
+    payload = bench.random_payload(table_id, label);
+    void'(bench.word_write(0, 6, bucket, payload));
+    bench.expect_fields(bench.send_lookup(label, interface_index), payload[79:76], 0, 1'b1);
+
+    // The same key in ways 2 and 5 and a single-bit error in way 6
+    label = bench.fresh_bucket_label(table_id, 4);
+    bucket = key_bucket({table_id, label});
+    bench.loader_ways[4][bucket] = 8'hFF;
+    payload = bench.random_payload(table_id, label);
+    void'(bench.word_write(4, 2, bucket, payload));
+    void'(bench.word_write(4, 5, bucket, bench.random_payload(table_id, label)));
+    label_other = bench.find_label(table_id, 4, bucket);
+    word = encode_word(bench.random_payload(table_id, label_other));
+    flip = $urandom_range(127);
+    word[flip] = ~word[flip];
+    void'(bench.word_write_raw(4, 6, bucket, word));
+    bench.expect_fields(bench.send_lookup(label, interface_index), payload[79:76], 0, 1'b1);
+    void'(bench.send_lookup(label_other, interface_index));
+
+    // Two uncorrectable ways in the one such bucket of bank 7: the higher way is recorded
+    label = bench.fresh_bucket_label(table_id, 7);
+    bucket = key_bucket({table_id, label});
+    bench.loader_ways[7][bucket] = 8'hFF;
+    for (int n = 0; n < 2; n++) begin
+      word = encode_word(bench.random_payload(table_id, label));
+      word[3 + 40 * n] = ~word[3 + 40 * n];
+      word[100 - 20 * n] = ~word[100 - 20 * n];
+      void'(bench.word_write_raw(7, 1 + 4 * n, bucket, word));
+    end
+    void'(bench.send_lookup(label, interface_index));
+
+    // The same key in ways 0, 1 and 4, with a double-bit error in way 0
+    label = bench.fresh_bucket_label(table_id, 5);
+    bucket = key_bucket({table_id, label});
+    bench.loader_ways[5][bucket] = 8'hFF;
+    word = encode_word(bench.random_payload(table_id, label));
+    word[5] = ~word[5];
+    word[90] = ~word[90];
+    void'(bench.word_write_raw(5, 0, bucket, word));
+    payload = bench.random_payload(table_id, label);
+    void'(bench.word_write(5, 1, bucket, payload));
+    void'(bench.word_write(5, 4, bucket, bench.random_payload(table_id, label)));
+    bench.expect_fields(bench.send_lookup(label, interface_index), payload[79:76], 0, 1'b1);
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      corrected_words[b] = model.error_words(b, 1'b0);
+      uncorrectable_words[b] = model.error_words(b, 1'b1);
+    end
+
+    // Idle: the scrubber repairs every single-bit error
+    wait_cycles(2 * SCRUB_PASS_CYCLES + 512);
+    model.assume_scrubbed();
+    foreach (single[i]) begin
+      void'(bench.send_lookup(single[i].label, interface_index));
+      void'(bench.word_read(1, single[i].bank, single[i].way, single[i].bucket));
+    end
+    void'(bench.send_lookup(label_other, interface_index));
+    wait_idle();
+
+    // Counters, one idle pass apart
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      first_read[b] = bench.counter_read(b, 1'b0);
+    end
+    wait_idle();
+    wait_cycles(SCRUB_PASS_CYCLES + 512);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      second_read[b] = bench.counter_read(b, 1'b0);
+    end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bench.check_counter_growth(b, bench.replies[first_read[b]], bench.replies[second_read[b]],
+                           bench.accept_cycle[second_read[b]] - bench.accept_cycle[first_read[b]], corrected_words[b],
+                           uncorrectable_words[b]);
+    end
+
+    // Clear, then the one uncorrectable word of bank 6 is found again
+    id_clear = bench.counter_read(6, 1'b1);
+    id_after = bench.counter_read(6, 1'b0);
+    wait_idle();
+    reply = bench.replies[id_clear];
+    reply_after = bench.replies[id_after];
+    if (bench.uncorrectable_count(reply) < bench.uncorrectable_count(bench.replies[second_read[6]])) begin
+      fail($sformatf("bank 6: uncorrectable count fell from %0d to %0d without a clear",
+                     bench.uncorrectable_count(bench.replies[second_read[6]]), bench.uncorrectable_count(reply)));
+    end
+    if (reply[REPLY_DATA + 32 +: 12] != {1'b1, record_key.way, record_key.bucket}) begin
+      fail($sformatf("bank 6: last uncorrectable word given as bucket %0d way %0d (recorded %b), planted in bucket %0d way %0d",
+                     reply[REPLY_DATA + 32 +: 8], reply[REPLY_DATA + 40 +: 3], reply[REPLY_DATA + 43],
+                     record_key.bucket, record_key.way));
+    end
+    if (bench.uncorrectable_count(reply_after) > bench.accept_cycle[id_after] - bench.accept_cycle[id_clear] + 16) begin
+      fail($sformatf("bank 6: uncorrectable count %0d just after a clear", bench.uncorrectable_count(reply_after)));
+    end
+    if (bench.uncorrectable_count(reply_after) == 0 && reply_after[REPLY_DATA + 32 +: 12] != 12'h0) begin
+      fail($sformatf("bank 6: record %h left after a clear with no uncorrectable word found since",
+                     reply_after[REPLY_DATA + 32 +: 12]));
+    end
+    $display("bank 6: uncorrectable count %0d at the clear, %0d just after it", bench.uncorrectable_count(reply),
+             bench.uncorrectable_count(reply_after));
+    wait_cycles(SCRUB_PASS_CYCLES + 512);
+    id_later = bench.counter_read(6, 1'b0);
+    id = bench.counter_read(6, 1'b0);
+    wait_idle();
+    for (int n = 0; n < 2; n++) begin
+      reply = bench.replies[n == 0 ? id_later : id];
+      if (bench.uncorrectable_count(reply) < 1 || reply[REPLY_DATA + 32 +: 12] != {1'b1, record_key.way, record_key.bucket}) begin
+        fail($sformatf("bank 6: a pass after the clear, count %0d and record bucket %0d way %0d (recorded %b)",
+                       bench.uncorrectable_count(reply), reply[REPLY_DATA + 32 +: 8], reply[REPLY_DATA + 40 +: 3],
+                       reply[REPLY_DATA + 43]));
+      end
+    end
+
+    // A write lands between the scrub read of a bucket and its write-back
+    for (int spacing = 3; spacing <= 4; spacing++) begin
+      header_spacing = spacing;
+      bucket = $urandom_range(BUCKETS - 1);
+      repeat (500) begin
+        word = encode_word(bench.random_payload(16'hCA5E, 20'($urandom)));
+        flip = $urandom_range(127);
+        word[flip] = ~word[flip];
+        void'(bench.word_write_raw(2, 3, bucket, word));
+        void'(bench.word_write(2, 3, bucket, bench.random_payload(16'hBEEF, 20'($urandom))));
+        void'(bench.word_read(1, 2, 3, bucket));
+      end
+      wait_idle();
+    end
+    header_spacing = 0;
+
+    // Command writes against scrub write-backs
+    cancel_sweep(1'b0);
+    cancel_sweep(1'b1);
+    wait_cycles(SCRUB_PASS_CYCLES + 512);
+    for (int i = 0; i < BUCKETS; i++) begin
+      void'(bench.word_read(1, 2, 3, i));
+    end
+    wait_idle();
+  endtask
+
+  // Uncorrectable count of a bank full of double-bit errors saturates
+  task automatic run_saturation();
+    localparam int BANK = 4;
+    bit [127:0] word;
+    bit [127:0] reply;
+    bit [127:0] reply_after;
+    int unsigned previous;
+    int unsigned previous_cycle;
+    int unsigned count;
+    int unsigned start;
+    int saturated_reads;
+    int id;
+    int id_clear;
+    int id_after;
+    int first_bit;
+
+    cycle_limit = 1200000;
+    bench.map_interface(8'h77, 16'h7777);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (b != BANK) begin
+        repeat (4) void'(bench.load_key(16'h7777, b, -1));
+      end
+    end
+    wait_idle();
+
+    start = cycle;
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        word = encode_word(bench.random_payload(16'h7777, 20'($urandom)));
+        first_bit = $urandom_range(126);
+        word[first_bit] = ~word[first_bit];
+        word[first_bit + 1] = ~word[first_bit + 1];
+        void'(bench.word_write_raw(BANK, way, bucket, word));
+      end
+    end
+    repeat (8) void'(bench.send_lookup(bench.find_label(16'h7777, BANK, -1), 8'h77));
+    repeat (8) void'(bench.send_lookup(bench.pool_pick(16'h7777, -1).label, 8'h77));
+    wait_idle();
+
+    previous = 0;
+    previous_cycle = start;
+    saturated_reads = 0;
+    while (saturated_reads < 3) begin
+      id = bench.counter_read(BANK, 1'b0);
+      wait_reply(id, reply);
+      count = bench.uncorrectable_count(reply);
+      if (count < previous) begin
+        fail($sformatf("uncorrectable count fell from %0d to %0d", previous, count));
+      end
+      if (count - previous > WAYS * (bench.accept_cycle[id] - previous_cycle + 16)) begin
+        fail($sformatf("uncorrectable count grew from %0d to %0d in %0d cycles", previous, count,
+                       bench.accept_cycle[id] - previous_cycle));
+      end
+      if (count > 0 && reply[REPLY_DATA + 40 +: 4] != 4'hF) begin
+        fail($sformatf("uncorrectable count %0d with record %h; every way is uncorrectable, so way 7 is recorded",
+                       count, reply[REPLY_DATA + 32 +: 12]));
+      end
+      if (count == 16'hFFFF) begin
+        saturated_reads++;
+      end
+      if (cycle - start > 32 * SCRUB_PASS_CYCLES + 8192) begin
+        fail($sformatf("uncorrectable count %0d, not saturated %0d cycles after 2048 such words were planted", count,
+                       cycle - start));
+        break;
+      end
+      previous = count;
+      previous_cycle = bench.accept_cycle[id];
+      wait_cycles(saturated_reads > 0 ? 256 : 1024);
+    end
+    $display("uncorrectable count of bank %0d read as 0xFFFF three times, %0d cycles after planting began", BANK,
+             cycle - start);
+
+    id_clear = bench.counter_read(BANK, 1'b1);
+    id_after = bench.counter_read(BANK, 1'b0);
+    wait_idle();
+    reply = bench.replies[id_clear];
+    reply_after = bench.replies[id_after];
+    if (bench.uncorrectable_count(reply) != 16'hFFFF) begin
+      fail($sformatf("clearing read gave %0d, not the saturated count", bench.uncorrectable_count(reply)));
+    end
+    count = bench.uncorrectable_count(reply_after);
+    if (count > WAYS * (bench.accept_cycle[id_after] - bench.accept_cycle[id_clear] + 16)) begin
+      fail($sformatf("uncorrectable count %0d just after the clear", count));
+    end
+    if ((count == 0) != (reply_after[REPLY_DATA + 32 +: 12] == 12'h0) || (count > 0 && !reply_after[REPLY_DATA + 43])) begin
+      fail($sformatf("after the clear, count %0d with record %h", count, reply_after[REPLY_DATA + 32 +: 12]));
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      void'(bench.counter_read(b, 1'b0));
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_classes();
+    bit [15:0] table_interface;
+    bit [15:0] table_context5;
+    bit [15:0] table_context42;
+    bit [7:0] interface_index;
+    bit [7:0] interfaces [7];
+    bit [3:0][19:0] labels;
+    bit [31:0] entries [4];
+    int latency;
+    int id;
+    int choice;
+
+    table_interface = 16'h0101;
+    table_context5 = 16'h0505;
+    table_context42 = 16'h4242;
+    interface_index = 8'h07;
+    interfaces = '{8'h07, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h05, 8'h42};
+
+    // Maps: the interface, contexts 0x05 and 0x42, and the platform space
+    bench.map_interface(interface_index, table_interface);
+    bench.map_interface(8'h05, table_context5);
+    bench.map_interface(8'h42, table_context42);
+    void'(bench.map_write(0, 8'h09, {1'b1, 15'($urandom), table_interface}));
+    for (int c = 1; c < MAP_COPIES; c++) begin
+      void'(bench.map_write(c, 8'h09, {1'b0, 15'($urandom), table_interface}));
+    end
+    bench.map_interface(8'h0A, 16'h0000);
+    for (int c = 0; c < MAP_COPIES; c++) begin
+      void'(bench.map_write(c, 8'h0C, {1'b0, 15'($urandom), 16'h0000}));
+    end
+
+    // Words
+    void'(bench.load_payload(table_interface, 20'd3000, table_payload(1'b1, table_interface, 20'd3000, ACTION_SWAP,
+                                                                20'd3001, 20'd0, 20'd0, 16'h0030, 3'd0)));
+    void'(bench.load_payload(table_context5, 20'd3000, table_payload(1'b1, table_context5, 20'd3000, 4'd5, 20'd3005,
+                                                               20'd0, 20'd0, 16'h0035, 3'd0)));
+    void'(bench.load_payload(table_context42, 20'd5000, table_payload(1'b1, table_context42, 20'd5000, ACTION_SWAP_PUSH1,
+                                                                20'd5042, 20'd5043, 20'd0, 16'h0542, 3'd0)));
+    void'(bench.load_payload(table_interface, 20'd5000, table_payload(1'b1, table_interface, 20'd5000, ACTION_SWAP_PUSH2,
+                                                                20'd5001, 20'd5002, 20'd5003, 16'h0050, 3'd0)));
+    void'(bench.load_payload(table_interface, 20'd6000, table_payload(1'b1, table_interface, 20'd6000, ACTION_TTL_EXPIRED,
+                                                                20'd6001, 20'd0, 20'd0, 16'h0060, 3'd0)));
+    void'(bench.load_payload(table_interface, 20'd6001, table_payload(1'b1, table_interface, 20'd6001, ACTION_DROP,
+                                                                20'd6002, 20'd0, 20'd0, 16'h0061, 3'd0)));
+    void'(bench.load_payload(table_interface, 20'd6002, table_payload(1'b1, table_interface, 20'd6002,
+                                                                ACTION_STACK_EXCEPTION, 20'd6003, 20'd0, 20'd0,
+                                                                16'h0062, 3'd0)));
+    void'(bench.load_payload(16'h0000, 20'd4000, table_payload(1'b1, 16'h0000, 20'd4000, ACTION_POP, 20'd0, 20'd0, 20'd0,
+                                                         16'h0040, 3'd0)));
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      repeat (4) void'(bench.load_key(table_interface, b, -1));
+      repeat (2) void'(bench.load_key(table_context5, b, -1));
+      repeat (2) void'(bench.load_key(table_context42, b, -1));
+    end
+    wait_idle();
+
+    // The review's stacks
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1ABC));
+    id = bench.send_packet(bench.entry(20'd7, 1'b0), bench.entry(20'hABC05, 1'b0), bench.entry(20'd3000, 1'b1), $urandom, interface_index);
+    bench.expect_fields(id, ACTION_SWAP, 2, 1'b1);
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_100F));
+    id = bench.send_packet(bench.entry(20'h00F42, 1'b0), bench.entry(20'd7, 1'b0), bench.entry(20'h12345, 1'b0), bench.entry(20'd5000, 1'b1),
+                     interface_index);
+    bench.expect_fields(id, ACTION_SWAP_PUSH1, 3, 1'b1);
+
+    // Entropy labels equal to context labels
+    id = bench.send_packet(bench.entry(20'd7, 1'b0), bench.entry(20'h00F05, 1'b0), bench.entry(20'd5000, 1'b1), $urandom, interface_index);
+    bench.expect_fields(id, ACTION_SWAP_PUSH2, 2, 1'b1);
+    id = bench.send_packet(bench.entry(20'd7, 1'b0), bench.entry(20'h00F42, 1'b0), bench.entry(20'h00F05, 1'b0), bench.entry(20'd5000, 1'b1),
+                     interface_index);
+    bench.expect_fields(id, ACTION_DROP, 3, 1'b0);
+    id = bench.send_packet(bench.entry(20'h00F42, 1'b0), bench.entry(20'd7, 1'b0), bench.entry(20'h00F05, 1'b0), bench.entry(20'd5000, 1'b1),
+                     interface_index);
+    bench.expect_fields(id, ACTION_SWAP_PUSH1, 3, 1'b1);
+
+    // Context labels
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1ABC));
+    labels = '0;
+    labels[0] = 20'hABC05;
+    labels[1] = 20'd3000;
+    bench.expect_fields(bench.send_stack(labels, 1, interface_index), 4'd5, 1, 1'b1);
+    labels[1] = 20'hABC42;
+    labels[2] = 20'd5000;
+    bench.expect_fields(bench.send_stack(labels, 2, interface_index), ACTION_SWAP_PUSH1, 2, 1'b1);
+    labels[0] = 20'hABC42;
+    labels[1] = 20'd3000;
+    bench.expect_fields(bench.send_stack(labels, 1, interface_index), ACTION_DROP, 1, 1'b0);
+    labels[1] = 20'd5000;
+    labels[2] = 20'd3000;
+    bench.expect_fields(bench.send_stack(labels, 2, interface_index), ACTION_SWAP_PUSH1, 1, 1'b1);
+    labels = {20'h55555, 20'd7, 20'd0, 20'hABC05};
+    bench.expect_fields(bench.send_stack(labels, -1, interface_index), ACTION_STACK_EXCEPTION, 4, 1'b0);
+    labels = '0;
+    labels[0] = 20'hABC99;
+    labels[1] = 20'd3000;
+    bench.expect_fields(bench.send_stack(labels, 1, interface_index), ACTION_DROP, 1, 1'b0);
+
+    // CONTEXT written between packets that use it
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_0ABC));
+    labels = '0;
+    labels[0] = 20'hABC05;
+    labels[1] = 20'd3000;
+    bench.expect_fields(bench.send_stack(labels, 1, interface_index), ACTION_DROP, 0, 1'b0);
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1ABC));
+    bench.expect_fields(bench.send_stack(labels, 1, interface_index), 4'd5, 1, 1'b1);
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1123));
+    bench.expect_fields(bench.send_stack(labels, 1, interface_index), ACTION_DROP, 0, 1'b0);
+    void'(bench.register_write(REGISTER_CONTEXT, 32'hFFFF_FABC));
+    bench.expect_fields(bench.send_stack(labels, 1, interface_index), 4'd5, 1, 1'b1);
+
+    // Prefix zero: labels below 256 other than 0, 2 and 7 are context labels
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1000));
+    labels = '0;
+    labels[0] = 20'd5;
+    labels[1] = 20'd3000;
+    bench.expect_fields(bench.send_stack(labels, 1, interface_index), 4'd5, 1, 1'b1);
+    labels[0] = 20'd0;
+    bench.expect_fields(bench.send_stack(labels, 1, interface_index), ACTION_SWAP, 1, 1'b1);
+    labels = '0;
+    labels[0] = 20'd7;
+    labels[1] = 20'd5;
+    labels[2] = 20'd3000;
+    bench.expect_fields(bench.send_stack(labels, 2, interface_index), ACTION_SWAP, 2, 1'b1);
+    labels[0] = 20'h42;
+    labels[1] = 20'h05;
+    bench.expect_fields(bench.send_stack(labels, 2, interface_index), 4'd5, 2, 1'b1);
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0));
+
+    // Explicit null and entropy labels
+    labels = '0;
+    labels[1] = 20'd3000;
+    bench.expect_fields(bench.send_stack(labels, 1, interface_index), ACTION_SWAP, 1, 1'b1);
+    labels = {20'd3000, 20'd2, 20'd0, 20'd2};
+    bench.expect_fields(bench.send_stack(labels, 3, interface_index), ACTION_SWAP, 3, 1'b1);
+    labels = '0;
+    bench.expect_fields(bench.send_stack(labels, 0, interface_index), ACTION_PAYLOAD, 1, 1'b0);
+    labels = {20'd2, 20'd0, 20'd2, 20'd0};
+    bench.expect_fields(bench.send_stack(labels, -1, interface_index), ACTION_STACK_EXCEPTION, 4, 1'b0);
+    labels = {20'h44444, 20'd7, 20'h33333, 20'd7};
+    bench.expect_fields(bench.send_stack(labels, -1, interface_index), ACTION_STACK_EXCEPTION, 4, 1'b0);
+    labels = {20'd7, 20'd7, 20'd7, 20'd7};
+    bench.expect_fields(bench.send_stack(labels, -1, interface_index), ACTION_STACK_EXCEPTION, 4, 1'b0);
+    bench.expect_fields(bench.send_stack(labels, 0, interface_index), ACTION_PAYLOAD, 1, 1'b0);
+    labels = {20'd0, 20'd0, 20'h33333, 20'd7};
+    bench.expect_fields(bench.send_stack(labels, 1, interface_index), ACTION_PAYLOAD, 2, 1'b0);
+    labels = {20'd0, 20'd3000, 20'd7, 20'd7};
+    bench.expect_fields(bench.send_stack(labels, 2, interface_index), ACTION_PAYLOAD, 3, 1'b0);
+    labels = {20'd7, 20'd0, 20'd7, 20'd3000};
+    bench.expect_fields(bench.send_stack(labels, -1, interface_index), ACTION_SWAP, 0, 1'b1);
+    labels = {20'd5000, 20'h12345, 20'd7, 20'd0};
+    bench.expect_fields(bench.send_stack(labels, 3, interface_index), ACTION_SWAP_PUSH2, 3, 1'b1);
+
+    // Actions 0 and 13 to 15 stored in the table are passed as stored
+    labels = '0;
+    labels[0] = 20'd6000;
+    bench.expect_fields(bench.send_stack(labels, 0, interface_index), ACTION_TTL_EXPIRED, 0, 1'b1);
+    labels[0] = 20'd6001;
+    bench.expect_fields(bench.send_stack(labels, 0, interface_index), ACTION_DROP, 0, 1'b1);
+    labels[0] = 20'd6002;
+    bench.expect_fields(bench.send_stack(labels, 0, interface_index), ACTION_STACK_EXCEPTION, 0, 1'b1);
+
+    // TTL of the top entry
+    for (int ttl = 0; ttl < 4; ttl++) begin
+      id = bench.send_packet(bench.entry_with_ttl(20'd3000, 1'b1, 8'(ttl)), $urandom, $urandom, $urandom, interface_index);
+      bench.expect_fields(id, ttl < 2 ? ACTION_TTL_EXPIRED : ACTION_SWAP, 0, ttl >= 2);
+      id = bench.send_packet(bench.entry_with_ttl(20'd0, 1'b0, 8'(ttl)), bench.entry(20'd3000, 1'b1), $urandom, $urandom,
+                       interface_index);
+      bench.expect_fields(id, ttl < 2 ? ACTION_TTL_EXPIRED : ACTION_SWAP, 1, ttl >= 2);
+      id = bench.send_packet(bench.entry_with_ttl(20'd0, 1'b1, 8'(ttl)), $urandom, $urandom, $urandom, interface_index);
+      bench.expect_fields(id, ttl < 2 ? ACTION_TTL_EXPIRED : ACTION_PAYLOAD, 1, 1'b0);
+    end
+    id = bench.send_packet(bench.entry_with_ttl(20'd3000, 1'b0, 8'd1), bench.entry(20'd0, 1'b0), bench.entry(20'd2, 1'b0),
+                     bench.entry(20'd5000, 1'b1), interface_index);
+    bench.expect_fields(id, ACTION_TTL_EXPIRED, 0, 1'b0);
+    id = bench.send_packet(bench.entry_with_ttl(20'd3000, 1'b1, 8'd255), $urandom, $urandom, $urandom, interface_index);
+    bench.expect_fields(id, ACTION_SWAP, 0, 1'b1);
+
+    // Short stacks, with random entries below the bottom
+    for (int bottom = 0; bottom < 4; bottom++) begin
+      for (int i = 0; i < 4; i++) begin
+        labels[i] = (i < bottom) ? 20'd0 : 20'd3000;
+      end
+      bench.expect_fields(bench.send_stack(labels, bottom, interface_index), ACTION_SWAP, bottom, 1'b1);
+      for (int i = 0; i < 4; i++) begin
+        labels[i] = (i < bottom) ? 20'd2 : 20'd7;
+      end
+      bench.expect_fields(bench.send_stack(labels, bottom, interface_index), ACTION_PAYLOAD, bottom + 1, 1'b0);
+      for (int i = 0; i < 4; i++) begin
+        labels[i] = bench.pool_pick(table_interface, -1).label;
+      end
+      void'(bench.send_stack(labels, bottom, interface_index));
+    end
+
+    // Invalid map entries and the platform space
+    labels = '0;
+    labels[1] = 20'd3000;
+    bench.expect_fields(bench.send_stack(labels, 1, 8'h09), ACTION_DROP, 1, 1'b0);
+    labels[0] = 20'd3000;
+    bench.expect_fields(bench.send_stack(labels, 1, 8'h09), ACTION_SWAP, 0, 1'b1);
+    labels = '0;
+    labels[0] = 20'd4000;
+    bench.expect_fields(bench.send_stack(labels, 0, 8'h0A), ACTION_POP, 0, 1'b1);
+    bench.expect_fields(bench.send_stack(labels, 0, 8'h0B), ACTION_DROP, 0, 1'b0);
+    bench.expect_fields(bench.send_stack(labels, 0, 8'h0C), ACTION_DROP, 0, 1'b0);
+    labels[0] = 20'd3000;
+    bench.expect_fields(bench.send_stack(labels, 0, 8'h0A), ACTION_DROP, 0, 1'b0);
+    wait_idle();
+
+    // Latency of headers without a lookup
+    labels = '0;
+    measure_latency(bench.stack_header(labels, 0, interface_index), 1'b1, latency);
+    labels[0] = 20'd3000;
+    measure_latency(bench.stack_header(labels, 0, 8'h0B), 1'b1, latency);
+    measure_latency(packet_header(bench.entry_with_ttl(20'd3000, 1'b1, 8'd0), $urandom, $urandom, $urandom,
+                                  interface_index, 16'($urandom), bench.next_tag(), 7'h0), 1'b1, latency);
+
+    // Random stacks of every class, with CONTEXT and map writes among them
+    repeat (700) begin
+      choice = $urandom_range(99);
+      if (choice < 88) begin
+        void'(bench.send_class_stack(interfaces[$urandom_range(6)], table_interface));
+      end else if (choice < 93) begin
+        case ($urandom_range(3))
+          0: void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1ABC));
+          1: void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_100F));
+          2: void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1000));
+          default: void'(bench.register_write(REGISTER_CONTEXT, 32'($urandom) & ~32'h1000));
+        endcase
+      end else begin
+        void'(bench.map_write($urandom_range(3), $urandom_range(1) ? 8'h05 : 8'($urandom),
+                        {1'($urandom), 15'($urandom), $urandom_range(1) ? table_context5 : table_interface}));
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Packet data bus with gaps, bursts and long idles
+  task automatic run_throughbus();
+    bit [15:0] table_id;
+    bit [7:0] interface_index;
+    int burst;
+
+    table_id = 16'h0B0B;
+    interface_index = 8'h0B;
+    bench.map_interface(interface_index, table_id);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      repeat (4) void'(bench.load_key(table_id, b, -1));
+    end
+    wait_idle();
+
+    for (int gap = 1; gap <= 8; gap++) begin
+      repeat (4) begin
+        bus_script.push_back(1'b1);
+        repeat (gap) bus_script.push_back(1'b0);
+      end
+    end
+    bus_script.push_back(1'b1);
+    repeat (4) bus_script.push_back(1'b0);
+    bus_script.push_back(1'b1);
+    repeat (200) bus_script.push_back(1'b1);
+    repeat (60) begin
+      burst = $urandom_range(6, 1);
+      repeat (burst) bus_script.push_back(1'b1);
+      burst = $urandom_range(6, 1);
+      repeat (burst) bus_script.push_back(1'b0);
+    end
+    repeat (120) bus_script.push_back(1'b0);
+    bus_script.push_back(1'b1);
+    bus_script.push_back(1'b0);
+    bus_script.push_back(1'b0);
+    bus_script.push_back(1'b1);
+    repeat (30) bus_script.push_back(1'b0);
+
+    header_gap_percent = 30;
+    repeat (300) void'(bench.send_random_item(interface_index, table_id, 10));
+    while (bus_script.size() > 0) begin
+      @(posedge clk);
+    end
+    pkt_valid_percent = 30;
+    wait_cycles(400);
+    pkt_valid_percent = 85;
+    wait_cycles(400);
+    pkt_valid_percent = 50;
+    header_gap_percent = 0;
+    wait_idle();
+    if (bus_words_in - bus_words_out > 3) begin
+      fail($sformatf("through-bus: %0d words in, %0d out", bus_words_in, bus_words_out));
+    end
+    $display("through-bus: %0d words in, %0d out", bus_words_in, bus_words_out);
+  endtask
+
+  // Reset in mid-traffic, then a header in the first cycle of hdr_ready
+  task automatic reset_setup(bit [7:0] interface_index, bit [15:0] table_id);
+    bench.loader_reset();
+    bench.map_interface(interface_index, table_id);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      repeat (6) void'(bench.load_key(table_id, b, -1));
+    end
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1ABC));
+    void'(bench.plant_key(table_id, 1, 2));
+    void'(bench.plant_key(table_id, 3, 1));
+    wait_idle();
+  endtask
+
+  task automatic run_reset();
+    bit [15:0] table_id;
+    bit [7:0] interface_index;
+    table_key_t k;
+    int low_edges [5] = '{3, 1, 4, 20, 1};
+
+    table_id = 16'h2E2E;
+    interface_index = 8'h2E;
+    pkt_valid_percent = 90;
+    for (int round = 0; round < 5; round++) begin
+      reset_setup(interface_index, table_id);
+
+      // Traffic in flight
+      res_ready_percent = 60;
+      stat_ready_percent = 60;
+      header_gap_percent = 10;
+      res_hold_low = (round == 4);
+      repeat (300) void'(bench.send_random_item(interface_index, table_id, 15));
+      wait_cycles($urandom_range(90, 30));
+
+      bench.header_queue.delete();
+      apply_reset(low_edges[round]);
+      if (round == 2) begin
+        wait_cycles(100);
+        apply_reset(2);
+      end
+      res_hold_low = 1'b0;
+      res_ready_percent = 100;
+      stat_ready_percent = 100;
+      header_gap_percent = 0;
+
+      // Offered during the clear
+      k = bench.pool[0];
+      void'(bench.register_read(REGISTER_CONTEXT));
+      void'(bench.counter_read(1, 1'b0));
+      void'(bench.counter_read(3, 1'b0));
+      void'(bench.word_read(1, k.bank, k.way, k.bucket));
+      void'(bench.map_read(0, interface_index));
+      void'(bench.send_lookup(k.label, interface_index));
+      wait_clear();
+      $display("reset %0d: rst_n low for %0d edges, %0d header offered at edge R, hdr_ready rose %0d edges after rst_n",
+               round, low_edges[round], reset_edge_offered, clear_cycles);
+      if (!ready_edge_taken) begin
+        fail("the header offered through the clear was not taken at the first edge of hdr_ready");
+      end
+      wait_idle();
+
+      // Tables are clear: map the interface again, old keys miss
+      bench.map_interface(interface_index, table_id);
+      for (int i = 0; i < 16; i++) begin
+        void'(bench.send_lookup(bench.pool[i].label, interface_index));
+        void'(bench.word_read($urandom_range(1), bench.pool[i].bank, bench.pool[i].way, bench.pool[i].bucket));
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        void'(bench.counter_read(b, 1'b0));
+      end
+      wait_idle();
+    end
+    pkt_valid_percent = 50;
+  endtask
+
+  // Everything at once: packets of every class, commands, stalls and gaps
+  task automatic run_mixed();
+    bit [15:0] tables [2];
+    bit [7:0] interfaces [2];
+    table_key_t k;
+    bit [127:0] word;
+    int flip;
+    int choice;
+
+    tables[0] = 16'h3131;
+    tables[1] = 16'h3232;
+    interfaces[0] = 8'h31;
+    interfaces[1] = 8'h32;
+    bench.map_interface(interfaces[0], tables[0]);
+    bench.map_interface(interfaces[1], tables[1]);
+    bench.map_interface(8'h05, tables[1]);
+    bench.map_interface(8'h42, tables[0]);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      repeat (6) void'(bench.load_key(tables[0], b, -1));
+      repeat (6) void'(bench.load_key(tables[1], b, -1));
+    end
+    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1ABC));
+    wait_idle();
+
+    repeat (1600) begin
+      choice = $urandom_range(99);
+      k = bench.pool[$urandom_range(bench.pool.size() - 1)];
+      if (choice < 60) begin
+        void'(bench.send_class_stack(interfaces[k.table_id == tables[1]], k.table_id));
+      end else if (choice < 68) begin
+        void'(bench.word_write(k.bank, k.way, k.bucket, bench.random_payload(k.table_id, k.label)));
+      end else if (choice < 72) begin
+        word = encode_word(bench.random_payload(k.table_id, k.label));
+        flip = $urandom_range(127);
+        word[flip] = ~word[flip];
+        void'(bench.word_write_raw(k.bank, k.way, k.bucket, word));
+      end else if (choice < 74) begin
+        word = encode_word(bench.random_payload(k.table_id, k.label));
+        word[7] = ~word[7];
+        word[111] = ~word[111];
+        void'(bench.word_write_raw(k.bank, k.way, k.bucket, word));
+      end else if (choice < 80) begin
+        void'(bench.map_write($urandom_range(3), $urandom_range(1) ? interfaces[$urandom_range(1)] : 8'h05,
+                        {1'($urandom_range(7) != 0), 15'($urandom), tables[$urandom_range(1)]}));
+      end else if (choice < 83) begin
+        void'(bench.register_write($urandom_range(7) == 0 ? $urandom_range(255) : 0,
+                             $urandom_range(1) ? 32'h0000_1ABC : 32'($urandom)));
+      end else if (choice < 92) begin
+        void'(bench.word_read($urandom_range(1), k.bank, k.way, k.bucket));
+      end else if (choice < 95) begin
+        void'(bench.counter_read($urandom_range(NUM_BANKS - 1), $urandom_range(3) == 0));
+      end else if (choice < 98) begin
+        void'(bench.map_read($urandom_range(3), $urandom_range(255)));
+      end else begin
+        void'(bench.command(bench.bad_opcode(), 24'($urandom), bench.random_data()));
+      end
+    end
+
+    while (bench.header_queue.size() > 0) begin
+      res_ready_percent = $urandom_range(100, 20);
+      stat_ready_percent = $urandom_range(100, 20);
+      header_gap_percent = $urandom_range(40);
+      res_hold_low = ($urandom_range(5) == 0);
+      stat_hold_low = ($urandom_range(5) == 0);
+      pkt_valid_percent = $urandom_range(100);
+      wait_cycles($urandom_range(200, 50));
+    end
+    res_hold_low = 1'b0;
+    stat_hold_low = 1'b0;
+    header_gap_percent = 0;
+    wait_idle();
+  endtask
+
+  initial begin
+    int seed;
+    model = new();
+    bench = new(model);
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+
+    wait_clear();
+
+    case (test_name)
+      "workload": run_workload();
+      "conflicts": run_conflicts();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "errors": run_errors();
+      "saturation": run_saturation();
+      "classes": run_classes();
+      "throughbus": run_throughbus();
+      "reset": run_reset();
+      "mixed": run_mixed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    res_hold_low = 1'b0;
+    stat_hold_low = 1'b0;
+    res_ready_percent = 100;
+    stat_ready_percent = 100;
+    wait_idle();
+    bench.check_fields();
+    finish_bench();
+  end
+
+endmodule
