@@ -42,6 +42,7 @@
       "rtl/spine_bus_stage.sv",
       "rtl/mpls_lookup.sv",
       "tb/mpls_model_pkg.sv",
+      "tb/mpls_bench_pkg.sv",
       "tb/mpls_lookup_tb.sv"
     ],
     "inc": [],

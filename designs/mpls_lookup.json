@@ -42,6 +42,7 @@
     "top": "mpls_lookup_tb",
     "files": [
       "tb/mpls_model_pkg.sv",
+      "tb/mpls_bench_pkg.sv",
       "tb/mpls_lookup_tb.sv"
     ],
     "inc": [],

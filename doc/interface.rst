@@ -465,10 +465,11 @@ Reset
 -----
 
 ``rst_n`` is registered at the north edge before it reaches the logic,
-and again beside each bank pair, so the block is reset at the second edge
-at which ``rst_n`` is low (call it edge R), and the banks one edge later.
-``hdr_ready`` is gated by ``rst_n`` itself, so it is low in the same cycle
-as ``rst_n`` and no header is taken at an edge at which ``rst_n`` is low.
+and again beside each bank pair. The block is therefore reset at edge R,
+the edge after the first edge at which ``rst_n`` is sampled low, and the
+banks one edge after R. ``hdr_ready`` is gated by ``rst_n`` itself and is
+low from the cycle in which ``rst_n`` falls until the clear is over, so no
+header is taken at an edge at which ``rst_n`` is low, nor at edge R.
 
 A result or statistics record can still be taken at the first edge at
 which ``rst_n`` is low and at edge R. After edge R, ``res_valid`` and
@@ -479,8 +480,8 @@ last at least one edge.
 The clear starts when ``rst_n`` rises and lasts 256 cycles. It writes
 every word of every bank to zero (valid clear, check bits zero) and every
 map entry to zero. CONTEXT and the error counters are zero after reset.
-``hdr_ready`` rises within 264 cycles of the first edge at which ``rst_n``
-is high.
+``hdr_ready`` stays low through the clear and rises within 264 cycles of
+the first edge at which ``rst_n`` is high.
 
 The through-bus is not reset and keeps running during reset and the
 clear, so the parser is never held off and no word is lost.
