@@ -28,6 +28,7 @@
     "files": [
       "rtl/spine_pkg.sv",
       "rtl/sram_256x32.sv",
+      "rtl/spine_reset.sv",
       "rtl/spine_header.sv",
       "rtl/spine_classify.sv",
       "rtl/spine_command.sv",

@@ -11,6 +11,7 @@
     "rtl/bank_way.sv",
     "rtl/mpls_bank.sv",
     "rtl/sram_256x32.sv",
+    "rtl/spine_reset.sv",
     "rtl/spine_header.sv",
     "rtl/spine_classify.sv",
     "rtl/spine_command.sv",

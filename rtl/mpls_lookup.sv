@@ -2,7 +2,9 @@
 // issue, table banks, resolver, output queues and packet data through-bus.
 // Every bank is reached through request and response registers beside it,
 // so a header taken at edge 0 without bank conflicts shows its result from
-// edge 14 whichever banks its entries use.
+// edge 14 whichever banks its entries use. The reset pin is registered at
+// the north edge for the spine and again beside each bank pair for the
+// banks, so no reset path has to cross the die in part of a cycle.
 module mpls_lookup
   import mpls_pkg::*;
 #(
@@ -42,6 +44,10 @@ module mpls_lookup
   import spine_pkg::*;
 
   localparam int UPPER_W = bank_hash_bits(NUM_BANKS);
+  localparam int PAIRS = (NUM_BANKS + 1) / 2;
+
+  logic                                  spine_rst_n;
+  logic [PAIRS-1:0]                      pair_rst_n;
 
   logic                                  accept;
   logic                                  clearing;
@@ -82,10 +88,27 @@ module mpls_lookup
   logic                                  bus_middle_valid;
   logic [PKT_W-1:0]                      bus_middle_data;
 
+  // Spine reset register at the north edge
+  spine_reset u_spine_reset (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (spine_rst_n)
+  );
+
+  // Bank reset registers, one beside each pair
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : bank_pair
+    spine_reset u_pair_reset (
+      .clk         (clk),
+      .reset_in_n  (spine_rst_n),
+      .reset_out_n (pair_rst_n[pair])
+    );
+  end
+
   // Header acceptance
   spine_admission u_admission (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (spine_rst_n),
+    .rst_n_pin            (rst_n),
     .hdr_valid            (hdr_valid),
     .hdr_command          (hdr_data[168]),
     .hdr_ready            (hdr_ready),
@@ -101,7 +124,7 @@ module mpls_lookup
     .NUM_BANKS (NUM_BANKS)
   ) u_header (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (spine_rst_n),
     .scan_en           (scan_en),
     .accept            (accept),
     .header_in         ({hdr_data[175:172], hdr_data[168:0]}),
@@ -122,7 +145,7 @@ module mpls_lookup
   // Context map
   spine_context_map u_context_map (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (spine_rst_n),
     .scan_en       (scan_en),
     .lookup        (map_lookup),
     .present       (map_present),
@@ -153,7 +176,7 @@ module mpls_lookup
     .NUM_BANKS (NUM_BANKS)
   ) u_issue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (spine_rst_n),
     .scan_en       (scan_en),
     .push          (stage_valid),
     .entry         (issue_entry),
@@ -179,7 +202,7 @@ module mpls_lookup
 
     spine_bank_port u_port (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (spine_rst_n),
       .scan_en     (scan_en),
       .issue_valid (request_valid[b]),
       .issue       (request[b]),
@@ -198,7 +221,7 @@ module mpls_lookup
 
     mpls_bank u_bank (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (pair_rst_n[b/2]),
       .req_valid  (req_valid),
       .req_op     (req_op),
       .req_bucket (req_bucket),
@@ -221,7 +244,7 @@ module mpls_lookup
     .NUM_BANKS (NUM_BANKS)
   ) u_gather (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (spine_rst_n),
     .scan_en    (scan_en),
     .descriptor (descriptor),
     .response   (response),
@@ -232,7 +255,7 @@ module mpls_lookup
   // Resolver
   spine_resolver u_resolver (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (spine_rst_n),
     .scan_en      (scan_en),
     .push         (stage_valid),
     .side_in      (side_entry),
@@ -250,7 +273,7 @@ module mpls_lookup
     .DEPTH (OUTPUT_DEPTH)
   ) u_result_queue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (spine_rst_n),
     .scan_en       (scan_en),
     .in_valid      (result_valid),
     .in_data       (result_data),
@@ -265,7 +288,7 @@ module mpls_lookup
     .DEPTH (OUTPUT_DEPTH)
   ) u_stat_queue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (spine_rst_n),
     .scan_en       (scan_en),
     .in_valid      (stat_record_valid),
     .in_data       (stat_record),

@@ -1,13 +1,13 @@
 // Header acceptance from issue-queue room and output credits.
 // The ready register is computed from the counts as they will stand after
 // the current edge, so a header is taken only when the issue queue and both
-// output queues have room for it and for every header still in flight. The
-// reset input also gates ready, so no header is taken while it is low.
+// output queues have room for it and for every header still in flight.
 module spine_admission
   import spine_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_n_pin,
 
   input  logic hdr_valid,
   input  logic hdr_command,
@@ -31,7 +31,10 @@ module spine_admission
   logic       room_command;
   logic       room_packet;
 
-  assign hdr_ready = ready & rst_n;
+  // The pin stops headers from the first edge of a reset and the registered
+  // reset at the second edge, where the pin of a one-edge reset is high
+  // again but the logic behind the port is being reset.
+  assign hdr_ready = ready & rst_n_pin & rst_n;
   assign accept = hdr_valid & hdr_ready;
 
   // Counts without this edge's header
