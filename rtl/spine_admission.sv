@@ -2,6 +2,8 @@
 // The ready register is computed from the counts as they will stand after
 // the current edge, so a header is taken only when the issue queue and both
 // output queues have room for it and for every header still in flight.
+// Freed credits come from the south queues and are registered here before
+// they are counted.
 module spine_admission
   import spine_pkg::*;
 (
@@ -21,6 +23,8 @@ module spine_admission
 );
 
   logic       ready;
+  logic       result_credit_freed;
+  logic       stat_credit_freed;
   logic [2:0] pending;
   logic [4:0] result_credits;
   logic [4:0] stat_credits;
@@ -37,10 +41,20 @@ module spine_admission
   assign hdr_ready = ready & rst_n_pin & rst_n;
   assign accept = hdr_valid & hdr_ready;
 
+  // Freed credits
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      result_credit_freed <= 1'b0;
+      stat_credit_freed <= 1'b0;
+    end else begin
+      result_credit_freed <= result_credit_return;
+      stat_credit_freed <= stat_credit_return;
+    end
+
   // Counts without this edge's header
   assign pending_held = pending - 3'(issue_pop);
-  assign result_credits_held = result_credits + 5'(result_credit_return);
-  assign stat_credits_held = stat_credits + 5'(stat_credit_return);
+  assign result_credits_held = result_credits + 5'(result_credit_freed);
+  assign stat_credits_held = stat_credits + 5'(stat_credit_freed);
 
   // Room for one more header after this edge, for each thing this edge may take.
   // The header's valid and command bit arrive late, so they only select.

@@ -3,7 +3,7 @@
 // takes a record straight from the input when nothing is stored, so an
 // empty queue adds one cycle. The ready input only enables the port
 // register and moves the read index. Each record that leaves returns a
-// credit, registered here and counted at the header port.
+// credit, registered here and again at the header port before it counts.
 module spine_output_queue #(
   parameter int WIDTH = 128,
   parameter int DEPTH = 16
