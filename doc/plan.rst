@@ -84,12 +84,20 @@ Queues and credits
 A header is taken only while the result and statistics queues have a free
 entry for every header in flight. A credit is held from the edge that takes
 the header (edge 0) until the record leaves the queue (edge 15 at the
-earliest, with ``res_ready`` high) and the freed credit is registered back
-at the header stage (edge 16). At the sustained rate of one packet every
-two cycles this loop needs 8 credits, and 9 if the two spare latency
-cycles are used. Headers also arrive in bursts of up to one a cycle until
-the issue queue holds two, which adds up to four more in flight. Queues of
-16 entries cover the loop with both spare cycles used and the burst.
+earliest, with ``res_ready`` high). The freed credit is registered at the
+south edge and again at the header port (edge 16), counted at edge 17,
+and used by a header at edge 18. At the sustained rate of one packet every
+two cycles this loop of 18 cycles needs 9 credits, and 10 if the two spare
+latency cycles are used. Headers also arrive in bursts of up to one a cycle
+until four are waiting to issue, which brings the need to 14. Queues of 16
+entries cover it. Free credits, credits on their way back and records in
+flight always add up to 16, so no queue can overflow.
+
+The reset is registered at the north edge and again beside each bank pair,
+because the raw ``rst_n`` cannot cross the 750 um spine in one cycle
+(230 ps short at the first placement). The banks therefore leave reset one
+edge after the spine, and their clear ends one edge later. The first
+request after a reset reaches a bank six edges after its clear is over.
 
 Memories
 --------
