@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place timing image cts check-floorplan ci ci-function ci-flow FORCE
+.PHONY: synth floorplan place timing image cts route check-floorplan ci ci-function ci-flow FORCE
 
 # Stage inputs by content
 # A stage is redone when the sum over its inputs changes, whatever their dates.
@@ -63,7 +63,8 @@ FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 -include flow/top/top.mk
 
 FLOORPLAN_SCRIPTS ?= $(addprefix $(LEVEL_FLOW)/,config.mk macros.tcl pdn.tcl pins.tcl) flow/common/scan_swap.tcl
-PLACE_SCRIPTS ?= $(LEVEL_FLOW)/config.mk flow/common/scan_stitch.tcl flow/common/placed_repair.tcl
+PLACE_SCRIPTS ?= $(addprefix $(LEVEL_FLOW)/,config.mk channels_release.tcl) flow/common/scan_stitch.tcl \
+  flow/common/placed_repair.tcl
 FLOORPLAN_INPUTS = $(NETLIST) $(BUILD)/synth/$(TOP).sdc $(FLOORPLAN_SCRIPTS) tools/tools.mk
 PLACE_INPUTS = $(BUILD)/floorplan.odb $(PLACE_SCRIPTS) tools/tools.mk
 TIMING_INPUTS = $(BUILD)/placed.odb $(SDC_FUNC) flow/common/placed_timing.tcl tools/tools.mk
@@ -147,6 +148,30 @@ $(BUILD)/cts_timing.sum: $(BUILD)/cts.odb FORCE
 
 $(BUILD)/reports/cts_timing.txt: $(BUILD)/cts_timing.sum
 	$(call stage_timing,$(BUILD)/cts.odb,placement)
+
+# Global and detailed routing
+ROUTE_SCRIPTS ?= $(LEVEL_FLOW)/config.mk
+ROUTE_INPUTS = $(BUILD)/cts.odb $(ROUTE_SCRIPTS) tools/tools.mk
+ROUTE_REPORTS := $(BUILD)/flow/reports/asap7/$(TOP)/base
+
+route: $(BUILD)/routed.odb $(BUILD)/reports/routed_timing.txt
+
+$(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
+	$(call record_sum,$(ROUTE_INPUTS))
+
+$(BUILD)/routed.odb: $(BUILD)/route.sum
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/route.guide $(ROUTE_REPORTS)/congestion*.rpt
+	$(FLOW) $(FLOW_SETTINGS) $(FLOW_KEEP) -o $(RESULTS)/4_cts.odb -o $(RESULTS)/4_cts.sdc $(RESULTS)/5_2_route.odb
+	cp $(RESULTS)/5_1_grt.odb $(BUILD)/global_routed.odb
+	$(call write_def,$(BUILD)/global_routed.odb,$(BUILD)/global_routed.def)
+	cp $(RESULTS)/5_2_route.odb $@
+	$(call write_def,$@,$(@:.odb=.def))
+
+$(BUILD)/routed_timing.sum: $(BUILD)/routed.odb FORCE
+	$(call record_sum,$(BUILD)/routed.odb $(STAGE_TIMING_INPUTS))
+
+$(BUILD)/reports/routed_timing.txt: $(BUILD)/routed_timing.sum
+	$(call stage_timing,$(BUILD)/routed.odb,extracted)
 
 # Floorplan, pin, Vt and scan rules on the placed design
 HALO_UM := 2

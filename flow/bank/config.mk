@@ -44,6 +44,7 @@ export MAX_ROUTING_LAYER = M6
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/channels_release.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../common/placed_repair.tcl
 export SCAN_CHAINS = 5
 export SCAN_CHAIN_LIMIT = 800

@@ -52,7 +52,8 @@ foreach inst $ways index {0 1 2 3 4 5 6 7} {
 # Way logic in its channel
 # Each way's cells are held in the channel that its SRAM faces, so that the correction stays beside
 # the SRAM and only the corrected words travel to the port band. Synthesis keeps the way module, so
-# all of its cells carry the name of the SRAM's way instance. The region lets other cells in too.
+# all of its cells carry the name of the SRAM's way instance. The regions hold for the first global
+# placement only (channels_release.tcl).
 foreach side {0 1} {
   set x0 [expr {[lindex $column_x [expr {2 * $side}]] + $sram_width}]
   set x1 [lindex $column_x [expr {2 * $side + 1}]]
