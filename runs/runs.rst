@@ -1,0 +1,66 @@
+Runs
+====
+
+One row a run, newest last. Slack is setup at SS (0.63 V, 100 C) with 5% OCV
+and 22 ps uncertainty, hold at SS, both with ideal clocks until a clock
+tree is built. Areas are standard cells and taps, without macros. A run
+that decided something has a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - bank-place-1
+     - a096be6
+     - mpls_bank
+     - placed
+     - -42.6
+     - -178
+     - n/a
+     - not run
+     - not run
+     - n/a
+     - bank-placement
+   * - bank-place-2
+     - fee481e
+     - mpls_bank
+     - placed
+     - +48.3
+     - 0
+     - +16.6
+     - not run
+     - not run
+     - 2,203
+     - bank-placement
+   * - top-place-1
+     - a725718
+     - mpls_lookup
+     - placed
+     - -230.1
+     - -2,875
+     - +35.9
+     - not run
+     - not run
+     - 5,921
+     - top-placement-reset
+   * - top-place-2
+     - 247b0f9
+     - mpls_lookup
+     - placed
+     - +35.4
+     - 0
+     - +32.9
+     - not run
+     - not run
+     - n/a
+     - top-placement-reset
