@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place timing image cts route check-floorplan ci ci-function ci-flow FORCE
+.PHONY: synth floorplan place timing image cts route final check-floorplan ci ci-function ci-flow FORCE
 
 # Stage inputs by content
 # A stage is redone when the sum over its inputs changes, whatever their dates.
@@ -172,6 +172,35 @@ $(BUILD)/routed_timing.sum: $(BUILD)/routed.odb FORCE
 
 $(BUILD)/reports/routed_timing.txt: $(BUILD)/routed_timing.sum
 	$(call stage_timing,$(BUILD)/routed.odb,extracted)
+
+# Fill, final database, DEF and GDS
+# The platform ships no layout for the way SRAMs: the merge leaves an empty cell for each
+# (the flow's GDS_ALLOW_EMPTY), and sign-off takes them as black boxes.
+FINAL_SCRIPTS ?= $(LEVEL_FLOW)/config.mk
+FINAL_INPUTS = $(BUILD)/routed.odb $(FINAL_SCRIPTS) tools/tools.mk
+
+final: $(BUILD)/final.odb $(BUILD)/reports/final_timing.txt $(BUILD)/final.png
+
+$(BUILD)/final.sum: $(BUILD)/routed.odb FORCE
+	$(call record_sum,$(FINAL_INPUTS))
+
+$(BUILD)/final.odb: $(BUILD)/final.sum
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(FLOW) $(FLOW_SETTINGS) $(FLOW_KEEP) -o $(RESULTS)/4_cts.odb -o $(RESULTS)/4_cts.sdc \
+	  -o $(RESULTS)/5_1_grt.odb -o $(RESULTS)/5_1_grt.sdc -o $(RESULTS)/5_2_route.odb finish
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(RESULTS)/6_final.odb $@
+
+$(BUILD)/final_timing.sum: $(BUILD)/final.odb FORCE
+	$(call record_sum,$(BUILD)/final.odb $(STAGE_TIMING_INPUTS))
+
+$(BUILD)/reports/final_timing.txt: $(BUILD)/final_timing.sum
+	$(call stage_timing,$(BUILD)/final.odb,extracted)
+
+$(BUILD)/final.png: $(BUILD)/final.odb flow/common/save_image.tcl
+	DEF=$(BUILD)/final.def IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) flow/common/save_image.tcl \
+	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # Floorplan, pin, Vt and scan rules on the placed design
 HALO_UM := 2

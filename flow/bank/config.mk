@@ -61,3 +61,9 @@ export TREE_SDC_FILE = $(LEVEL_BUILD)/synth/mpls_bank.sdc
 # Repair keeps 20 ps of setup for routing, and 10 ps of hold for flat timing across the levels.
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
+
+# Final layout
+# Filler cells alone, of each threshold, since a gap takes the implant of its neighbours. Decap
+# cells put in after routing can break spacing to the wires. The platform adds its decap cells to
+# the list after the design's settings, hence the override.
+override export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
