@@ -1,7 +1,8 @@
 # Port pins, north and south within the spine
 source [file join [file dirname [info script]] geometry.tcl]
 
-set spine [format "%.3f-%.3f" $spine_west $spine_east]
+# Pins stand 1 um inside the banks' edges, so that none overhangs a bank.
+set spine [format "%.3f-%.3f" [expr {$spine_west + 1}] [expr {$spine_east - 1}]]
 set band [format "%.3f-%.3f" $band_west $band_east]
 set center [format "%.3f-%.3f" [expr {$die_width / 2 - 2}] [expr {$die_width / 2 + 2}]]
 
