@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place timing image cts route final check-floorplan ci ci-function ci-flow FORCE
+.PHONY: synth floorplan place timing image cts route final abstract check-floorplan ci ci-function ci-flow FORCE
 
 # Stage inputs by content
 # A stage is redone when the sum over its inputs changes, whatever their dates.
@@ -201,6 +201,12 @@ $(BUILD)/reports/final_timing.txt: $(BUILD)/final_timing.sum
 $(BUILD)/final.png: $(BUILD)/final.odb flow/common/save_image.tcl
 	DEF=$(BUILD)/final.def IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) flow/common/save_image.tcl \
 	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# Views for the top
+# The top's make include writes the abstract LEF and the Liberty of each corner from the final
+# database, each corner in a session of its own.
+abstract: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory TOP=mpls_lookup bank-abstract
 
 # Floorplan, pin, Vt and scan rules on the placed design
 HALO_UM := 2

@@ -1,4 +1,4 @@
-# Bank abstract for the top, from the bank's placed or floorplanned database
+# Bank abstract for the top, from the bank's routed, placed or floorplanned database
 
 # One corner a session
 # With several corners loaded, every view would get the slow corner's
@@ -19,12 +19,23 @@ set sdc [file join $::env(ABSTRACT_DIR) mpls_bank_$::env(ABSTRACT_CORNER).sdc]
 set sink [open $sdc w]
 puts $sink [join $kept "\n"]
 close $sink
+
+# A routed bank has its clock tree, so port delays count from the tree's mean arrival, and the
+# wires are extracted.
+set block [ord::get_db_block]
+set routed [expr {[[[$block findBTerm clk] getNet] getWire] ne "NULL"}]
+if { $routed } {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 
 # Wires, once the cells stand
 source $::env(PLATFORM_DIR)/setRC.tcl
-set placed [lmap inst [[ord::get_db_block] getInsts] { $inst isPlaced }]
-if { 0 ni $placed } {
+set placed [lmap inst [$block getInsts] { $inst isPlaced }]
+if { $routed } {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} elseif { 0 ni $placed } {
   estimate_parasitics -placement
 }
 

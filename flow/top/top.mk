@@ -3,7 +3,7 @@
 ifeq ($(TOP),mpls_lookup)
 
 BANK_BUILD := $(ROOT)/build/mpls_bank
-BANK_SOURCE ?= $(BANK_BUILD)/placed.odb
+BANK_SOURCE ?= $(BANK_BUILD)/final.odb
 BANK_SDC := constraints/mpls_bank_func.sdc
 BANK_ABSTRACT := $(BANK_BUILD)/abstract
 BANK_VIEWS := $(addprefix $(BANK_ABSTRACT)/,mpls_bank.lef mpls_bank_slow.lib mpls_bank_fast.lib mpls_bank_typical.lib)
@@ -22,11 +22,11 @@ top-image: $(BUILD)/mpls_lookup_placed.png
 $(BUILD)/floorplan.sum: $(BANK_VIEWS)
 
 # Bank views, one session a corner
-# The placed bank is the source until the bank routes; the libraries are those its flow uses.
+# The source is the bank's final, routed database; the libraries are those its flow uses.
 # The bank is built here only when it is missing, so that a top run never rebuilds it under
 # a bank run of its own.
 $(BANK_SOURCE):
-	$(MAKE) --no-print-directory TOP=mpls_bank place
+	$(MAKE) --no-print-directory TOP=mpls_bank final
 
 corner_libs = $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
