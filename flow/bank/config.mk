@@ -58,9 +58,9 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../common/tree_repair.tcl
 export TREE_SDC_FILE = $(LEVEL_BUILD)/synth/mpls_bank.sdc
-# Repair keeps 20 ps of setup for routing, and 10 ps of hold for flat timing across the levels.
+# Repair keeps 20 ps of setup for routing, and 15 ps of hold for flat timing across the levels.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # Final layout
 # Filler cells alone, of each threshold, since a gap takes the implant of its neighbours. Decap
