@@ -37,8 +37,11 @@ export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # Routing layers
+# The clock's trunk nets keep to M6 and M7, which carry it down the spine at about two thirds of
+# the delay that it has on M4 and M5.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/place.tcl
@@ -49,3 +52,39 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../../tools/top_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../common/placed_repair.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_LIMIT = 800
+
+# Clock tree
+# The clock enters at the north edge and its trunk runs down the spine. The banks stay sinks with
+# the insertion delay that their views carry, so each bank's clock pin is driven that much ahead
+# of the registers beside it. LVT buffers up to BUFx24 for the trunk; the skew bound keeps the tree
+# builder from spending skew on timing and stays within the 30 ps that port registers may lie from
+# the mean.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L
+export PRE_CTS_TCL = $(DESIGN_DIR)/tree_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/tree_finish.tcl
+export TREE_SDC_FILE = $(LEVEL_BUILD)/synth/mpls_lookup.sdc
+# Repair keeps 20 ps of setup for routing and 5 ps of hold. Every hold buffer on a port path costs
+# that path's setup about twice its delay, since hold is repaired at FF and setup read at SS.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
+
+# Global routing
+# Congestion is judged at global routing, before the detailed router starts: the through-bus and
+# the banks' buses cross in the spine's middle band.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+
+# Final layout
+# Filler cells alone, of each threshold; decap cells put in after routing can break spacing to the
+# wires. The platform adds its decap cells after the design's settings, hence the override. The
+# bank's GDS is merged where the bank has one; until then the bank stays a LEF-only black box,
+# which the merge is told to accept.
+override export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+BANK_GDS = $(LEVEL_BUILD)/../mpls_bank/final.gds
+ifneq ($(wildcard $(BANK_GDS)),)
+export ADDITIONAL_GDS = $(BANK_GDS)
+else
+export GDS_ALLOW_EMPTY = fakeram.*|mpls_bank
+endif

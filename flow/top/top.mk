@@ -60,4 +60,66 @@ $(BUILD)/mpls_lookup_placed.png: $(BUILD)/placed.odb flow/top/image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) flow/top/image.tcl > $(@:.png=.log) 2>&1
 	convert $(@:.png=_full.png) -resize 800x $@
 
+# Clock tree, routing and final stages
+# The Makefile's stages build each database from flow/top/config.mk; the top times them here,
+# since each corner needs its own bank view.
+CTS_SCRIPTS = $(addprefix flow/top/,config.mk tree_prepare.tcl tree_finish.tcl) flow/common/tree_repair.tcl
+top_stage_libs = $(call corner_libs,$(1)) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+  $(BANK_ABSTRACT)/mpls_bank_$(2).lib
+TOP_STAGE_TIMING_INPUTS = $(SDC_FUNC) flow/common/stage_timing.tcl flow/top/clock_report.tcl \
+  flow/top/layer_rc.tcl $(BANK_VIEWS) tools/tools.mk
+
+define top_stage_timing
+	mkdir -p $(@D)
+	export DATABASE=$(1) SDC=$(SDC_FUNC) PARASITICS=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIB_FILES="$(call top_stage_libs,SS,slow)" FAST_LIB_FILES="$(call top_stage_libs,FF,fast)"; \
+	$(PNR_RUN) flow/common/stage_timing.tcl > $@.log 2>&1 && \
+	$(PNR_RUN) flow/top/clock_report.tcl > $(@:.txt=_clock.txt) 2>&1 || { tail -n 20 $@.log $(@:.txt=_clock.txt); exit 1; }
+	mv $@.log $@
+	grep -E '^(cells|thresholds|utilization|slow|fast)' $@ $(@:.txt=_clock.txt)
+endef
+
+.PHONY: top-cts
+top-cts: $(BUILD)/cts.odb $(BUILD)/reports/top_cts_timing.txt
+
+$(BUILD)/top_cts_timing.sum: $(BUILD)/cts.odb FORCE
+	$(call record_sum,$(BUILD)/cts.odb $(TOP_STAGE_TIMING_INPUTS))
+
+$(BUILD)/reports/top_cts_timing.txt: $(BUILD)/top_cts_timing.sum
+	$(call top_stage_timing,$(BUILD)/cts.odb,placement)
+
+# Routing and the final layout
+# The final stage merges the bank's GDS, so it is redone when the bank's GDS changes.
+ROUTE_SCRIPTS = flow/top/config.mk
+FINAL_SCRIPTS = flow/top/config.mk $(wildcard $(BANK_BUILD)/final.gds)
+
+.PHONY: top-route top-final
+top-route: $(BUILD)/routed.odb $(BUILD)/reports/top_global_route.txt $(BUILD)/reports/top_routed_timing.txt
+top-final: $(BUILD)/final.odb $(BUILD)/reports/top_final_timing.txt $(BUILD)/mpls_lookup_final.png
+
+$(BUILD)/top_routed_timing.sum: $(BUILD)/routed.odb FORCE
+	$(call record_sum,$(BUILD)/routed.odb $(TOP_STAGE_TIMING_INPUTS))
+
+$(BUILD)/reports/top_routed_timing.txt: $(BUILD)/top_routed_timing.sum
+	$(call top_stage_timing,$(BUILD)/routed.odb,extracted)
+
+$(BUILD)/top_final_timing.sum: $(BUILD)/final.odb FORCE
+	$(call record_sum,$(BUILD)/final.odb $(TOP_STAGE_TIMING_INPUTS))
+
+$(BUILD)/reports/top_final_timing.txt: $(BUILD)/top_final_timing.sum
+	$(call top_stage_timing,$(BUILD)/final.odb,extracted)
+
+# Congestion at global routing, from the router's own report
+$(BUILD)/reports/top_global_route.txt: $(BUILD)/routed.odb
+	mkdir -p $(@D)
+	grep -h -E 'GRT-0096|GRT-0101|GRT-0102|GRT-0103|GRT-0115|GRT-0116|GRT-0018|overflow|Total' \
+	  $(BUILD)/flow/logs/asap7/mpls_lookup/base/5_1_grt.log > $@ || true
+	cat $@
+
+# Picture of the final top
+$(BUILD)/mpls_lookup_final.png: $(BUILD)/final.odb flow/top/image.tcl
+	TOP_DEF=$(BUILD)/final.def BANK_LEF=$(BANK_ABSTRACT)/mpls_bank.lef TOP_IMAGE=$(@:.png=_full.png) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) flow/top/image.tcl > $(@:.png=.log) 2>&1
+	convert $(@:.png=_full.png) -resize 800x $@
+
 endif

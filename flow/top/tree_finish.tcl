@@ -1,0 +1,79 @@
+# Context maps on the register tree
+# A map's clock pin loads 25 fF, as much as a whole leaf of flops, so each map
+# gets a buffer of its own. It is fed from the net above the leaf of the
+# nearest flop that shared the map's clock net before the tree, so the map is
+# clocked with the header and hash registers around it and never behind a
+# clock gate.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set map_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach entry $::context_map_clocks {
+  lassign $entry name flops
+  set map [$block findInst $name]
+  set pin [$map findITerm clk]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach flop $flops {
+    set location [[$block findInst $flop] getLocation]
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if { $nearest eq "" || $distance < $best } {
+      set nearest $flop
+      set best $distance
+    }
+  }
+  set leaf [[[$block findInst $nearest] findITerm CLK] getNet]
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+
+  regsub -all {\W+} $name _ plain
+  set net [odb::dbNet_create $block clknet_${plain}]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $map_buffer clkbuf_${plain}]
+  set side [expr {[$map getOrient] eq "MY" ? 2 : -2}]
+  $buffer setLocation [expr {$x + round($side * $dbu) - ($side < 0 ? [$map_buffer getWidth] : 0)}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  utl::info FLW 911 [format "%s clocked by its own buffer from %s, above the leaf of %s (%.1f um)" $name \
+    [$feed getName] $nearest [expr {$best / double($dbu)}]]
+}
+
+# hdr_ready's reset input straight from the spine reset register
+# The register drives the synchronous reset of the whole spine through a
+# buffer tree, and the gate in front of hdr_ready, a few microns away, sat at
+# its eighth level. The port has a third of the cycle, so the gate gets a
+# buffer of its own on the register's output.
+proc driver_through_buffers { net } {
+  set driver [$net getFirstOutput]
+  while { $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $driver
+}
+set reset_output [[[$block findInst {u_spine_reset.reset_out_n$_DFF_P_}] findITerm QN] getNet]
+set ready_gate [[driver_through_buffers [[$block findBTerm hdr_ready] getNet]] getInst]
+foreach input [$ready_gate getITerms] {
+  if { ![$input isInputSignal] || [$input getNet] eq "NULL" || [$input getNet] eq $reset_output } {
+    continue
+  }
+  set source [driver_through_buffers [$input getNet]]
+  if { $source eq "NULL" || [$source getNet] ne $reset_output } {
+    continue
+  }
+  set branch [odb::dbNet_create $block hdr_ready_reset]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] hdr_ready_reset_buffer]
+  $buffer setLocation {*}[$ready_gate getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $reset_output
+  [$buffer findITerm Y] connect $branch
+  $input disconnect
+  $input connect $branch
+  utl::info FLW 912 "[$ready_gate getName]/[[$input getMTerm] getName] takes the spine reset from its own buffer"
+}
+
+# Setup and hold repair behind the tree, at both corners
+source [file join [file dirname [info script]] .. common tree_repair.tcl]
