@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place timing image cts route final abstract check-floorplan ci ci-function ci-flow FORCE
+.PHONY: synth floorplan place timing image cts route final abstract check-floorplan ci ci-lookup-function ci-bank-function ci-flow FORCE
 
 # Stage inputs by content
 # A stage is redone when the sum over its inputs changes, whatever their dates.
@@ -229,19 +229,21 @@ include scripts/checks.mk
 
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 18
+CI_STEPS := 22
 STEP = scripts/ci_step.sh
 
 ci:
 	rm -rf build/ci
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j3 ci-lookup-function ci-bank-function ci-flow
 	scripts/ci_report.sh build/ci/outcomes $(CI_STEPS)
 
-ci-function:
-	$(STEP) lookup_function signoff run signoff/mpls_lookup.toml -j 4 --only lock,design,bench,mutants --out build/ci/lookup_function
-	$(STEP) bank_function signoff run signoff/mpls_bank.toml -j 4 --only lock,design --out build/ci/bank_function
+ci-lookup-function:
+	$(STEP) lookup_function signoff run signoff/mpls_lookup.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/lookup_function
 	$(STEP) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
 	$(STEP) reset_xcheck_fault $(MAKE) --no-print-directory reset-xcheck-fault
+
+ci-bank-function:
+	$(STEP) bank_function signoff run signoff/mpls_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/bank_function
 
 ci-flow:
 	$(STEP) bank_place $(MAKE) --no-print-directory TOP=mpls_bank place timing
@@ -250,6 +252,10 @@ ci-flow:
 	$(STEP) bank_floorplan_fault $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan-fault
 	$(STEP) bank_scan_shift $(MAKE) --no-print-directory TOP=mpls_bank scan-shift
 	$(STEP) bank_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_bank scan-shift-fault
+	$(STEP) bank_route $(MAKE) --no-print-directory TOP=mpls_bank final
+	$(STEP) bank_routed scripts/check_routed.sh build/mpls_bank
+	$(STEP) routed_fault scripts/check_routed_fault.sh build/mpls_bank build/ci/routed_fault
+	$(STEP) bank_layout signoff run signoff/mpls_bank.toml -j 4 --only placement,macros,grid,routing,slack,electrical,constrained,sdc,exceptions --out build/ci/bank_layout
 	$(STEP) lookup_place $(MAKE) --no-print-directory TOP=mpls_lookup place top-timing
 	$(STEP) lookup_slack scripts/check_slack.sh build/mpls_lookup/reports/top_timing.txt -37
 	$(STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
