@@ -4,6 +4,19 @@ package mpls_bench_pkg;
 
   localparam int ERROR_PRINT_LIMIT = 30;
 
+  // Addresses one bit apart: every bit set alone, every bit cleared alone, zero and all ones
+  localparam int CORNER_ADDRESSES = 18;
+
+  function automatic bit [7:0] corner_address(int n);
+    if (n < 8) begin
+      return 8'(1 << n);
+    end
+    if (n < 16) begin
+      return ~8'(1 << (n - 8));
+    end
+    return (n == 16) ? 8'h00 : 8'hFF;
+  endfunction
+
   typedef struct packed {
     bit [175:0] header;
     int id;

@@ -867,6 +867,25 @@ module mpls_lookup_tb;
     void'(bench.register_read(REGISTER_CONTEXT));
     void'(bench.register_write(REGISTER_CONTEXT, 32'h0));
 
+    // Map entries cleared at power-on
+    for (int c = 0; c < MAP_COPIES; c++) begin
+      for (int n = 0; n < CORNER_ADDRESSES; n++) begin
+        void'(bench.map_read(c, corner_address(n)));
+      end
+    end
+
+    // Map indices one address bit apart, in every copy
+    for (int c = 0; c < MAP_COPIES; c++) begin
+      for (int n = 0; n < CORNER_ADDRESSES; n++) begin
+        void'(bench.map_write(c, corner_address(n), {24'($urandom), corner_address(n)}));
+      end
+    end
+    for (int c = 0; c < MAP_COPIES; c++) begin
+      for (int n = 0; n < CORNER_ADDRESSES; n++) begin
+        void'(bench.map_read(c, corner_address(n)));
+      end
+    end
+
     // Map entries
     repeat (64) begin
       copy = $urandom_range(3);
@@ -1639,6 +1658,15 @@ module mpls_lookup_tb;
     void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1ABC));
     void'(bench.plant_key(table_id, 1, 2));
     void'(bench.plant_key(table_id, 3, 1));
+
+    // Map entries that the clear must reach
+    for (int c = 0; c < MAP_COPIES; c++) begin
+      for (int n = 0; n < CORNER_ADDRESSES; n++) begin
+        if (corner_address(n) != interface_index) begin
+          void'(bench.map_write(c, corner_address(n), {1'b1, 23'($urandom), corner_address(n)}));
+        end
+      end
+    end
     wait_idle();
   endtask
 
@@ -1688,6 +1716,13 @@ module mpls_lookup_tb;
         fail("the header offered through the clear was not taken at the first edge of hdr_ready");
       end
       wait_idle();
+
+      // Map entries cleared
+      for (int c = 0; c < MAP_COPIES; c++) begin
+        for (int n = 0; n < CORNER_ADDRESSES; n++) begin
+          void'(bench.map_read(c, corner_address(n)));
+        end
+      end
 
       // Tables are clear: map the interface again, old keys miss
       bench.map_interface(interface_index, table_id);
