@@ -59,7 +59,8 @@
       "+test=classes",
       "+test=throughbus",
       "+test=reset",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1264,6 +1264,275 @@ module mpls_lookup_tb;
     wait_idle();
   endtask
 
+  function automatic bit [127:0] single_error_word(bit [119:0] payload);
+    bit [127:0] word;
+    int flip;
+    word = encode_word(payload);
+    flip = $urandom_range(127);
+    word[flip] = ~word[flip];
+    return word;
+  endfunction
+
+  // A probe plants a correctable word, overwrites it three cycles later and reads the buckets
+  // two above and itself, a command every third cycle. A write-back made in spite of the cancel
+  // restores the old word, or lands two buckets above where the scrub pointer has moved on.
+  task automatic push_probe(int bank, int way, int bucket, output int raw_id, output int counter_id, input bit count);
+    raw_id = bench.word_write_raw(bank, way, bucket, single_error_word(bench.random_payload(16'hCA5E, 20'($urandom))));
+    void'(bench.word_write(bank, way, bucket, bench.random_payload(16'hBEEF, 20'($urandom))));
+    if (count) begin
+      counter_id = bench.counter_read(bank, 1'b0);
+    end else begin
+      counter_id = -1;
+      void'(bench.word_read($urandom_range(1), bank, way, (bucket + 2) & 8'hFF));
+      void'(bench.word_read($urandom_range(1), bank, way, bucket));
+    end
+  endtask
+
+  // With nothing else on a bank, the scrub pointer is the edge number plus a constant, less the
+  // bank's requests. Probes stepping one bucket down on bank 0 meet it within 256 steps, where
+  // the counter read first shows a corrected error, and that step gives the constant.
+  task automatic cancel_calibrate(output int pointer_offset, output int walk_requests);
+    int way;
+    int start;
+    int raw_id [BUCKETS];
+    int counter_id [BUCKETS];
+    int met;
+    int checked;
+    int unsigned raw_edge;
+    way = $urandom_range(WAYS - 1);
+    start = $urandom_range(BUCKETS - 1);
+    wait_idle();
+    header_spacing = 3;
+    @(negedge clk);
+    for (int i = 0; i < BUCKETS; i++) begin
+      push_probe(0, way, (start - i) & 8'hFF, raw_id[i], counter_id[i], 1'b1);
+    end
+    met = -1;
+    checked = 0;
+    while (met < 0 && checked < BUCKETS) begin
+      @(negedge clk);
+      while (met < 0 && checked < BUCKETS && bench.replies.exists(counter_id[checked])) begin
+        if (bench.corrected_count(bench.replies[counter_id[checked]]) != 0) begin
+          met = checked;
+        end
+        checked++;
+      end
+    end
+    bench.header_queue.delete();
+    wait_idle();
+    walk_requests = 0;
+    for (int i = 0; i < BUCKETS; i++) begin
+      for (int id = raw_id[i]; id <= counter_id[i]; id++) begin
+        walk_requests += bench.accept_cycle.exists(id);
+      end
+    end
+    if (met < 0) begin
+      $display("cancel probes: no scrub read met the walk on bank 0, the probes are not aimed");
+      pointer_offset = 0;
+      return;
+    end
+    raw_edge = bench.accept_cycle[raw_id[met]];
+    pointer_offset = ((start - met) & 8'hFF) - int'(raw_edge) - 1 + 3 * met + 1;
+    $display("cancel probes: the walk on bank 0 met the scrub pointer at step %0d", met);
+  endtask
+
+  // Cancelled scrub write-backs on every way of every bank
+  task automatic run_cancel_probes();
+    int pointer_offset;
+    int requests [NUM_BANKS];
+    int unsigned next_edge;
+    int pointer;
+    int raw_id;
+    int counter_id;
+    int first_id;
+    int moved;
+    int count_id [NUM_BANKS];
+
+    cancel_calibrate(pointer_offset, requests[0]);
+    for (int b = 1; b < NUM_BANKS; b++) begin
+      requests[b] = 0;
+    end
+
+    // Three probes a way, since the walk met the pointer in one of two cycles
+    wait_idle();
+    @(negedge clk);
+    next_edge = cycle + 2;
+    first_id = bench.headers_pushed;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        for (int shift = -1; shift <= 1; shift++) begin
+          pointer = int'(next_edge) + 1 + pointer_offset - (requests[b] + 1);
+          push_probe(b, w, (pointer + shift) & 8'hFF, raw_id, counter_id, 1'b0);
+          requests[b] += 4;
+          next_edge += 12;
+        end
+      end
+    end
+    wait_idle();
+    header_spacing = 0;
+
+    // The aim holds only if every probe command was taken on its edge
+    moved = 0;
+    next_edge = bench.accept_cycle[first_id];
+    for (int id = first_id; id < bench.headers_pushed; id++) begin
+      moved += (bench.accept_cycle[id] != next_edge);
+      next_edge += 3;
+    end
+    $display("cancel probes: %0d of %0d commands off their edge", moved, bench.headers_pushed - first_id);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      count_id[b] = bench.counter_read(b, 1'b0);
+    end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      $display("cancel probes: bank %0d corrected count %0d, of which 16 when every probe meets the scrub pointer",
+               b, bench.corrected_count(bench.replies[count_id[b]]));
+    end
+  endtask
+
+  // Cancel probes, then every payload and check bit in error once in every way of every bank
+  task automatic run_sweep();
+    localparam bit [15:0] TABLE_ID = 16'h5C5C;
+    localparam bit [15:0] FILL_TABLE = 16'hF1F1;
+    localparam bit [7:0] INTERFACE_INDEX = 8'h5C;
+    localparam int SINGLE_WORDS = 128;
+    bit [19:0] lookup_label [NUM_BANKS][WAYS];
+    bit [7:0] lookup_bucket [NUM_BANKS][WAYS];
+    bit [19:0] double_label [NUM_BANKS][WAYS];
+    bit [7:0] double_bucket [NUM_BANKS][WAYS];
+    bit in_error [BUCKETS];
+    int buckets [$];
+    int error_bit [SINGLE_WORDS];
+    bit [119:0] payload;
+    bit [127:0] word;
+    bit [19:0] label;
+    int bucket;
+    int first_bit;
+    int second_bit;
+    int swap_with;
+    int saved;
+    int corrected_words [NUM_BANKS];
+    int uncorrectable_words [NUM_BANKS];
+    int first_read [NUM_BANKS];
+    int second_read [NUM_BANKS];
+
+    run_cancel_probes();
+    bench.map_interface(INTERFACE_INDEX, TABLE_ID);
+    wait_idle();
+
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        // Buckets: the key's, the address corners, then random ones
+        label = bench.find_label(TABLE_ID, b, -1);
+        bench.loader_keys[{TABLE_ID, label}] = 1'b1;
+        lookup_label[b][w] = label;
+        lookup_bucket[b][w] = 8'(key_bucket({TABLE_ID, label}));
+        for (int i = 0; i < BUCKETS; i++) begin
+          in_error[i] = 1'b0;
+        end
+        buckets.delete();
+        buckets.push_back(lookup_bucket[b][w]);
+        in_error[lookup_bucket[b][w]] = 1'b1;
+        for (int n = 0; n < CORNER_ADDRESSES; n++) begin
+          if (!in_error[corner_address(n)]) begin
+            buckets.push_back(corner_address(n));
+            in_error[corner_address(n)] = 1'b1;
+          end
+        end
+        while (buckets.size() < SINGLE_WORDS) begin
+          bucket = $urandom_range(BUCKETS - 1);
+          if (!in_error[bucket]) begin
+            buckets.push_back(bucket);
+            in_error[bucket] = 1'b1;
+          end
+        end
+
+        // Each of the 128 bits inverted in one word, in random order
+        for (int j = 0; j < SINGLE_WORDS; j++) begin
+          error_bit[j] = j;
+        end
+        for (int j = SINGLE_WORDS - 1; j > 0; j--) begin
+          swap_with = $urandom_range(j);
+          saved = error_bit[j];
+          error_bit[j] = error_bit[swap_with];
+          error_bit[swap_with] = saved;
+        end
+        foreach (buckets[i]) begin
+          payload = (i == 0) ? bench.random_payload(TABLE_ID, label) : bench.random_payload(FILL_TABLE, 20'($urandom));
+          word = encode_word(payload);
+          word[error_bit[i]] = ~word[error_bit[i]];
+          void'(bench.word_write_raw(b, w, buckets[i], word));
+        end
+
+        // Double-bit errors, one of them a key, where no single-bit error is
+        label = bench.find_label(TABLE_ID, b, -1);
+        while (in_error[key_bucket({TABLE_ID, label})]) begin
+          label = bench.find_label(TABLE_ID, b, -1);
+        end
+        bench.loader_keys[{TABLE_ID, label}] = 1'b1;
+        double_label[b][w] = label;
+        double_bucket[b][w] = 8'(key_bucket({TABLE_ID, label}));
+        in_error[double_bucket[b][w]] = 1'b1;
+        bucket = $urandom_range(BUCKETS - 1);
+        while (in_error[bucket]) begin
+          bucket = $urandom_range(BUCKETS - 1);
+        end
+        for (int n = 0; n < 2; n++) begin
+          payload = (n == 0) ? bench.random_payload(TABLE_ID, label) : bench.random_payload(FILL_TABLE, 20'($urandom));
+          word = encode_word(payload);
+          first_bit = $urandom_range(127);
+          second_bit = (first_bit + 1 + $urandom_range(126)) % 128;
+          word[first_bit] = ~word[first_bit];
+          word[second_bit] = ~word[second_bit];
+          void'(bench.word_write_raw(b, w, (n == 0) ? double_bucket[b][w] : bucket, word));
+        end
+
+        // The key while its error is fresh
+        void'(bench.send_lookup(lookup_label[b][w], INTERFACE_INDEX));
+        void'(bench.word_read(0, b, w, lookup_bucket[b][w]));
+        void'(bench.word_read(1, b, w, lookup_bucket[b][w]));
+      end
+    end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      corrected_words[b] = model.error_words(b, 1'b0);
+      uncorrectable_words[b] = model.error_words(b, 1'b1);
+    end
+
+    // Idle: the scrubber repairs every single-bit error
+    wait_cycles(SCRUB_PASS_CYCLES + 512);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      first_read[b] = bench.counter_read(b, 1'b0);
+    end
+    wait_idle();
+    model.assume_scrubbed();
+
+    // Repaired words at the address corners, and both keys of every way
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        for (int n = 0; n < CORNER_ADDRESSES; n++) begin
+          void'(bench.word_read($urandom_range(1), b, w, corner_address(n)));
+        end
+        void'(bench.send_lookup(lookup_label[b][w], INTERFACE_INDEX));
+        void'(bench.send_lookup(double_label[b][w], INTERFACE_INDEX));
+        void'(bench.word_read(0, b, w, lookup_bucket[b][w]));
+        void'(bench.word_read(1, b, w, double_bucket[b][w]));
+      end
+    end
+    wait_idle();
+
+    // A word left unrepaired is counted again on every pass
+    wait_cycles(SCRUB_PASS_CYCLES + 512);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      second_read[b] = bench.counter_read(b, 1'b0);
+    end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bench.check_counter_growth(b, bench.replies[first_read[b]], bench.replies[second_read[b]],
+                                 bench.accept_cycle[second_read[b]] - bench.accept_cycle[first_read[b]],
+                                 corrected_words[b], uncorrectable_words[b]);
+    end
+  endtask
+
   // Uncorrectable count of a bank full of double-bit errors saturates
   task automatic run_saturation();
     localparam int BANK = 4;
@@ -1834,6 +2103,7 @@ module mpls_lookup_tb;
       "throughbus": run_throughbus();
       "reset": run_reset();
       "mixed": run_mixed();
+      "sweep": run_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
