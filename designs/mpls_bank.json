@@ -51,7 +51,17 @@
     "seconds": 40,
     "instance": "dut.bank[0].u_bank",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts",
+      "+test=backpressure",
+      "+test=config",
+      "+test=errors",
+      "+test=saturation",
+      "+test=classes",
+      "+test=throughbus",
+      "+test=reset",
+      "+test=mixed",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",
