@@ -227,9 +227,12 @@ check-floorplan-fault: $(BUILD)/placed.odb
 # Four-state reset and scan shift
 include scripts/checks.mk
 
+# Equivalence of the last netlist with the RTL
+include tools/equivalence.mk
+
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 22
+CI_STEPS := 26
 STEP = scripts/ci_step.sh
 
 ci:
@@ -255,6 +258,8 @@ ci-flow:
 	$(STEP) bank_route $(MAKE) --no-print-directory TOP=mpls_bank final
 	$(STEP) bank_routed scripts/check_routed.sh build/mpls_bank
 	$(STEP) routed_fault scripts/check_routed_fault.sh build/mpls_bank build/ci/routed_fault
+	$(STEP) bank_equivalence $(MAKE) --no-print-directory TOP=mpls_bank equivalence
+	$(STEP) bank_equivalence_fault $(MAKE) --no-print-directory TOP=mpls_bank equivalence-fault
 	$(STEP) bank_layout signoff run signoff/mpls_bank.toml -j 4 --only placement,macros,grid,routing,slack,electrical,constrained,sdc,exceptions --out build/ci/bank_layout
 	$(STEP) lookup_place $(MAKE) --no-print-directory TOP=mpls_lookup place top-timing
 	$(STEP) lookup_slack scripts/check_slack.sh build/mpls_lookup/reports/top_timing.txt -37
@@ -262,6 +267,8 @@ ci-flow:
 	$(STEP) lookup_floorplan_fault $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan-fault
 	$(STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift
 	$(STEP) lookup_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift-fault
+	$(STEP) lookup_equivalence $(MAKE) --no-print-directory TOP=mpls_lookup equivalence
+	$(STEP) lookup_equivalence_fault $(MAKE) --no-print-directory TOP=mpls_lookup equivalence-fault
 	$(STEP) bank_early signoff run signoff/mpls_bank.toml -j 4 --early build/mpls_bank/placed.def --out build/ci/bank_early
 	$(STEP) lookup_early signoff run signoff/mpls_lookup.toml -j 4 --early build/mpls_lookup/placed.def --out build/ci/lookup_early
 
