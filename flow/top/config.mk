@@ -56,12 +56,14 @@ export SCAN_CHAIN_LIMIT = 800
 # Clock tree
 # The clock enters at the north edge and its trunk runs down the spine. The banks stay sinks with
 # the insertion delay that their views carry, so each bank's clock pin is driven that much ahead
-# of the registers beside it. LVT buffers up to BUFx24 for the trunk; the skew bound keeps the tree
-# builder from spending skew on timing and stays within the 30 ps that port registers may lie from
-# the mean.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L
+# of the registers beside it. LVT buffers of BUFx12 to BUFx24: with BUFx4 and BUFx8 allowed, the
+# builder strung weak buffers along the trunk and the registers' latency rose from 585 to 708 ps
+# at SS on the same placement. The skew bound keeps the tree builder from spending skew on timing
+# and stays within the 30 ps that port registers may lie from the mean.
+# Only the upper half of the tree gets a non-default rule: taken into the banks, the double
+# spacing needed three tracks at each east bank's clock pin, where its dense pins leave one.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -apply_ndr half \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(DESIGN_DIR)/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/tree_finish.tcl
@@ -72,6 +74,7 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
 
 # Global routing
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_thresholds.tcl
 # Congestion is judged at global routing, before the detailed router starts: the through-bus and
 # the banks' buses cross in the spine's middle band.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose

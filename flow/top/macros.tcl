@@ -41,9 +41,13 @@ set map_master [[ord::get_db] findMaster fakeram7_256x32]
 set map_width [expr {[$map_master getWidth] / double($dbu)}]
 set map_height [expr {[$map_master getHeight] / double($dbu)}]
 set map_bottom [expr {ceil(0.75 * $die_height / $track_grid) * $track_grid}]
+# Stacked flush, the two maps of a side left a seam at their pin edge where the
+# router ran an M4 wire too close to both (two spacing faults). They stand 1.152 um
+# apart, six M4 tracks.
+set map_gap 1.152
 foreach map $maps {
   set index [lsearch -exact $maps $map]
-  set y [expr {$index % 2 == 0 ? $map_bottom + $map_height : $map_bottom}]
+  set y [expr {$index % 2 == 0 ? $map_bottom + $map_height + $map_gap : $map_bottom}]
   if { $index < 2 } {
     place_macro -macro_name $map -location [list [expr {$band_west - $map_width}] $y] -orientation MY
   } else {
