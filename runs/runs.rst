@@ -64,3 +64,25 @@ that decided something has a record in this folder.
      - not run
      - n/a
      - top-placement-reset
+   * - bank-route-1
+     - 2fbfb2d
+     - mpls_bank
+     - routed, filled, GDS
+     - +41.5 (SS), +218.7 (FF)
+     - 0
+     - +40.0 (SS), +11.9 (FF)
+     - 7 edges, one track each
+     - 0
+     - 2,266
+     - bank-signoff-1
+   * - bank-signoff-1
+     - 53d2501
+     - mpls_bank
+     - sign-off, all checks
+     - +48.4 (SS)
+     - 0
+     - +14.1 (FF)
+     - n/a
+     - 0
+     - 2,266
+     - bank-signoff-1
