@@ -1414,6 +1414,8 @@ module mpls_lookup_tb;
     int uncorrectable_words [NUM_BANKS];
     int first_read [NUM_BANKS];
     int second_read [NUM_BANKS];
+    int idle_cycles;
+    int growth;
 
     run_cancel_probes();
     bench.map_interface(INTERFACE_INDEX, TABLE_ID);
@@ -1530,6 +1532,37 @@ module mpls_lookup_tb;
       bench.check_counter_growth(b, bench.replies[first_read[b]], bench.replies[second_read[b]],
                                  bench.accept_cycle[second_read[b]] - bench.accept_cycle[first_read[b]],
                                  corrected_words[b], uncorrectable_words[b]);
+    end
+
+    // An uncorrectable way in every bucket: with nothing to write back, every idle cycle is a scrub read
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < BUCKETS; i++) begin
+        word = encode_word(bench.random_payload(FILL_TABLE, 20'($urandom)));
+        first_bit = $urandom_range(127);
+        second_bit = (first_bit + 1 + $urandom_range(126)) % 128;
+        word[first_bit] = ~word[first_bit];
+        word[second_bit] = ~word[second_bit];
+        void'(bench.word_write_raw(b, i % WAYS, i, word));
+      end
+    end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      first_read[b] = bench.counter_read(b, 1'b0);
+    end
+    wait_idle();
+    wait_cycles(512);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      second_read[b] = bench.counter_read(b, 1'b0);
+    end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      idle_cycles = bench.accept_cycle[second_read[b]] - bench.accept_cycle[first_read[b]] - 1;
+      growth = bench.uncorrectable_count(bench.replies[second_read[b]]) - bench.uncorrectable_count(bench.replies[first_read[b]]);
+      $display("bank %0d: uncorrectable count grew by %0d in %0d idle cycles", b, growth, idle_cycles);
+      if (growth < idle_cycles || growth > WAYS * (idle_cycles + 16)) begin
+        fail($sformatf("bank %0d: uncorrectable count grew by %0d in %0d idle cycles with an uncorrectable way in every bucket",
+                       b, growth, idle_cycles));
+      end
     end
   endtask
 
