@@ -1353,7 +1353,8 @@ module mpls_lookup_tb;
       requests[b] = 0;
     end
 
-    // Three probes a way, since the walk met the pointer in one of two cycles
+    // Three probes a way, since the walk met the pointer in one of two cycles. Pushed between
+    // edges, so that the driver cannot race them, the first is taken at the second edge after.
     wait_idle();
     @(negedge clk);
     next_edge = cycle + 2;
