@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place timing image cts route final abstract check-floorplan ci ci-lookup-function ci-bank-function ci-flow FORCE
+.PHONY: synth floorplan place timing image cts route final abstract check-floorplan signoff ci ci-lookup-function ci-bank-function ci-flow FORCE
 
 # Stage inputs by content
 # A stage is redone when the sum over its inputs changes, whatever their dates.
@@ -271,5 +271,24 @@ ci-flow:
 	$(STEP) lookup_equivalence_fault $(MAKE) --no-print-directory TOP=mpls_lookup equivalence-fault
 	$(STEP) bank_early signoff run signoff/mpls_bank.toml -j 4 --early build/mpls_bank/placed.def --out build/ci/bank_early
 	$(STEP) lookup_early signoff run signoff/mpls_lookup.toml -j 4 --early build/mpls_lookup/placed.def --out build/ci/lookup_early
+
+# Sign-off of both levels from a clean checkout, the bank first, then the project's own checks
+SIGNOFF_STEPS := 11
+SIGNOFF_STEP = STEP_DIR=build/signoff_steps scripts/ci_step.sh
+
+signoff:
+	rm -rf build/signoff_steps
+	$(SIGNOFF_STEP) bank_final $(MAKE) --no-print-directory TOP=mpls_bank final
+	$(SIGNOFF_STEP) bank_signoff signoff run signoff/mpls_bank.toml -j 6 --out build/signoff/mpls_bank
+	$(SIGNOFF_STEP) lookup_final $(MAKE) --no-print-directory TOP=mpls_lookup final
+	$(SIGNOFF_STEP) lookup_signoff signoff run signoff/mpls_lookup.toml -j 6 --out build/signoff/mpls_lookup
+	$(SIGNOFF_STEP) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
+	$(SIGNOFF_STEP) bank_scan_shift $(MAKE) --no-print-directory TOP=mpls_bank scan-shift
+	$(SIGNOFF_STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift
+	$(SIGNOFF_STEP) bank_floorplan $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan
+	$(SIGNOFF_STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
+	$(SIGNOFF_STEP) bank_equivalence $(MAKE) --no-print-directory TOP=mpls_bank equivalence
+	$(SIGNOFF_STEP) lookup_equivalence $(MAKE) --no-print-directory TOP=mpls_lookup equivalence
+	scripts/ci_report.sh build/signoff_steps/outcomes $(SIGNOFF_STEPS)
 
 FORCE:

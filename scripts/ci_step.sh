@@ -4,8 +4,9 @@
 set -uo pipefail
 name=$1
 shift
-mkdir -p build/ci
-log=build/ci/$name.log
+steps=${STEP_DIR:-build/ci}
+mkdir -p "$steps"
+log=$steps/$name.log
 start=$(date +%s)
 "$@" > "$log" 2>&1
 status=$?
@@ -18,7 +19,7 @@ elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
 else
   outcome=fail
 fi
-echo "$name $outcome $seconds" >> build/ci/outcomes
+echo "$name $outcome $seconds" >> "$steps/outcomes"
 echo "$outcome $name ($seconds s, log $log)"
 if [ "$outcome" != pass ]; then
   tail -n 25 "$log"
