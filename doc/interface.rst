@@ -455,7 +455,8 @@ A command to a bank at or above NUM_BANKS                reply with NO_BANK, not
 ======================================================== ===============================================
 
 The scrubber reads one bucket (all ways) in each cycle in which its bank
-has no request. Three cycles later, if the bank again has no request, it
+has no request and no write-back is due, in increasing bucket order from
+bucket 0 after the clear, wrapping after 255. Three cycles later, if the bank again has no request, it
 writes back every way of that bucket that had a corrected error, all in
 that one cycle. If a request takes that cycle, or a write to the bucket
 came in between, the write-back is dropped and the next pass repairs the
