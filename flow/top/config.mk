@@ -79,6 +79,9 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_thresholds.tcl
 # the banks' buses cross in the spine's middle band.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_decap.tcl
+
 # Final layout
 # Filler cells alone, of each threshold; decap cells put in after routing can break spacing to the
 # wires. The platform adds its decap cells after the design's settings, hence the override. The

@@ -90,7 +90,7 @@ $(BUILD)/reports/top_cts_timing.txt: $(BUILD)/top_cts_timing.sum
 
 # Routing and the final layout
 # The final stage merges the bank's GDS, so it is redone when the bank's GDS changes.
-ROUTE_SCRIPTS = flow/top/config.mk flow/top/route_thresholds.tcl
+ROUTE_SCRIPTS = flow/top/config.mk flow/top/route_thresholds.tcl flow/top/route_decap.tcl
 FINAL_SCRIPTS = flow/top/config.mk $(wildcard $(BANK_BUILD)/final.gds)
 
 .PHONY: top-route top-final
