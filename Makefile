@@ -232,7 +232,7 @@ include tools/equivalence.mk
 
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 26
+CI_STEPS := 29
 STEP = scripts/ci_step.sh
 
 ci:
@@ -267,6 +267,9 @@ ci-flow:
 	$(STEP) lookup_floorplan_fault $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan-fault
 	$(STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift
 	$(STEP) lookup_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift-fault
+	$(STEP) lookup_route $(MAKE) --no-print-directory TOP=mpls_lookup top-final
+	$(STEP) lookup_routed scripts/check_routed.sh build/mpls_lookup build/mpls_lookup/reports/top_final_timing.txt
+	$(STEP) lookup_layout signoff run signoff/mpls_lookup.toml -j 4 --only placement,macros,grid,routing,slack,electrical,constrained,sdc,exceptions --out build/ci/lookup_layout
 	$(STEP) lookup_equivalence $(MAKE) --no-print-directory TOP=mpls_lookup equivalence
 	$(STEP) lookup_equivalence_fault $(MAKE) --no-print-directory TOP=mpls_lookup equivalence-fault
 	$(STEP) bank_early signoff run signoff/mpls_bank.toml -j 4 --early build/mpls_bank/placed.def --out build/ci/bank_early

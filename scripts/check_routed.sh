@@ -2,9 +2,9 @@
 # Router DRC count and two-corner slack of a routed level
 set -euo pipefail
 build=$1
+timing=${2:-$build/reports/final_timing.txt}
 top=$(basename "$build")
 route_log=$build/flow/logs/asap7/$top/base/5_2_route.log
-timing=$build/reports/final_timing.txt
 failed=0
 
 violations=$(sed -n 's/.*Number of violations = \([0-9]*\)\..*/\1/p' "$route_log" | tail -n 1)
