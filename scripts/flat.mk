@@ -1,0 +1,103 @@
+# Flat timing of the top with its banks
+
+.PHONY: flat-timing flat-timing-fault
+
+# Both levels' final databases are taken as they stand: neither is rebuilt
+# here, so that a run never races a level's own flow.
+final_database = $(ROOT)/build/$(1)/final.odb
+BANK_VIEW_DIR := $(ROOT)/build/mpls_bank/abstract
+view_libs = $(call cell_libs,$(1)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+define require_file
+	@test -s $(1) || { echo "missing $(1)"; exit 1; }
+endef
+
+# Netlists and parasitics of both levels
+FLAT_BUILD ?= $(ROOT)/build/flat
+FLAT_SDC_DIR ?= constraints
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+bank_view_SS := slow
+bank_view_FF := fast
+
+$(FLAT_BUILD)/%.v:
+	$(call require_file,$(call final_database,$*))
+	mkdir -p $(@D)
+	echo "$$(date -r $(call final_database,$*) '+%F %T') $$(sha256sum $(call final_database,$*))" > $(@:.v=.database)
+	DATABASE=$(call final_database,$*) NETLIST=$@ \
+	$(PNR_RUN) flow/common/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/%_$(corner).spef):
+	$(call require_file,$(call final_database,$*))
+	mkdir -p $(@D)
+	DATABASE=$(call final_database,$*) SPEF_DIR=$(@D) SPEF_NAME=$* SPEF_CORNERS="$(FLAT_CORNERS)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/flat_timing_spef.tcl > $(@D)/$*_spef.log 2>&1 \
+	  || { tail -20 $(@D)/$*_spef.log; exit 1; }
+
+# One session for each view, mode and corner
+# The stem is MODE_CORNER. The netlist view reads each bank's netlist and
+# parasitics under its instance; the Liberty view is the top as it was
+# built and timed, with the banks' views.
+session_mode = $(word 1,$(subst _, ,$*))
+session_corner = $(word 2,$(subst _, ,$*))
+FLAT_LEVEL_FILES = $(addprefix $(FLAT_BUILD)/,mpls_lookup.v mpls_bank.v \
+  $(foreach corner,$(FLAT_CORNERS),mpls_lookup_$(corner).spef mpls_bank_$(corner).spef))
+FLAT_SESSION_ENV = FLAT_MODE=$(session_mode) FLAT_CORNER=$(session_corner) \
+  FLAT_SDC=$(FLAT_SDC_DIR)/mpls_lookup_$(session_mode).sdc \
+  TOP_NETLIST=$(FLAT_BUILD)/mpls_lookup.v TOP_SPEF=$(FLAT_BUILD)/mpls_lookup_$(session_corner).spef \
+  BANK_NETLIST=$(FLAT_BUILD)/mpls_bank.v BANK_SPEF=$(FLAT_BUILD)/mpls_bank_$(session_corner).spef
+
+define flat_session
+	@echo "flat timing: $(1) view, $(session_mode) mode, $(session_corner)"
+	@$(FLAT_SESSION_ENV) FLAT_VIEW=$(1) FLAT_LIB_FILES="$(2)" \
+	$(PNR_RUN) scripts/flat_timing.tcl > $@.log 2>&1 || { grep -E '^error' $@.log || tail -20 $@.log; exit 1; }
+	@mv $@.log $@
+endef
+
+$(FLAT_BUILD)/netlist_%.txt: $(FLAT_LEVEL_FILES)
+	$(call flat_session,netlist,$(call view_libs,$(session_corner)))
+
+$(FLAT_BUILD)/liberty_%.txt: $(FLAT_LEVEL_FILES)
+	$(call flat_session,liberty,$(call view_libs,$(session_corner)) \
+	  $(BANK_VIEW_DIR)/mpls_bank_$(bank_view_$(session_corner)).lib)
+
+# The bank alone against its own budgets, for the margin that each placement leaves
+$(FLAT_BUILD)/bank_%.txt: $(FLAT_LEVEL_FILES)
+	@echo "flat timing: bank alone, $(session_mode) mode, $(session_corner)"
+	@$(FLAT_SESSION_ENV) BANK_SDC=constraints/mpls_bank_$(session_mode).sdc \
+	FLAT_LIB_FILES="$(call view_libs,$(session_corner))" \
+	$(PNR_RUN) scripts/flat_timing_bank.tcl > $@.log 2>&1 || { grep -E '^error' $@.log || tail -20 $@.log; exit 1; }
+	@mv $@.log $@
+
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+  $(foreach view,netlist liberty bank,$(FLAT_BUILD)/$(view)_$(mode)_$(corner).txt)))
+
+# Every run starts from an empty folder, so that no report of an older
+# database is taken for a new one.
+flat-timing:
+	rm -rf $(FLAT_BUILD)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j4 THREADS=4 $(FLAT_SESSIONS)
+	FLAT_TOP_REPORT=$(ROOT)/build/mpls_lookup/reports/top_final_timing.txt \
+	tclsh scripts/flat_timing_summary.tcl $(FLAT_BUILD)/flat_timing.txt $(FLAT_SESSIONS)
+
+# Fault case: the functional clock at 700 ps in a copy of the top's SDC
+# The check passes here only when flat timing fails on negative setup slack.
+FLAT_FAULT := $(ROOT)/build/flat_fault
+FLAT_FAULT_SESSIONS := $(foreach view,netlist liberty bank,$(FLAT_FAULT)/$(view)_func_SS.txt)
+
+flat-timing-fault:
+	rm -rf $(FLAT_FAULT)
+	mkdir -p $(FLAT_FAULT)
+	sed 's/-period 741 /-period 700 /' constraints/mpls_lookup_func.sdc > $(FLAT_FAULT)/mpls_lookup_func.sdc
+	grep -q -e '-period 700 ' $(FLAT_FAULT)/mpls_lookup_func.sdc || { echo "the period was not changed"; exit 1; }
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j3 THREADS=4 \
+	  FLAT_BUILD=$(FLAT_FAULT) FLAT_SDC_DIR=$(FLAT_FAULT) FLAT_CORNERS=SS \
+	  $(FLAT_FAULT_SESSIONS)
+	if tclsh scripts/flat_timing_summary.tcl $(FLAT_FAULT)/flat_timing.txt $(FLAT_FAULT_SESSIONS) \
+	  > $(FLAT_FAULT)/summary.log; then \
+	  echo "flat timing passed a 700 ps clock"; exit 1; fi
+	grep -E '^FAIL negative setup slack' $(FLAT_FAULT)/flat_timing.txt \
+	  || { echo "flat timing failed for another reason"; cat $(FLAT_FAULT)/flat_timing.txt; exit 1; }
+	@echo "flat timing caught the 700 ps clock"
+
