@@ -1,6 +1,6 @@
-# Flat timing of the top with its banks
+# Flat timing of the top with its banks, and the hand-off views
 
-.PHONY: flat-timing flat-timing-fault
+.PHONY: flat-timing flat-timing-fault handoff
 
 # Both levels' final databases are taken as they stand: neither is rebuilt
 # here, so that a run never races a level's own flow.
@@ -101,3 +101,106 @@ flat-timing-fault:
 	  || { echo "flat timing failed for another reason"; cat $(FLAT_FAULT)/flat_timing.txt; exit 1; }
 	@echo "flat timing caught the 700 ps clock"
 
+# Hand-off to chip integration
+HANDOFF := $(ROOT)/build/handoff
+HANDOFF_WORK := $(ROOT)/build/handoff_work
+HANDOFF_CORNERS := slow fast typical
+corner_code_slow := SS
+corner_code_fast := FF
+corner_code_typical := TT
+
+HANDOFF_FILES := mpls_lookup.gds mpls_lookup.v mpls_lookup.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),mpls_lookup_$(corner).lib mpls_lookup_$(corner).spef) \
+  mpls_lookup_func.sdc mpls_lookup_shift.sdc \
+  mpls_bank.gds mpls_bank.lef $(foreach corner,$(HANDOFF_CORNERS),mpls_bank_$(corner).lib) \
+  mpls_bank.v $(foreach corner,$(HANDOFF_CORNERS),mpls_bank_$(corner).spef) \
+  mpls_bank_func.sdc mpls_bank_shift.sdc
+
+about_mpls_lookup.gds := top layout with the eight banks merged, SRAMs as empty cells
+about_mpls_lookup.v := logical netlist of the final top, without taps, fill and decap
+about_mpls_lookup.lef := abstract of the top, supplies on the M9 straps
+about_mpls_lookup_func.sdc := functional constraints of the top, 741 ps
+about_mpls_lookup_shift.sdc := scan shift constraints of the top, 10 ns
+about_mpls_bank.gds := bank layout, as merged into the top
+about_mpls_bank.lef := abstract of the bank
+about_mpls_bank.v := logical netlist of the final bank, for flat timing
+about_mpls_bank_func.sdc := functional constraints of the bank
+about_mpls_bank_shift.sdc := scan shift constraints of the bank
+$(foreach corner,$(HANDOFF_CORNERS),$(eval about_mpls_lookup_$(corner).lib := \
+  timing view of the top, $(corner_code_$(corner)), functional mode))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval about_mpls_lookup_$(corner).spef := \
+  parasitics of the top-level nets, $(corner_code_$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval about_mpls_bank_$(corner).lib := \
+  timing view of the bank, $(corner_code_$(corner)), functional mode))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval about_mpls_bank_$(corner).spef := \
+  parasitics of the bank, $(corner_code_$(corner)), for flat timing))
+
+# Copies
+$(HANDOFF)/mpls_lookup.gds: | $(HANDOFF)
+	$(call require_file,$(ROOT)/build/mpls_lookup/final.gds)
+	cp $(ROOT)/build/mpls_lookup/final.gds $@
+
+$(HANDOFF)/mpls_bank.gds: | $(HANDOFF)
+	$(call require_file,$(ROOT)/build/mpls_bank/final.gds)
+	cp $(ROOT)/build/mpls_bank/final.gds $@
+
+$(HANDOFF)/%.sdc: | $(HANDOFF)
+	cp constraints/$*.sdc $@
+
+# The bank's views must come from its present database, which the top was
+# built around.
+define copy_bank_view
+	$(call require_file,$(BANK_VIEW_DIR)/$(@F))
+	@test $(BANK_VIEW_DIR)/$(@F) -nt $(call final_database,mpls_bank) \
+	  || { echo "$(BANK_VIEW_DIR)/$(@F) is older than the bank's database"; exit 1; }
+	cp $(BANK_VIEW_DIR)/$(@F) $@
+endef
+
+$(HANDOFF)/mpls_bank.lef: | $(HANDOFF)
+	$(copy_bank_view)
+
+$(HANDOFF)/mpls_bank_%.lib: | $(HANDOFF)
+	$(copy_bank_view)
+
+# Netlists and parasitics of both levels
+$(HANDOFF)/%.v: | $(HANDOFF)
+	$(call require_file,$(call final_database,$*))
+	DATABASE=$(call final_database,$*) NETLIST=$@ \
+	$(PNR_RUN) flow/common/write_netlist.tcl > $(HANDOFF_WORK)/$*_netlist.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$*_netlist.log; exit 1; }
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%_$(corner).spef): | $(HANDOFF)
+	$(call require_file,$(call final_database,$*))
+	DATABASE=$(call final_database,$*) SPEF_DIR=$(HANDOFF) SPEF_NAME=$* \
+	SPEF_CORNERS="$(HANDOFF_CORNERS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR_RUN) scripts/flat_timing_spef.tcl > $(HANDOFF_WORK)/$*_spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$*_spef.log; exit 1; }
+
+# Views of the top
+$(HANDOFF)/mpls_lookup_%.lib: $(HANDOFF)/mpls_lookup_%.spef
+	$(call require_file,$(BANK_VIEW_DIR)/mpls_bank_$*.lib)
+	ABSTRACT_CORNER=$* ABSTRACT_DB=$(call final_database,mpls_lookup) ABSTRACT_SPEF=$< \
+	ABSTRACT_SDC=constraints/mpls_lookup_func.sdc ABSTRACT_DIR=$(HANDOFF) ABSTRACT_WORK=$(HANDOFF_WORK) \
+	ABSTRACT_LIB_FILES="$(call cell_libs,$(corner_code_$*)) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+	  $(BANK_VIEW_DIR)/mpls_bank_$*.lib" \
+	$(PNR_RUN) scripts/flat_timing_abstract.tcl > $(HANDOFF_WORK)/abstract_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract_$*.log; exit 1; }
+
+$(HANDOFF)/mpls_lookup.lef: $(HANDOFF)/mpls_lookup_slow.lib
+
+$(HANDOFF):
+	mkdir -p $@ $(HANDOFF_WORK)
+
+# Each hand-off starts empty and ends with its manifest.
+handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j3 THREADS=4 \
+	  $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	@{ echo "mpls_lookup hand-off"; \
+	  for level in mpls_lookup mpls_bank; do \
+	    echo "$$level database $$(date -r $(ROOT)/build/$$level/final.odb '+%F %T')"; done; \
+	  echo; printf '%-26s %10s  %-16s  %s\n' file bytes sha256 contents; \
+	  $(foreach file,$(HANDOFF_FILES),printf '%-26s %10s  %-16s  %s\n' $(file) \
+	    $$(stat -c %s $(HANDOFF)/$(file)) $$(sha256sum < $(HANDOFF)/$(file) | cut -c 1-16) '$(about_$(file))';) \
+	} > $(HANDOFF)/MANIFEST
+	cat $(HANDOFF)/MANIFEST
