@@ -227,6 +227,9 @@ check-floorplan-fault: $(BUILD)/placed.odb
 # Four-state reset and scan shift
 include scripts/checks.mk
 
+# Flat timing across both levels, and the hand-off views
+include scripts/flat.mk
+
 # Equivalence of the last netlist with the RTL
 include tools/equivalence.mk
 
@@ -276,7 +279,7 @@ ci-flow:
 	$(STEP) lookup_early signoff run signoff/mpls_lookup.toml -j 4 --early build/mpls_lookup/placed.def --out build/ci/lookup_early
 
 # Sign-off of both levels from a clean checkout, the bank first, then the project's own checks
-SIGNOFF_STEPS := 11
+SIGNOFF_STEPS := 13
 SIGNOFF_STEP = STEP_DIR=build/signoff_steps scripts/ci_step.sh
 
 signoff:
@@ -292,6 +295,8 @@ signoff:
 	$(SIGNOFF_STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
 	$(SIGNOFF_STEP) bank_equivalence $(MAKE) --no-print-directory TOP=mpls_bank equivalence
 	$(SIGNOFF_STEP) lookup_equivalence $(MAKE) --no-print-directory TOP=mpls_lookup equivalence
+	$(SIGNOFF_STEP) flat_timing $(MAKE) --no-print-directory TOP=mpls_lookup flat-timing
+	$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory TOP=mpls_lookup handoff
 	scripts/ci_report.sh build/signoff_steps/outcomes $(SIGNOFF_STEPS)
 
 FORCE:
