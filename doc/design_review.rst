@@ -29,7 +29,8 @@ specification.
        word, as the Liberty ``memory_write`` states. They are the macros'
        models in the sign-off configuration.
      - ``config`` (a word overwritten with one that clears bits, read back
-       and looked up); four-state reset simulation (not yet written)
+       and looked up); the four-state reset simulation (``make
+       reset-xcheck``), with no unknown output or result after the clear
    * - 2
      - With prefix 0xABC, the stack [7, EL 0xABC05, 3000] took the entropy
        label as a context label. In [context 0x00F42, 7, EL, 5000] the
@@ -79,7 +80,8 @@ specification.
      - Split of the 2% as 0.3% in the bank and 1.7% at the top, dense M8
        and M9 straps over the banks, supplies fed at the chip's bump
        sites.
-     - sign-off ``ir`` at both levels (not yet run)
+     - sign-off ``ir`` at both levels; the bank's first run read 0.79%
+       against its 0.3% and is open, the top's has not run
    * - 8
      - A prefix write changed the class of packets already in flight at
        one stage but not at another.
@@ -112,7 +114,8 @@ specification.
      - minor
      - Utilization is set and measured on the placed, scan-inserted
        design with taps.
-     - floorplan check at placement
+     - the floorplan check (``make check-floorplan``) at placement, 62.5%
+       after routing
    * - 13
      - With five to seven banks the multiply after the hash overruns the
        context-map cycle at SS.
@@ -139,4 +142,4 @@ specification.
      - serious
      - The two valid flops are not reset, and the bus runs during reset
        and the clear.
-     - ``reset`` (through-bus checked across the reset)
+     - ``reset`` (through-bus checked across resets of 1 to 20 edges)
