@@ -8,7 +8,8 @@ PNR = /usr/local/bin/laypnr
 PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
 
 # The flow's make with the router in place of OpenROAD
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS)
+# Its rules leave some files as side products, so it runs serially even under make -j.
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS)
 
 # Four-state simulation of a bench, from a list of sources
 SIMULATE = tools/simulate.sh
