@@ -11,12 +11,12 @@ check passed but two::
     ERROR record 0 of 1 items passed
           error run: runs/signoff.csv has no row for mpls_bank
 
-The drop builds up in the second channel, between SRAM columns 2 and 3,
-far from the M6 supply pins at the edges of the straps. Power was 85.3 mW
+The worst cell sat at the west edge of the second channel, between SRAM
+columns 2 and 3. Power was 85.3 mW
 at the workload, 78.1 mW of it in the eight SRAMs (6 mW each from the
 specification's estimate, on top of their Liberty power), so the figure is
-an estimate. The grid is being made denser in the channels, and the
-record is written once the layout stops moving.
+an estimate. The cause and the grid that fixed it are in the record
+bank-ir-grid. The record file is written once the layout stops moving.
 
 Figures of the run:
 

@@ -86,3 +86,14 @@ that decided something has a record in this folder.
      - 0
      - 2,266
      - bank-signoff-1
+   * - bank-ir-1
+     - 2914b74
+     - mpls_bank
+     - routed; sign-off power, ir, grid, routing, slack
+     - +52.8 (SS)
+     - 0
+     - +12.5 (FF)
+     - 34 edges, none short of tracks
+     - 0
+     - n/a
+     - bank-ir-grid
