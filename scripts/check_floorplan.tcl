@@ -268,10 +268,11 @@ set want_layer [expr {$level eq "mpls_bank" ? "M6" : "M7"}]
 verdict [expr {$::env(MAX_ROUTING_LAYER) eq $want_layer}] routing_layers \
   "top routing layer $::env(MAX_ROUTING_LAYER) (want $want_layer)"
 
-# Scan chains, traced from each scan input through buffers and inverters
+# Scan chains, traced from each scan input through buffers, inverters and
+# the banks' own chains, which the bank's check counts
 proc chain_successor {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
@@ -283,6 +284,9 @@ proc chain_successor {net} {
         set pin [[$iterm getMTerm] getName]
         if {[string match "SDF*" $master] && $pin eq "SI"} {
           return [list flop $inst]
+        }
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+          return [list block [$inst findITerm "scan_out\[$index\]"]]
         }
         if {[regexp {^(BUF|INV|HB)} $master]} {
           foreach output [$inst getITerms] {
@@ -318,6 +322,8 @@ foreach bterm [$block getBTerms] {
     if {$kind eq "flop"} {
       incr length
       set net [[$object findITerm QN] getNet]
+    } elseif {$kind eq "block"} {
+      set net [$object getNet]
     } elseif {$kind eq "out"} {
       set ends [$object getName]
       break

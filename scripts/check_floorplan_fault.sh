@@ -5,7 +5,13 @@ good_def=$1
 bad_def=$2
 shift 2
 
-sed -E '0,/u_macro fakeram[^ ]* \+ FIXED \( [0-9]+ [0-9]+ \) FN/s//&_TURNED/' "$good_def" \
+# At the top a bank is turned, in a bank an SRAM
+if grep -q ' mpls_bank + FIXED' "$good_def"; then
+  macro='mpls_bank'
+else
+  macro='fakeram[^ ]*'
+fi
+sed -E "0,/ $macro \\+ FIXED \\( [0-9]+ [0-9]+ \\) FN/s//&_TURNED/" "$good_def" \
   | sed -E 's/\) FN_TURNED/) N/' > "$bad_def"
 if cmp -s "$good_def" "$bad_def"; then
   echo "FAIL floorplan_fault: no mirrored macro found to turn in $good_def"
