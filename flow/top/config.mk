@@ -44,6 +44,10 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Placement
+# Repairs keep slews and loads a fifth under their limits: on extracted wires the scan
+# enable's repair buffers, BUFx2 cells driving 37 flops, gave 330 ps against the limit of 320.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/place.tcl
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60

@@ -39,3 +39,34 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 910 "Clock pins of [llength $::context_map_clocks] context maps taken off the tree"
+
+# Buffer spacing of least latency
+# On this floorplan the tree builder's latency swings by up to 160 ps with the spacing of its
+# buffers (585 ps at SS with its own choice, 544 at 120 um, 706 at 100 um on one placement),
+# and every port path pays about a tenth of it in derated clock arrival. Each spacing is tried
+# and taken back; the tree is then built with the one whose registers see the clock earliest.
+proc latest_register_clock {} {
+  with_output_to_variable text { report_clock_latency -scenes slow -digits 1 }
+  regexp {([0-9.]+)\s+([0-9.]+)\s+latency} $text -> early late
+  return $late
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set chosen ""
+set least ""
+foreach spacing {{} 100 110 120 130 140 150 160 170 180 200} {
+  set args $::env(CTS_ARGS)
+  if { $spacing ne "" } {
+    lappend args -distance_between_buffers $spacing
+  }
+  begin_trial
+  clock_tree_synthesis {*}$args
+  estimate_parasitics -placement
+  set latency [latest_register_clock]
+  end_trial -undo
+  utl::info FLW 914 "Buffers [expr {$spacing eq "" ? "at the tree builder's spacing" : "every $spacing um"}]: latest register clock $latency ps at SS"
+  if { $least eq "" || $latency < $least } {
+    set least $latency
+    set chosen $args
+  }
+}
+set ::env(CTS_ARGS) $chosen
