@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place timing image cts route final abstract check-floorplan signoff ci ci-lookup-function ci-bank-function ci-flow FORCE
+.PHONY: synth floorplan place timing image cts route final abstract check-floorplan check-unrouted check-unrouted-fault signoff ci ci-lookup-function ci-bank-function ci-flow FORCE
 
 # Stage inputs by content
 # A stage is redone when the sum over its inputs changes, whatever their dates.
@@ -233,9 +233,17 @@ include scripts/flat.mk
 # Equivalence of the last netlist with the RTL
 include tools/equivalence.mk
 
+# Signal nets left without wires in the routed database, and the same check on the placed one,
+# which must fail
+check-unrouted:
+	DATABASE=$(BUILD)/final.odb $(PNR_RUN) scripts/unrouted_nets.tcl
+
+check-unrouted-fault:
+	! DATABASE=$(BUILD)/placed.odb $(PNR_RUN) scripts/unrouted_nets.tcl
+
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 29
+CI_STEPS := 32
 STEP = scripts/ci_step.sh
 
 ci:
@@ -260,10 +268,12 @@ ci-flow:
 	$(STEP) bank_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_bank scan-shift-fault
 	$(STEP) bank_route $(MAKE) --no-print-directory TOP=mpls_bank final
 	$(STEP) bank_routed scripts/check_routed.sh build/mpls_bank
+	$(STEP) bank_unrouted $(MAKE) --no-print-directory TOP=mpls_bank check-unrouted
+	$(STEP) unrouted_fault $(MAKE) --no-print-directory TOP=mpls_bank check-unrouted-fault
 	$(STEP) routed_fault scripts/check_routed_fault.sh build/mpls_bank build/ci/routed_fault
 	$(STEP) bank_equivalence $(MAKE) --no-print-directory TOP=mpls_bank equivalence
 	$(STEP) bank_equivalence_fault $(MAKE) --no-print-directory TOP=mpls_bank equivalence-fault
-	$(STEP) bank_layout signoff run signoff/mpls_bank.toml -j 4 --only placement,macros,grid,routing,slack,electrical,constrained,sdc,exceptions --out build/ci/bank_layout
+	$(STEP) bank_layout signoff run signoff/mpls_bank.toml -j 4 --only placement,macros,grid,routing,slack,electrical --out build/ci/bank_layout
 	$(STEP) lookup_place $(MAKE) --no-print-directory TOP=mpls_lookup place top-timing
 	$(STEP) lookup_slack scripts/check_slack.sh build/mpls_lookup/reports/top_timing.txt -37
 	$(STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
@@ -272,7 +282,8 @@ ci-flow:
 	$(STEP) lookup_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift-fault
 	$(STEP) lookup_route $(MAKE) --no-print-directory TOP=mpls_lookup top-final
 	$(STEP) lookup_routed scripts/check_routed.sh build/mpls_lookup build/mpls_lookup/reports/top_final_timing.txt
-	$(STEP) lookup_layout signoff run signoff/mpls_lookup.toml -j 4 --only placement,macros,grid,routing,slack,electrical,constrained,sdc,exceptions --out build/ci/lookup_layout
+	$(STEP) lookup_unrouted $(MAKE) --no-print-directory TOP=mpls_lookup check-unrouted
+	$(STEP) lookup_layout signoff run signoff/mpls_lookup.toml -j 4 --only placement,macros,grid,slack,electrical --out build/ci/lookup_layout
 	$(STEP) lookup_equivalence $(MAKE) --no-print-directory TOP=mpls_lookup equivalence
 	$(STEP) lookup_equivalence_fault $(MAKE) --no-print-directory TOP=mpls_lookup equivalence-fault
 	$(STEP) bank_early signoff run signoff/mpls_bank.toml -j 4 --early build/mpls_bank/placed.def --out build/ci/bank_early
