@@ -141,25 +141,41 @@ Floorplan
 west edge there is a port band, then four columns of two SRAMs. Columns 1
 and 3 are mirrored (MY, pins east), columns 2 and 4 are not (pins west),
 so each pair of columns faces a shared channel holding the correction and
-compare logic of its four ways. Columns 2 and 3 stand back to back. The
-SRAMs take 11,236 um2. At 62% utilization, with the estimate of 3,500 um2
-of cells, the outline is about 135 by 176 um: two rows of 84 um plus
-margins in height, a 16 um port band and two 24 um channels in width. The
-outline is set from the placed, scan-inserted area with taps. Ports sit in
-the middle of the west edge on M4 and M6, requests above responses.
+compare logic of its four ways. Columns 2 and 3 stand back to back. Ports
+sit in the middle of the west edge on M4 and M6, requests above responses.
+
+The outline follows from the placed, scan-inserted area with taps, not
+from synthesis. The first synthesis gave 11,727 cells (2,586 registers)
+and about 1,530 um2 of cells. A first placement at 135 um width read
+2,203 um2 of cells and taps next to the SRAMs' 11,236 um2, so 62%
+utilization needs a core of 21,600 um2. The height is fixed by two rows
+of 84 um SRAMs and a 9.12 um gap, 177.12 um, so the width is 121.986 um:
+a 16 um port band, two channels of 19.55 um and the four SRAM columns of
+16.72 um. The routed bank reads 62.6%.
 
 **Top.** Four mirrored pairs of banks stand on each side of a vertical
 spine. The west bank of each pair is placed MY and the east one R0, so all
-bank ports face the spine. Channels between banks are 10 um (limit 12).
-The height is 4 x 176 + 3 x 10 plus margins, about 744 um, and an outline
-1.7 times taller than wide is then about 438 um wide, which leaves a spine
-of about 168 um. A middle band of about 50 um carries the through-bus on
-M5 and M7 with its two register stages at about 30% and 70% of the height.
-The context maps and the hash sit in the north quarter, issue and resolver
-just above and below the middle, and the queues and output registers near
-the south edge. Bank buses run vertically on M3 and M5 in the logic
-columns and turn into the banks on M4 and M6, so they meet the
-through-bus only in vias.
+bank ports face the spine. Channels between banks are 10.08 um (limit
+12), a whole number of rows. The height is 4 x 177.12 + 3 x 10.08 plus
+margins, 749.52 um, and an outline 1.7 times taller than wide is then
+440.64 um wide, which leaves a spine of 196.67 um between the banks. A
+middle band of 50 um carries the through-bus with its two register stages
+at 70% and 30% of the height. The context maps and the hash sit at the
+south edge of the north quarter, where the map-to-hash-to-issue path is
+shortest. The header admission and the reset register stand at the north
+edge beside their pins, each pair's reset and port registers at the
+pair's height, and the queues and output registers along the south edge.
+
+The spine holds about 7,200 um2 of cells and the context maps in
+147,000 um2, so it is sparse: its width comes from the outline's aspect,
+not from its cells.
+
+**Bank port budgets.** Each bank port is timed against 330 ps outside the
+bank, in and out, from the spine's request and response registers beside
+each pair. Flat timing across both levels shows that the shared write
+data (``req_wdata``) uses about 509 ps from its one register in the
+spine's middle to the farthest bank, so that budget does not hold as a
+contract yet, although the path meets with the bank's inside slack.
 
 Routing and power
 -----------------
