@@ -47,8 +47,8 @@ counted into the arcs. ``scan_en`` is held at 0 in that mode, so the views
 have no arcs on ``scan_en``. Timing of scan shift at the chip level must
 therefore use the netlists and SPEF files.
 
-The SDC files take their port references from the sign-off tool's helper
-(``/opt/signoff/sdc.tcl``, procedure ``at_mean_arrival``). A chip that
+The SDC files take their port references from the sign-off command's
+procedure ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``). A chip that
 times with its own constraints can take the budgets below instead.
 
 Ports and budgets
