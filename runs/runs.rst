@@ -97,3 +97,14 @@ that decided something has a record in this folder.
      - 0
      - n/a
      - bank-ir-grid
+   * - bank-signoff-2
+     - 2914b74
+     - mpls_bank
+     - sign-off, all checks: SIGNOFF PASS
+     - +52.8 (SS)
+     - 0
+     - +12.5 (FF)
+     - 34 edges, none short of tracks
+     - 0
+     - 2,181
+     - bank-signoff-2
