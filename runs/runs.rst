@@ -108,3 +108,36 @@ that decided something has a record in this folder.
      - 0
      - 2,181
      - bank-signoff-2
+   * - top-route-1
+     - 5f72250
+     - mpls_lookup
+     - routed
+     - +4.7 (SS, flow)
+     - 0
+     - -4.0 (FF, flow)
+     - none short of tracks
+     - 0
+     - 7,184
+     - top-route
+   * - ci-635aa50
+     - 635aa50
+     - both
+     - CI: routed, layout checks
+     - -12.0 (top, SS, sign-off)
+     - n/a
+     - +0.9 (top, sign-off)
+     - none short of tracks
+     - 0
+     - n/a
+     - top-route
+   * - ci-44c94b5
+     - 44c94b5
+     - both
+     - CI: routed, layout checks
+     - -3.1 (top, SS, sign-off)
+     - -4.8
+     - +9.6 (top, sign-off)
+     - none short of tracks
+     - 0
+     - 7,232
+     - top-route
