@@ -72,10 +72,12 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/tree_finish.tcl
 export TREE_SDC_FILE = $(LEVEL_BUILD)/synth/mpls_lookup.sdc
-# Repair keeps 20 ps of setup for routing and 5 ps of hold. Every hold buffer on a port path costs
-# that path's setup about twice its delay, since hold is repaired at FF and setup read at SS.
+# Repair keeps 20 ps of setup for routing and no hold margin. Every hold buffer on a port path
+# costs that path's setup about twice its delay, since hold is repaired at FF and setup read at
+# SS; with 5 ps kept, sign-off read the header inputs 3 ps short of setup at SS and hold 9.6 ps
+# over at FF.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 0
 
 # Global routing
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_thresholds.tcl

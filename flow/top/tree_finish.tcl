@@ -77,3 +77,72 @@ foreach input [$ready_gate getITerms] {
 
 # Setup and hold repair behind the tree, at both corners
 source [file join [file dirname [info script]] .. common tree_repair.tcl]
+
+# Hold on rst_n to hdr_ready, port to port
+# The pin's reset reaches the gate in front of hdr_ready with no register between, and both
+# ports may change at the clock edge (minimum delays of 0), so the gate's path needs delay of its
+# own. The repair leaves a path from port to port alone: flat timing read it 5.3 ps short at FF.
+# Delay cells go in front of the gate's input from rst_n until the fast corner has 10 ps over,
+# which leaves room for the difference that extraction made there (1.6 ps).
+proc port_hold_slack { from to } {
+  set worst ""
+  foreach path [find_timing_paths -from [get_ports $from] -to [get_ports $to] -path_delay min -corner fast] {
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  if { $worst eq "" } {
+    utl::error FLW 913 "no timed path from $from to $to at the fast corner"
+  }
+  return $worst
+}
+proc reaches_port { net port } {
+  while { $net ne "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq $port } {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+set ready_gate [[driver_through_buffers [[$block findBTerm hdr_ready] getNet]] getInst]
+set pin_input ""
+foreach input [$ready_gate getITerms] {
+  if { [$input isInputSignal] && [$input getNet] ne "NULL" && [reaches_port [$input getNet] rst_n] } {
+    set pin_input $input
+  }
+}
+if { $pin_input eq "" } {
+  utl::error FLW 914 "[$ready_gate getName] has no input from rst_n"
+}
+# Slack is in the libraries' unit, ps.
+set target 10.0
+set slack [port_hold_slack rst_n hdr_ready]
+set count 0
+while { $slack < $target } {
+  if { $count == 4 } {
+    utl::error FLW 915 [format "rst_n to hdr_ready still %.1f ps short of hold after four delay cells" \
+      [expr {$target - $slack}]]
+  }
+  set pin_name "[$ready_gate getName]/[[$pin_input getMTerm] getName]"
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+    -location [lmap value [$ready_gate getLocation] { expr {$value / double($dbu)} }] \
+    -buffer_name hdr_ready_pin_hold_$count -net_name hdr_ready_pin_hold_$count
+  incr count
+  estimate_parasitics -placement
+  set slack [port_hold_slack rst_n hdr_ready]
+  utl::info FLW 916 [format "rst_n to hdr_ready hold at the fast corner %.1f ps after %d delay cells" \
+    $slack $count]
+}
+if { $count > 0 } {
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
