@@ -172,10 +172,17 @@ not from its cells.
 
 **Bank port budgets.** Each bank port is timed against 330 ps outside the
 bank, in and out, from the spine's request and response registers beside
-each pair. Flat timing across both levels shows that the shared write
-data (``req_wdata``) uses about 509 ps from its one register in the
-spine's middle to the farthest bank, so that budget does not hold as a
-contract yet, although the path meets with the bank's inside slack.
+each bank, which stand within 150 um of wire of its pins whether the bank
+is mirrored or not. The write data (``req_wdata``) first came from one
+register in the spine's middle that served all eight banks, and flat
+timing across both levels read about 509 ps from it to the farthest bank,
+so the budget did not hold as a contract. Each bank's port now has a write
+data register of its own, loaded from the middle register with the
+bank's write request one edge before the bank takes it; the middle
+register holds for two edges, so the register beside the bank always
+reads a stable word. Every request port then starts at a register beside
+its bank, and the same 330 ps hold in all eight placements. Every port's
+minimum delay is 0, so no placement takes hold credit from the outside.
 
 Routing and power
 -----------------

@@ -194,6 +194,7 @@ module mpls_lookup
     logic [7:0]           req_bucket;
     logic [2:0]           req_way;
     logic [KEY_W-1:0]     req_key;
+    logic [PAYLOAD_W-1:0] req_wdata;
     logic                 rsp_valid;
     logic                 rsp_hit;
     logic [2:0]           rsp_way;
@@ -206,11 +207,13 @@ module mpls_lookup
       .scan_en     (scan_en),
       .issue_valid (request_valid[b]),
       .issue       (request[b]),
+      .write_data  (write_data),
       .req_valid   (req_valid),
       .req_op      (req_op),
       .req_bucket  (req_bucket),
       .req_way     (req_way),
       .req_key     (req_key),
+      .req_wdata   (req_wdata),
       .rsp_valid   (rsp_valid),
       .rsp_hit     (rsp_hit),
       .rsp_way     (rsp_way),
@@ -227,7 +230,7 @@ module mpls_lookup
       .req_bucket (req_bucket),
       .req_way    (req_way),
       .req_key    (req_key),
-      .req_wdata  (write_data),
+      .req_wdata  (req_wdata),
       .rsp_valid  (rsp_valid),
       .rsp_hit    (rsp_hit),
       .rsp_way    (rsp_way),

@@ -1,6 +1,9 @@
 // Request and response registers placed beside one bank.
 // The request register takes the issue register across the long spine
-// wire, and the response register keeps the part of the bank's response
+// wire, and so does the write data register for a write to this bank,
+// from the one write data register in the spine's middle. Every request
+// port of the bank then starts at a register beside it, within the bank's
+// 330 ps port budget. The response register keeps the part of the bank's response
 // that the resolver reads. For a read of the upper half of a word, the
 // payload bits 119:64 are moved down into the low bits here, so only 80
 // data bits travel back to the middle.
@@ -15,6 +18,7 @@ module spine_bank_port
   // From the issue register
   input  logic                 issue_valid,
   input  request_t             issue,
+  input  logic [PAYLOAD_W-1:0] write_data,
 
   // To the bank
   output logic                 req_valid,
@@ -22,6 +26,7 @@ module spine_bank_port
   output logic [7:0]           req_bucket,
   output logic [2:0]           req_way,
   output logic [KEY_W-1:0]     req_key,
+  output logic [PAYLOAD_W-1:0] req_wdata,
 
   // From the bank
   input  logic                 rsp_valid,
@@ -37,6 +42,7 @@ module spine_bank_port
   request_t                  request;
   logic                      request_clock;
   logic                      response_clock;
+  logic                      write_clock;
   logic [BANK_LATENCY:0]     upper_pipe;
   response_t                 response_next;
 
@@ -56,6 +62,20 @@ module spine_bank_port
       req_valid <= 1'b0;
     else
       req_valid <= issue_valid;
+
+  // Write data register
+  // The middle register is loaded with the issue register and holds for
+  // two edges, so it is stable when this bank's write request leaves the
+  // issue register; the bank takes it at the next edge, with the request.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (issue_valid & (issue.op == OP_WRITE)),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock)
+    req_wdata <= write_data;
 
   assign req_op = request.op;
   assign req_bucket = request.bucket;

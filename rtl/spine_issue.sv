@@ -161,9 +161,9 @@ module spine_issue
   end
 
   // Write data for all banks
-  // It is loaded with the issue register and holds until the bank's input
-  // register takes it two edges later, since the next command issues no
-  // earlier than that.
+  // It is loaded with the issue register and holds for two edges, since
+  // the next command issues no earlier than that. The write data register
+  // beside the target bank takes it one edge later, with the request.
   assign write_load = head.command & (head.op == OP_WRITE) & fire[0];
 
   clock_gate u_write_gate (
