@@ -51,13 +51,19 @@ module spine_output_queue #(
   assign read_index_next = (read_index == 4'(STORED - 1)) ? 4'd0 : read_index + 4'd1;
 
   // Stored entries
+  // An entry's clock gate opens for every record that arrives while the
+  // write index points at it, whether the record is kept there or goes
+  // straight on to the port register. The entry under the write index is
+  // free, so writing it without keeping it changes nothing, and the gates'
+  // enables do not wait for the ready input, which arrives late and meets
+  // the gates' early clock.
   for (genvar j = 0; j < STORED; j++) begin : g_entry
     logic             entry_clock;
     logic [WIDTH-1:0] value;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (store_input & (write_index == 4'(j))),
+      .enable      (in_valid & (write_index == 4'(j))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
