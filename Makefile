@@ -243,7 +243,7 @@ check-unrouted-fault:
 
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 32
+CI_STEPS := 34
 STEP = scripts/ci_step.sh
 
 ci:
@@ -283,6 +283,8 @@ ci-flow:
 	$(STEP) lookup_route $(MAKE) --no-print-directory TOP=mpls_lookup top-final
 	$(STEP) lookup_routed scripts/check_routed.sh build/mpls_lookup build/mpls_lookup/reports/top_final_timing.txt
 	$(STEP) lookup_unrouted $(MAKE) --no-print-directory TOP=mpls_lookup check-unrouted
+	$(STEP) lookup_bumps $(MAKE) --no-print-directory check-bump-sources
+	$(STEP) bump_sources_fault $(MAKE) --no-print-directory check-bump-sources-fault
 	$(STEP) lookup_layout signoff run signoff/mpls_lookup.toml -j 4 --only placement,macros,grid,slack,electrical --out build/ci/lookup_layout
 	$(STEP) lookup_equivalence $(MAKE) --no-print-directory TOP=mpls_lookup equivalence
 	$(STEP) lookup_equivalence_fault $(MAKE) --no-print-directory TOP=mpls_lookup equivalence-fault
@@ -290,14 +292,15 @@ ci-flow:
 	$(STEP) lookup_early signoff run signoff/mpls_lookup.toml -j 4 --early build/mpls_lookup/placed.def --out build/ci/lookup_early
 
 # Sign-off of both levels from a clean checkout, the bank first, then the project's own checks
-SIGNOFF_STEPS := 13
+SIGNOFF_STEPS := 14
 SIGNOFF_STEP = STEP_DIR=build/signoff_steps scripts/ci_step.sh
 
 signoff:
 	rm -rf build/signoff_steps
 	$(SIGNOFF_STEP) bank_final $(MAKE) --no-print-directory TOP=mpls_bank final
 	$(SIGNOFF_STEP) bank_signoff signoff run signoff/mpls_bank.toml -j 6 --out build/signoff/mpls_bank
-	$(SIGNOFF_STEP) lookup_final $(MAKE) --no-print-directory TOP=mpls_lookup final
+	$(SIGNOFF_STEP) lookup_final $(MAKE) --no-print-directory TOP=mpls_lookup top-final
+	$(SIGNOFF_STEP) lookup_bumps $(MAKE) --no-print-directory check-bump-sources
 	$(SIGNOFF_STEP) lookup_signoff signoff run signoff/mpls_lookup.toml -j 6 --out build/signoff/mpls_lookup
 	$(SIGNOFF_STEP) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
 	$(SIGNOFF_STEP) bank_scan_shift $(MAKE) --no-print-directory TOP=mpls_bank scan-shift

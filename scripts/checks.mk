@@ -21,3 +21,20 @@ scan-shift:
 
 scan-shift-fault:
 	$(SCAN_SHIFT_ENV) scripts/scan_shift_fault.sh $(CHECK_BUILD)/scan_shift/$(TOP)_fault $(TOP) $(SCAN_SHIFT_DATABASES)
+
+# Bump feed points of the top's drop analysis, from its final layout
+.PHONY: bump-sources check-bump-sources check-bump-sources-fault
+TOP_FINAL_DEF = $(CHECK_BUILD)/mpls_lookup/final.def
+
+bump-sources:
+	python3 scripts/bump_sources.py $(TOP_FINAL_DEF) signoff/mpls_lookup.toml
+
+check-bump-sources:
+	python3 scripts/bump_sources.py $(TOP_FINAL_DEF) signoff/mpls_lookup.toml --check
+
+# The fault case: a configuration with one feed point moved must fail.
+check-bump-sources-fault:
+	mkdir -p $(CHECK_BUILD)/bump_fault
+	sed '0,/\["M9", /s/\["M9", \([0-9.]*\), /["M9", 1\1, /' signoff/mpls_lookup.toml > $(CHECK_BUILD)/bump_fault/moved.toml
+	! cmp -s signoff/mpls_lookup.toml $(CHECK_BUILD)/bump_fault/moved.toml
+	! python3 scripts/bump_sources.py $(TOP_FINAL_DEF) $(CHECK_BUILD)/bump_fault/moved.toml --check

@@ -23,13 +23,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Banks: dense M7 straps landing on their M6 supply pins
+# Banks: dense M7 straps landing on their M6 supply pins, and the M9
+# straps of the mesh continued over them
 # The V6 cuts are spread to keep the deck's cut spacing, which pdngen's
-# default arrays break.
+# default arrays break. The banks draw about 2 W/mm2: fed only from the
+# spine's M9 along the M8 straps, a bank's far edge would drop several
+# percent, so M9 runs over each bank too, where the chip's bumps over the
+# banks land.
 define_pdn_grid -macro -cells mpls_bank -name bank -voltage_domains CORE
 add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid bank -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid bank -layers {M7 M8}
+add_pdn_connect -grid bank -layers {M8 M9} -cut_pitch 0.114
 
 # Context maps: M5 straps over their M4 supply pins
 define_pdn_grid -macro -cells fakeram7_256x32 -name context_map -voltage_domains CORE -halo 2
