@@ -66,7 +66,7 @@ FLOORPLAN_SCRIPTS ?= $(addprefix $(LEVEL_FLOW)/,config.mk macros.tcl pdn.tcl pin
 PLACE_SCRIPTS ?= $(addprefix $(LEVEL_FLOW)/,config.mk channels_release.tcl) flow/common/scan_stitch.tcl \
   flow/common/placed_repair.tcl
 FLOORPLAN_INPUTS = $(NETLIST) $(BUILD)/synth/$(TOP).sdc $(FLOORPLAN_SCRIPTS) tools/tools.mk
-PLACE_INPUTS = $(BUILD)/floorplan.odb $(PLACE_SCRIPTS) tools/tools.mk
+PLACE_INPUTS = $(BUILD)/floorplan.odb $(BUILD)/synth/$(TOP).sdc $(PLACE_SCRIPTS) tools/tools.mk
 TIMING_INPUTS = $(BUILD)/placed.odb $(SDC_FUNC) flow/common/placed_timing.tcl tools/tools.mk
 
 define write_def
@@ -137,8 +137,12 @@ cts: $(BUILD)/cts.odb $(BUILD)/reports/cts_timing.txt
 $(BUILD)/cts.sum: $(BUILD)/placed.odb FORCE
 	$(call record_sum,$(CTS_INPUTS))
 
+# A floorplan whose database comes out unchanged leaves placement as it was, but the
+# floorplan stage has cleared the flow's placed results: they are put back from the saved copy.
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	rm -f $(RESULTS)/4_*
+	cp $(BUILD)/placed.odb $(RESULTS)/3_place.odb
+	test -f $(RESULTS)/3_place.sdc || cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_place.sdc
 	$(FLOW) $(FLOW_SETTINGS) $(FLOW_KEEP) -o $(RESULTS)/3_place.odb -o $(RESULTS)/3_place.sdc cts
 	cp $(RESULTS)/4_cts.odb $@
 	$(call write_def,$@,$(@:.odb=.def))
