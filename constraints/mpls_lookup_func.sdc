@@ -59,10 +59,13 @@ set_output_delay {*}$outside -max 300 $packet_out
 set_output_delay {*}$outside -min 0 $packet_out
 
 # Reset
-# rst_n comes from the chip's reset synchronizer on clk. It also gates
-# hdr_ready in the same cycle, so its 200 ps leave 189 ps inside for the
-# path to hdr_ready and its 330 ps budget (200 + 189 + 330 + 22 = 741).
-set_input_delay {*}$outside -max 200 [get_ports rst_n]
+# rst_n comes from the chip's reset synchronizer on clk, beside the pin. It
+# also gates hdr_ready in the same cycle, so its 100 ps leave 289 ps inside
+# for the path to hdr_ready and its 330 ps budget (100 + 289 + 330 + 22 =
+# 741). Both ports count from the mean clock arrival, whose derated latency
+# takes about 80 ps of that at SS and asks the path for about 56 ps at FF
+# for hold; with 200 ps outside, the window was 111 ps at SS, too narrow.
+set_input_delay {*}$outside -max 100 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan chains

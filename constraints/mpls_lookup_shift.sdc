@@ -50,5 +50,5 @@ set_output_delay {*}$outside -max 300 $packet_out
 set_output_delay {*}$outside -min 0 $packet_out
 
 # Reset, from the chip's reset synchronizer
-set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -max 100 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]

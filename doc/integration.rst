@@ -74,7 +74,7 @@ Port                            Dir   Width        Edge, layer  Budget       Shi
 ``pkt_in_data``
 ``pkt_out_valid``,              out   1, 576       south, M5/M7 300 ps       300 ps
 ``pkt_out_data``
-``rst_n``                       in    1            north, M7    200 ps       200 ps
+``rst_n``                       in    1            north, M7    100 ps       100 ps
 ``clk``                         in    1            north, M7    741 ps clock 10 ns clock
 ``scan_en``                     in    1            north, M5    held at 0    3,000 ps
 ``scan_in``                     in    56           north, M5/M7 10 ps        3,000 ps
@@ -112,10 +112,13 @@ Reset and scan
 --------------
 
 ``rst_n`` is synchronous and active low, and must come from the chip's
-reset synchronizer on ``clk``, placed near the middle of the north edge.
-Its budget is only 200 ps because it also gates ``hdr_ready`` in the same
-cycle: 200 ps outside, 189 ps inside, the 330 ps of ``hdr_ready`` and
-22 ps of uncertainty make up the cycle. Inside, the reset is registered at
+reset synchronizer on ``clk``, placed beside the pin at the middle of the
+north edge. Its budget is only 100 ps because it also gates ``hdr_ready``
+in the same cycle: 100 ps outside, 289 ps inside, the 330 ps of
+``hdr_ready`` and 22 ps of uncertainty make up the cycle. Both ports count
+from the mean clock arrival, and the 5% derate on that arrival takes about
+80 ps of the inside share at SS and asks the path for about 56 ps at FF,
+for hold; with 200 ps outside the path had no window left. Inside, the reset is registered at
 the north edge and again beside each bank pair. After ``rst_n`` rises the
 block clears its tables for 256 cycles, and ``hdr_ready`` rises within 264
 cycles. The reset must last at least one edge.

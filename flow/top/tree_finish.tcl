@@ -75,6 +75,37 @@ foreach input [$ready_gate getITerms] {
   utl::info FLW 912 "[$ready_gate getName]/[[$input getMTerm] getName] takes the spine reset from its own buffer"
 }
 
+# Useful skew for the issue count at the header port
+# The count of headers not yet issued stands at the north edge beside the
+# header pins, on an early leaf, and takes the issue pop from the issue
+# queue in mid-spine, whose entries sit behind clock gates with deep gated
+# trees: sign-off read that path 22 ps short at SS with the pop launched
+# 117 ps after the count's clock. The count's registers drive only the
+# ready register beside them, so their clock is taken two buffers later.
+set count_pins {}
+foreach inst [$block getInsts] {
+  if { [string match {u_admission.pending*} [$inst getName]] && [[$inst getMaster] isSequential] } {
+    lappend count_pins [$inst findITerm CLK]
+  }
+}
+if { [llength $count_pins] == 0 } {
+  utl::error FLW 934 "no issue count register found under u_admission"
+}
+set leaves [dict create]
+foreach pin $count_pins {
+  dict lappend leaves [[$pin getNet] getName] "[[$pin getInst] getName]/CLK"
+}
+set skew_buffer 0
+dict for {leaf pins} $leaves {
+  foreach stage {0 1} {
+    set clock_buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pins] \
+      -buffer_name issue_count_clock_$skew_buffer -net_name issue_count_clock_$skew_buffer]
+    [[[$block findInst [get_full_name $clock_buffer]] findITerm Y] getNet] setSigType CLOCK
+    incr skew_buffer
+  }
+}
+utl::info FLW 935 "issue count registers clocked two buffers later ([llength $count_pins] registers, $skew_buffer buffers)"
+
 # Setup and hold repair behind the tree, at both corners
 source [file join [file dirname [info script]] .. common tree_repair.tcl]
 
@@ -82,8 +113,11 @@ source [file join [file dirname [info script]] .. common tree_repair.tcl]
 # The pin's reset reaches the gate in front of hdr_ready with no register between, and both
 # ports may change at the clock edge (minimum delays of 0), so the gate's path needs delay of its
 # own. The repair leaves a path from port to port alone: flat timing read it 5.3 ps short at FF.
-# Delay cells go in front of the gate's input from rst_n until the fast corner has 10 ps over,
-# which leaves room for the difference that extraction made there (1.6 ps).
+# Delay cells go in front of the gate's input from rst_n until the fast corner has 25 ps over in
+# this session. With both corners loaded, the session reads the ports' reference arrival
+# differently from a session of one corner: at 12.2 ps here, flat timing read the routed path
+# 0.8 ps short. The repair at global routing took an unprotected delay cell out again, so the
+# cells are kept from it.
 proc port_hold_slack { from to } {
   set worst ""
   foreach path [find_timing_paths -from [get_ports $from] -to [get_ports $to] -path_delay min -corner fast] {
@@ -93,7 +127,7 @@ proc port_hold_slack { from to } {
     }
   }
   if { $worst eq "" } {
-    utl::error FLW 913 "no timed path from $from to $to at the fast corner"
+    utl::error FLW 930 "no timed path from $from to $to at the fast corner"
   }
   return $worst
 }
@@ -120,25 +154,28 @@ foreach input [$ready_gate getITerms] {
   }
 }
 if { $pin_input eq "" } {
-  utl::error FLW 914 "[$ready_gate getName] has no input from rst_n"
+  utl::error FLW 931 "[$ready_gate getName] has no input from rst_n"
 }
 # Slack is in the libraries' unit, ps.
-set target 10.0
+set target 25.0
 set slack [port_hold_slack rst_n hdr_ready]
 set count 0
 while { $slack < $target } {
   if { $count == 4 } {
-    utl::error FLW 915 [format "rst_n to hdr_ready still %.1f ps short of hold after four delay cells" \
+    utl::error FLW 932 [format "rst_n to hdr_ready still %.1f ps short of hold after four delay cells" \
       [expr {$target - $slack}]]
   }
   set pin_name "[$ready_gate getName]/[[$pin_input getMTerm] getName]"
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+  set delay_cell [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin_name] \
     -location [lmap value [$ready_gate getLocation] { expr {$value / double($dbu)} }] \
-    -buffer_name hdr_ready_pin_hold_$count -net_name hdr_ready_pin_hold_$count
+    -buffer_name hdr_ready_pin_hold_$count -net_name hdr_ready_pin_hold_$count]
+  # Kept through the later repairs, which otherwise take delay cells out as buffers. The
+  # buffer's name gets a number appended, so it is found by what the command returns.
+  [$block findInst [get_full_name $delay_cell]] setDoNotTouch 1
   incr count
   estimate_parasitics -placement
   set slack [port_hold_slack rst_n hdr_ready]
-  utl::info FLW 916 [format "rst_n to hdr_ready hold at the fast corner %.1f ps after %d delay cells" \
+  utl::info FLW 933 [format "rst_n to hdr_ready hold at the fast corner %.1f ps after %d delay cells" \
     $slack $count]
 }
 if { $count > 0 } {
