@@ -143,18 +143,15 @@ module spine_issue
     else
       request_valid <= request_valid_next;
 
+  // Issue registers
+  // They load every edge. Their valid bits say when a request stands, and
+  // everything beyond reads a request only with its valid bit. A clock
+  // gate here would time the whole scheduling decision against the gate's
+  // early clock: sign-off read that path short at SS.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_request
-    logic     request_clock;
     request_t value;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (request_valid_next[b]),
-      .test_enable (scan_en),
-      .gated_clk   (request_clock)
-    );
-
-    always_ff @(posedge request_clock)
+    always_ff @(posedge clk)
       value <= request_next[b];
 
     assign request[b] = value;
