@@ -141,3 +141,47 @@ that decided something has a record in this folder.
      - 0
      - 7,232
      - top-route
+   * - top-final-a
+     - 71019a2
+     - mpls_lookup
+     - routed, filled, GDS
+     - -21.9 (SS, sign-off)
+     - n/a
+     - +1.0 (sign-off)
+     - not recorded
+     - 0
+     - n/a
+     - top-closing
+   * - top-final-b
+     - 1234f31
+     - mpls_lookup
+     - routed, filled, GDS
+     - -2.4 (SS, sign-off)
+     - n/a
+     - +4.6 (sign-off)
+     - not recorded
+     - 0
+     - 7,519
+     - top-closing
+   * - top-final-c
+     - 8284d7d
+     - mpls_lookup
+     - routed, filled, GDS
+     - -27.2 (SS, sign-off)
+     - -197
+     - +5.1 (sign-off)
+     - not recorded
+     - 0
+     - n/a
+     - top-closing
+   * - top-final-d
+     - 8b2f544
+     - mpls_lookup
+     - routed, filled, GDS
+     - +14.6 (SS, sign-off)
+     - 0
+     - +2.4 (sign-off)
+     - 0 after rerouting
+     - 0
+     - 7,293
+     - top-closing
