@@ -49,6 +49,6 @@ set packet_out [get_ports {pkt_out_valid pkt_out_data[*]}]
 set_output_delay {*}$outside -max 300 $packet_out
 set_output_delay {*}$outside -min 0 $packet_out
 
-# Reset, from the chip's reset synchronizer
-set_input_delay {*}$outside -max 100 [get_ports rst_n]
+# Reset, from the chip's reset synchronizer: at 10 ns the shift mode keeps the 200 ps that every port has here
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
