@@ -37,8 +37,18 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid bank -layers {M7 M8}
 add_pdn_connect -grid bank -layers {M8 M9} -cut_pitch 0.114
 
-# Context maps: M5 straps over their M4 supply pins
+# Context maps: M5 straps over their M4 supply pins, and M6 and M7 straps
+# over the M5 ones
+# With M5 alone, each map reached the mesh through the few crossings of its
+# thin M5 straps with the spine's M6 straps, 10.8 um apart: sign-off read a
+# static drop of 2.49% at the maps' pins against 1.7%, and at most 1.04%
+# anywhere else in the spine. Dense M6 and M7 straps over each map take its
+# current up to M8 beside it.
 define_pdn_grid -macro -cells fakeram7_256x32 -name context_map -voltage_domains CORE -halo 2
 add_pdn_stripe -grid context_map -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid context_map -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid context_map -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 0.54
 add_pdn_connect -grid context_map -layers {M4 M5}
 add_pdn_connect -grid context_map -layers {M5 M6}
+add_pdn_connect -grid context_map -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid context_map -layers {M7 M8}
