@@ -106,6 +106,22 @@ dict for {leaf pins} $leaves {
 }
 utl::info FLW 935 "issue count registers clocked two buffers later ([llength $count_pins] registers, $skew_buffer buffers)"
 
+# The shift enable's buffer tree, built with the scan chains, is kept as built
+# Scan enable is held in the functional mode, so its paths have slack to spare, and the
+# repair at global routing resized its buffers down to BUFx2: sign-off then read 51 enable
+# pins at 336 ps of slew at SS, against 320.
+set kept 0
+foreach inst [$block getInsts] {
+  if { [string match {scan_en*_buffer} [$inst getName]] } {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if { $kept == 0 } {
+  utl::error FLW 936 "no buffer of the shift enable's tree found"
+}
+utl::info FLW 937 "shift enable tree: $kept buffers kept from resizing"
+
 # Setup and hold repair behind the tree, at both corners
 source [file join [file dirname [info script]] .. common tree_repair.tcl]
 
