@@ -141,6 +141,17 @@ that decided something has a record in this folder.
      - 0
      - 7,232
      - top-route
+   * - bank-signoff-3
+     - 058fb85
+     - mpls_bank
+     - sign-off, all checks: SIGNOFF PASS
+     - +52.8 (SS)
+     - 0
+     - +12.5 (FF)
+     - not recorded
+     - 0
+     - 2,181
+     - bank-signoff-3
    * - top-final-a
      - 71019a2
      - mpls_lookup
@@ -185,3 +196,25 @@ that decided something has a record in this folder.
      - 0
      - 7,293
      - top-closing
+   * - top-final-e
+     - 2470884
+     - mpls_lookup
+     - routed, filled, GDS
+     - +0.8 (SS, sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - 0 after rerouting
+     - 0
+     - 7,298
+     - top-closing
+   * - top-signoff-1
+     - 8b2f544
+     - mpls_lookup
+     - sign-off, all checks: SIGNOFF FAIL, 25 passed, 5 failed
+     - +14.6 (SS)
+     - 0
+     - +2.4
+     - not recorded
+     - 0 (DRC deck, 675 windows)
+     - 7,293
+     - top-signoff-1

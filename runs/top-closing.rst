@@ -77,3 +77,31 @@ alone; the banks' own hold paths read +12.5 ps alone.
 The bank ports' write data registers took the top's synthesis from 19,510
 to 21,470 cells (layout d's netlist), 8 x 120 registers and their gates;
 with eight banks of 11,727 the design is 115,286 cells.
+
+Layout e (commit 2470884)
+-------------------------
+
+The first whole sign-off run (record top-signoff-1) found the static drop
+at the context maps 2.49% against 1.7%. Layout e adds M6 and M7 straps
+over the maps (commit 4cb26e0). A first build of it failed sign-off's
+electrical check: the repair at global routing had resized the shift
+enable's tree down to BUFx2, and 51 enable pins read 336 ps of slew
+against 320. With the tree kept as built (commit 2470884), sign-off's
+check of slack, electrical, clocks and drop (``--only
+slack,electrical,clocks,ir``) on layout e reads:
+
+========================== ============
+Figure                     top-final-e
+========================== ============
+Setup, SS, flow report     +15.5 ps
+Hold, FF, flow report      +3.6 ps
+Setup, SS, sign-off check  +0.8 ps
+Hold, FF, sign-off check   +1.1 ps
+Flat setup, SS             +10.3 ps
+Flat hold, FF              +6.9 ps
+Electrical, clocks         pass
+Static drop, VDD and VSS   1.44%, 1.23%
+========================== ============
+
+Setup at SS has 0.8 ps to spare in sign-off's check, against +14.6 ps on
+layout d; hold has 1.1 ps at FF.
