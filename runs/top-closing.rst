@@ -103,5 +103,9 @@ Electrical, clocks         pass
 Static drop, VDD and VSS   1.44%, 1.23%
 ========================== ============
 
+A second partial run with the configuration of 2470884 (``--only
+structure,sdc,constrained,exceptions``) passed all four, the three
+reserved header bits now listed as unread inputs.
+
 Setup at SS has 0.8 ps to spare in sign-off's check, against +14.6 ps on
 layout d; hold has 1.1 ps at FF.
