@@ -16,3 +16,6 @@ SIMULATE = tools/simulate.sh
 
 # Pictures, in OpenROAD itself
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
+
+# Parasitics of the routed levels for flat timing and the hand-off, in OpenROAD itself
+EXTRACT_RUN = openroad -exit -no_splash -no_init -threads $(THREADS)
