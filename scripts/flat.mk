@@ -28,11 +28,19 @@ $(FLAT_BUILD)/%.v:
 	DATABASE=$(call final_database,$*) NETLIST=$@ \
 	$(PNR_RUN) flow/common/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
+# Parasitics are extracted from each level's DEF in OpenROAD (scripts/flat_timing_spef.tcl).
+final_def = $(ROOT)/build/$(1)/final.def
+level_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(if $(filter mpls_bank,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef, \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BANK_VIEW_DIR)/mpls_bank.lef)
+spef_env = SPEF_DEF=$(call final_def,$(1)) SPEF_LEFS="$(call level_lefs,$(1))" SPEF_NAME=$(1) \
+  PLATFORM_DIR=$(PLATFORM_DIR)
 $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/%_$(corner).spef):
-	$(call require_file,$(call final_database,$*))
+	$(call require_file,$(call final_def,$*))
 	mkdir -p $(@D)
-	DATABASE=$(call final_database,$*) SPEF_DIR=$(@D) SPEF_NAME=$* SPEF_CORNERS="$(FLAT_CORNERS)" \
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/flat_timing_spef.tcl > $(@D)/$*_spef.log 2>&1 \
+	$(call spef_env,$*) SPEF_DIR=$(@D) SPEF_CORNERS="$(FLAT_CORNERS)" \
+	$(EXTRACT_RUN) scripts/flat_timing_spef.tcl > $(@D)/$*_spef.log 2>&1 \
 	  || { tail -20 $(@D)/$*_spef.log; exit 1; }
 
 # One session for each view, mode and corner
@@ -170,10 +178,9 @@ $(HANDOFF)/%.v: | $(HANDOFF)
 	  || { tail -20 $(HANDOFF_WORK)/$*_netlist.log; exit 1; }
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%_$(corner).spef): | $(HANDOFF)
-	$(call require_file,$(call final_database,$*))
-	DATABASE=$(call final_database,$*) SPEF_DIR=$(HANDOFF) SPEF_NAME=$* \
-	SPEF_CORNERS="$(HANDOFF_CORNERS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(PNR_RUN) scripts/flat_timing_spef.tcl > $(HANDOFF_WORK)/$*_spef.log 2>&1 \
+	$(call require_file,$(call final_def,$*))
+	$(call spef_env,$*) SPEF_DIR=$(HANDOFF) SPEF_CORNERS="$(HANDOFF_CORNERS)" \
+	$(EXTRACT_RUN) scripts/flat_timing_spef.tcl > $(HANDOFF_WORK)/$*_spef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$*_spef.log; exit 1; }
 
 # Views of the top
