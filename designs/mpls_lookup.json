@@ -60,7 +60,8 @@
       "+test=throughbus",
       "+test=reset",
       "+test=mixed",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1660,6 +1660,209 @@ module mpls_lookup_tb;
     wait_idle();
   endtask
 
+  // Uncorrectable count of a bank whose one such word sits in the given bucket and way
+  function automatic void check_single_word_count(int bank, bit [127:0] reply, int unsigned cycles, int bucket,
+                                                  int way, bit must_count, string what);
+    int unsigned count;
+    int unsigned limit;
+    count = bench.uncorrectable_count(reply);
+    limit = cycles / BUCKETS + 2;
+    $display("bank %0d, %s: uncorrectable count %0d over %0d cycles", bank, what, count, cycles);
+    if (count > limit) begin
+      fail($sformatf("bank %0d, %s: uncorrectable count %0d over %0d cycles with one such word, whose bucket can have at most %0d scrub reads in that time",
+                     bank, what, count, cycles, limit));
+    end
+    if (must_count && count == 0) begin
+      fail($sformatf("bank %0d, %s: uncorrectable count 0 after an idle scrub pass over an uncorrectable word", bank,
+                     what));
+    end
+    if (count > 0 && reply[REPLY_DATA + 32 +: 12] != {1'b1, 3'(way), 8'(bucket)}) begin
+      fail($sformatf("bank %0d, %s: last uncorrectable word given as bucket %0d way %0d (recorded %b), planted in bucket %0d way %0d",
+                     bank, what, reply[REPLY_DATA + 32 +: 8], reply[REPLY_DATA + 40 +: 3], reply[REPLY_DATA + 43],
+                     bucket, way));
+    end
+    if (count == 0 && reply[REPLY_DATA + 32 +: 12] != 12'h0) begin
+      fail($sformatf("bank %0d, %s: record %h with no uncorrectable word counted since the clear", bank, what,
+                     reply[REPLY_DATA + 32 +: 12]));
+    end
+  endfunction
+
+  // One corrected-count reply of the saturation stream against the one before it
+  function automatic void check_corrected_step(int bank, int id, inout int unsigned previous,
+                                               inout int unsigned previous_cycle, inout int saturated_reads);
+    int unsigned count;
+    int unsigned cycles;
+    count = bench.corrected_count(bench.replies[id]);
+    cycles = bench.accept_cycle[id] - previous_cycle;
+    if (count < previous) begin
+      fail($sformatf("bank %0d: corrected count fell from %0d to %0d without a clear", bank, previous, count));
+    end else if (count - previous > WAYS * (cycles + 16)) begin
+      fail($sformatf("bank %0d: corrected count grew from %0d to %0d in %0d cycles, more than one scrub read a cycle",
+                     bank, previous, count, cycles));
+    end
+    if (count == 16'hFFFF) begin
+      saturated_reads++;
+    end
+    previous = count;
+    previous_cycle = bench.accept_cycle[id];
+  endfunction
+
+  // A single-bit error in every word of one bank, and a request to the bank in every other cycle: each
+  // scrub read then has its write-back slot taken, so every scrub read adds eight to the corrected count.
+  task automatic saturate_corrected(int bank, bit [15:0] table_id, bit [15:0] fill_table, bit [7:0] interface_index);
+    localparam int CHUNK = 128;
+    localparam int SATURATION_LIMIT = 40000;
+    bit [19:0] labels [8];
+    int read_ids [$];
+    int checked;
+    int saturated_reads;
+    int unsigned start;
+    int unsigned previous;
+    int unsigned previous_cycle;
+    int unsigned saturated_cycle;
+    int id_clear;
+    int id_after;
+    int lookups;
+    bit [127:0] reply;
+    int unsigned count;
+
+    for (int i = 0; i < 8; i++) begin
+      labels[i] = bench.find_label(table_id, bank, -1);
+    end
+    wait_idle();
+    id_clear = bench.counter_read(bank, 1'b1);
+    wait_idle();
+
+    // Commands to this bank alone, then single lookups on it, with a counter read after every chunk
+    start = cycle;
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        void'(bench.word_write_raw(bank, way, bucket, single_error_word(bench.random_payload(fill_table, 20'($urandom)))));
+      end
+    end
+    read_ids.push_back(bench.counter_read(bank, 1'b0));
+    previous = 0;
+    previous_cycle = bench.accept_cycle[id_clear];
+    checked = 0;
+    saturated_reads = 0;
+    saturated_cycle = 0;
+    lookups = 0;
+    while (saturated_reads < 4) begin
+      if (bench.header_queue.size() < 2 * CHUNK) begin
+        repeat (CHUNK) void'(bench.send_lookup(labels[$urandom_range(7)], interface_index));
+        lookups += CHUNK;
+        read_ids.push_back(bench.counter_read(bank, 1'b0));
+      end
+      while (checked < read_ids.size() && bench.replies.exists(read_ids[checked])) begin
+        check_corrected_step(bank, read_ids[checked], previous, previous_cycle, saturated_reads);
+        if (saturated_reads == 1 && saturated_cycle == 0) begin
+          saturated_cycle = bench.accept_cycle[read_ids[checked]];
+        end
+        checked++;
+      end
+      if (cycle - start > SATURATION_LIMIT) begin
+        fail($sformatf("bank %0d: corrected count %0d, not saturated %0d cycles after a single-bit error was planted in each of its 2048 words",
+                       bank, previous, cycle - start));
+        break;
+      end
+      @(posedge clk);
+    end
+
+    // Clear behind the stream, while the count holds at 0xFFFF
+    id_clear = bench.counter_read(bank, 1'b1);
+    id_after = bench.counter_read(bank, 1'b0);
+    wait_idle();
+    while (checked < read_ids.size()) begin
+      check_corrected_step(bank, read_ids[checked], previous, previous_cycle, saturated_reads);
+      checked++;
+    end
+    reply = bench.replies[id_clear];
+    if (bench.corrected_count(reply) != 16'hFFFF) begin
+      fail($sformatf("bank %0d: clearing read gave corrected count %0d, not the saturated count", bank,
+                     bench.corrected_count(reply)));
+    end
+    count = bench.corrected_count(bench.replies[id_after]);
+    if (count > WAYS * (bench.accept_cycle[id_after] - bench.accept_cycle[id_clear] + 16)) begin
+      fail($sformatf("bank %0d: corrected count %0d just after the clear", bank, count));
+    end
+    $display("bank %0d: corrected count 0xFFFF %0d cycles after planting began, %0d lookups, read as 0xFFFF %0d times before the clear",
+             bank, saturated_cycle - start, lookups, saturated_reads);
+  endtask
+
+  // Counting after a clearing read, counts from scrub reads alone, and the corrected count's saturation
+  task automatic run_counters();
+    localparam bit [15:0] TABLE_ID = 16'h6E6E;
+    localparam bit [15:0] FILL_TABLE = 16'hF2F2;
+    localparam bit [7:0] INTERFACE_INDEX = 8'h6E;
+    localparam int TOUCHES = 64;
+    bit [19:0] label [NUM_BANKS];
+    int bucket [NUM_BANKS];
+    int way [NUM_BANKS];
+    int clear_id [NUM_BANKS];
+    int read_id [NUM_BANKS];
+    bit [127:0] word;
+    int first_bit;
+    int second_bit;
+
+    bench.map_interface(INTERFACE_INDEX, TABLE_ID);
+
+    // One uncorrectable word in each bank, in the bucket of a key of the table
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      label[b] = bench.find_label(TABLE_ID, b, -1);
+      bucket[b] = key_bucket({TABLE_ID, label[b]});
+      way[b] = $urandom_range(WAYS - 1);
+      word = encode_word(bench.random_payload(FILL_TABLE, 20'($urandom)));
+      first_bit = $urandom_range(127);
+      second_bit = (first_bit + 1 + $urandom_range(126)) % 128;
+      word[first_bit] = ~word[first_bit];
+      word[second_bit] = ~word[second_bit];
+      void'(bench.word_write_raw(b, way[b], bucket[b], word));
+    end
+    wait_idle();
+    wait_cycles(SCRUB_PASS_CYCLES + 512);
+
+    // A clearing read as the last request of every bank, then an idle pass: the word is counted again
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      clear_id[b] = bench.counter_read(b, 1'b1);
+    end
+    wait_idle();
+    wait_cycles(SCRUB_PASS_CYCLES + 512);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      read_id[b] = bench.counter_read(b, 1'b0);
+    end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      check_single_word_count(b, bench.replies[clear_id[b]], bench.accept_cycle[clear_id[b]] - bench.accept_cycle[0],
+                              bucket[b], way[b], 1'b1, "clearing read");
+      check_single_word_count(b, bench.replies[read_id[b]], bench.accept_cycle[read_id[b]] - bench.accept_cycle[clear_id[b]],
+                              bucket[b], way[b], 1'b1, "an idle pass after the clear");
+    end
+
+    // Lookups and reads of that bucket add nothing, since the counts come from scrub reads alone
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      clear_id[b] = bench.counter_read(b, 1'b1);
+    end
+    for (int n = 0; n < TOUCHES; n++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        void'(bench.send_lookup(label[b], INTERFACE_INDEX));
+        void'(bench.word_read($urandom_range(1), b, way[b], bucket[b]));
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      read_id[b] = bench.counter_read(b, 1'b0);
+    end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      check_single_word_count(b, bench.replies[read_id[b]], bench.accept_cycle[read_id[b]] - bench.accept_cycle[clear_id[b]],
+                              bucket[b], way[b], 1'b0, $sformatf("%0d lookups and %0d reads of the word's bucket", TOUCHES,
+                                                                  TOUCHES));
+    end
+
+    // The corrected count past 0xFFFF, on the last bank and the first
+    saturate_corrected(NUM_BANKS - 1, TABLE_ID, FILL_TABLE, INTERFACE_INDEX);
+    saturate_corrected(0, TABLE_ID, FILL_TABLE, INTERFACE_INDEX);
+  endtask
+
   task automatic run_classes();
     bit [15:0] table_interface;
     bit [15:0] table_context5;
@@ -2138,6 +2341,7 @@ module mpls_lookup_tb;
       "reset": run_reset();
       "mixed": run_mixed();
       "sweep": run_sweep();
+      "counters": run_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
