@@ -1785,8 +1785,12 @@ module mpls_lookup_tb;
     if (count > WAYS * (bench.accept_cycle[id_after] - bench.accept_cycle[id_clear] + 16)) begin
       fail($sformatf("bank %0d: corrected count %0d just after the clear", bank, count));
     end
-    $display("bank %0d: corrected count 0xFFFF %0d cycles after planting began, %0d lookups, read as 0xFFFF %0d times before the clear",
-             bank, saturated_cycle - start, lookups, saturated_reads);
+    if (saturated_cycle != 0) begin
+      $display("bank %0d: corrected count 0xFFFF %0d cycles after planting began, %0d lookups, read as 0xFFFF %0d times before the clear",
+               bank, saturated_cycle - start, lookups, saturated_reads);
+    end else begin
+      $display("bank %0d: corrected count never read as 0xFFFF, %0d lookups", bank, lookups);
+    end
   endtask
 
   // Counting after a clearing read, counts from scrub reads alone, and the corrected count's saturation
