@@ -72,12 +72,19 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/tree_finish.tcl
 export TREE_SDC_FILE = $(LEVEL_BUILD)/synth/mpls_lookup.sdc
-# Repair keeps 20 ps of setup for routing and no hold margin. Every hold buffer on a port path
-# costs that path's setup about twice its delay, since hold is repaired at FF and setup read at
-# SS; with 5 ps kept, sign-off read the header inputs 3 ps short of setup at SS and hold 9.6 ps
-# over at FF.
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 0
+# Repair margins, from the gap between what the repair sees and what sign-off measures
+# On layout top-final-e the worst setup path (hdr_data into the header register) had 24.3 ps at
+# the end of the repair at global routing and 0.8 ps in sign-off's check. Of the 23.5 ps, 8.7 come
+# from the extraction (the router's own extractor gives the clock trunk's M6 and M7 nets about 9%
+# less capacitance than the extraction that sign-off runs; via resistance makes no difference to
+# it), 6.3 from loading both corners in one session (the port budgets' reference register is then
+# another one), and 8.5 from routing against the global routes. Repair therefore keeps 40 ps of
+# setup. Hold read 3.6 ps in the flow's report and 1.1 ps in sign-off's check at FF, on the
+# through-bus inputs: repair keeps 6 ps of hold. A hold buffer on a port path costs that path's
+# setup about twice its delay (hold is repaired at FF and setup read at SS); the through-bus
+# inputs had 26.9 ps of setup in sign-off's check, which leaves room for the 6 ps.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 6
 
 # Global routing
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_thresholds.tcl
@@ -87,6 +94,17 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 
 # Detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_decap.tcl
+# Hold ECO on the routed wires (route_eco.tcl): each register input under 14 ps of hold at FF
+# gets delay cells as long as its setup at SS keeps 25 ps. With both corners loaded, the port
+# budgets count from another reference register than in sign-off's one-corner sessions, which
+# read the through-bus inputs about 4.5 ps better at FF (a 10 ps target left them 5.5 ps over in
+# sign-off's check, layout top-final-g); 14 ps covers that, and the 4 ps by which flat timing reads
+# the port paths below the top alone. ECO_EXTRACT_RUN, the command that extracts the routed
+# wires, comes from the make include of the tools.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_eco.tcl
+export ECO_HOLD_TARGET = 14
+export ECO_SETUP_KEEP = 25
+export ECO_EXTRACT_RUN
 
 # Final layout
 # Filler cells alone, of each threshold; decap cells put in after routing can break spacing to the

@@ -7,7 +7,7 @@ BANK_SOURCE ?= $(BANK_BUILD)/final.odb
 BANK_SDC := constraints/mpls_bank_func.sdc
 BANK_ABSTRACT := $(BANK_BUILD)/abstract
 BANK_VIEWS := $(addprefix $(BANK_ABSTRACT)/,mpls_bank.lef mpls_bank_slow.lib mpls_bank_fast.lib mpls_bank_typical.lib)
-FLOW_SETTINGS += BANK_ABSTRACT_DIR=$(BANK_ABSTRACT)
+FLOW_SETTINGS += BANK_ABSTRACT_DIR=$(BANK_ABSTRACT) "ECO_EXTRACT_RUN=$(EXTRACT_RUN)"
 
 FLOORPLAN_SCRIPTS = $(addprefix flow/top/,config.mk geometry.tcl die.tcl macros.tcl pins.tcl pdn.tcl layer_rc.tcl) \
   flow/common/scan_swap.tcl $(BANK_VIEWS)
@@ -90,7 +90,8 @@ $(BUILD)/reports/top_cts_timing.txt: $(BUILD)/top_cts_timing.sum
 
 # Routing and the final layout
 # The final stage merges the bank's GDS, so it is redone when the bank's GDS changes.
-ROUTE_SCRIPTS = flow/top/config.mk flow/top/route_thresholds.tcl flow/top/route_decap.tcl
+ROUTE_SCRIPTS = flow/top/config.mk flow/top/route_thresholds.tcl flow/top/route_decap.tcl \
+  flow/top/route_eco.tcl scripts/flat_timing_spef.tcl
 FINAL_SCRIPTS = flow/top/config.mk $(wildcard $(BANK_BUILD)/final.gds)
 
 .PHONY: top-route top-final

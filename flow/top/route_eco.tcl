@@ -1,0 +1,176 @@
+# Hold ECO on the routed top, after detailed routing and before fill
+# The repair at global routing keeps its hold margin on the global routes, and detailed routing
+# then takes a few ps from a few endpoints (layout top-final-f2: with 12 ps kept at global
+# routing, the through-bus valid input was 1.5 ps short of hold at FF in sign-off's check). Here the routed wires are
+# extracted, each register input short of the target at the fast corner gets delay cells in
+# front of it as long as its setup at the slow corner keeps its margin, and only the nets that
+# changed are routed again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set target $::env(ECO_HOLD_TARGET)
+set keep $::env(ECO_SETUP_KEEP)
+set delay_master HB1xp67_ASAP7_75t_R
+# One delay cell adds about 11 ps at FF (rst_n to hdr_ready, commit 8284d7d) and about twice that
+# at SS.
+set step_fast 11.0
+set step_slow 22.0
+set most 3
+
+# Timing on the routed wires, with the port budgets from this tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+# The wires are extracted as for sign-off: the layout is written as DEF and extracted in
+# OpenROAD with the kit's via resistances (scripts/flat_timing_spef.tcl), and the SPEF is read
+# for both corners. The router's own extractor reads the clock trunk about 9% lighter.
+set ::eco_spef_script [file normalize [file join [file dirname [info script]] .. .. scripts flat_timing_spef.tcl]]
+proc eco_extract {} {
+  set work [file join $::env(RESULTS_DIR) eco]
+  file mkdir $work
+  set def [file join $work routed.def]
+  write_def $def
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  exec env SPEF_DEF=$def SPEF_LEFS=$lefs SPEF_DIR=$work SPEF_NAME=routed SPEF_CORNERS=all \
+    PLATFORM_DIR=$::env(PLATFORM_DIR) {*}$::env(ECO_EXTRACT_RUN) $::eco_spef_script \
+    > [file join $work extract.log] 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $work routed_all.spef]
+  }
+}
+eco_extract
+
+proc worst_slack_at { pin delay corner } {
+  set worst ""
+  foreach path [find_timing_paths -to $pin -path_delay $delay -corner $corner] {
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Register data and scan inputs short of the target
+set short {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $target] {
+  set pin [get_property $path endpoint]
+  if { [get_property $pin is_port] } {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if { $inst eq "NULL" || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  lappend short [list [get_full_name $pin] [get_property $path slack]]
+}
+set worst_before [sta::worst_slack -min -corner fast]
+utl::info FLW 940 [format "hold ECO: %d register inputs under %.1f ps at FF, worst %.1f ps" \
+  [llength $short] $target $worst_before]
+
+global_route -start_incremental
+set added {}
+set skipped 0
+foreach entry $short {
+  lassign $entry pin_name slack
+  set setup [worst_slack_at [get_pins $pin_name] max slow]
+  set count [expr {min($most, int(ceil(($target - $slack) / $step_fast)))}]
+  while { $count > 0 && $setup ne "" && $setup - $count * $step_slow < $keep } {
+    incr count -1
+  }
+  if { $count == 0 } {
+    incr skipped
+    utl::warn FLW 941 [format "hold ECO: %s left at %.1f ps, setup %.1f ps at SS" $pin_name $slack $setup]
+    continue
+  }
+  set load [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+  set location [lmap value [$load getLocation] { expr {$value / double($dbu)} }]
+  for { set i 0 } { $i < $count } { incr i } {
+    set name eco_hold_[llength $added]
+    set cell [insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pin_name] \
+      -location $location -buffer_name $name -net_name $name]
+    # The command appends a number to the name, so the cell is found by what it returns.
+    lappend added [$block findInst [get_full_name $cell]]
+  }
+}
+utl::info FLW 942 [format "hold ECO: %d delay cells before %d register inputs, %d left for setup" \
+  [llength $added] [expr {[llength $short] - $skipped}] $skipped]
+
+if { [llength $added] > 0 } {
+  # Room for the delay cells: the decap and filler cells under and beside each are taken out
+  # (the fill stage closes the gaps again), and only the new cells are legalized.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  # The window spans 4 um each side in the cell's row and the rows above and below it, so
+  # that a delay cell beside a dense register group still finds room near its load.
+  set reach [expr {round(4.0 * $dbu)}]
+  set windows [dict create]
+  foreach inst $added {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      dict lappend windows $near [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    }
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    if { ![dict exists $windows $row] } {
+      continue
+    }
+    foreach window [dict get $windows $row] {
+      lassign $window x1 x2
+      if { [$box xMax] > $x1 && [$box xMin] < $x2 } {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  set new [dict create]
+  foreach inst $added {
+    dict set new [$inst getName] 1
+  }
+  set kept {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  utl::info FLW 943 "hold ECO: $removed decap and filler cells taken out for the delay cells"
+
+  # The nets whose pins changed are routed again.
+  set nets [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+
+  eco_extract
+  utl::info FLW 944 [format "hold ECO: worst hold at FF %.1f ps before, %.1f ps after; setup at SS %.1f ps" \
+    $worst_before [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
+} else {
+  global_route -end_incremental
+}
