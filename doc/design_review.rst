@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and were given only the requirements and the plan. Each finding below
-came with a concrete failing case. The plan, and then the specification,
+The findings below are those of the design review of the plan, held
+against the requirements before design work. Each came with a concrete
+failing case. The plan, and then the specification,
 carry every fix. The last column names the bench run (``+test=NAME`` of
 ``mpls_lookup_tb``) or the flow step that covers the finding.
 
@@ -80,8 +80,13 @@ specification.
      - Split of the 2% as 0.3% in the bank and 1.7% at the top, dense M8
        and M9 straps over the banks, supplies fed at the chip's bump
        sites.
-     - sign-off ``ir`` at both levels; the bank's first run read 0.79%
-       against its 0.3% and is open, the top's has not run
+     - sign-off ``ir`` at both levels. Bank: 0.187% against 0.3% (runs
+       bank-ir-1 and bank-signoff-3; the first run, bank-signoff-1, read
+       0.79% before the M5 straps were placed by the rows they feed).
+       Top, fed at the requested bump grid: 1.44% on VDD and 1.23% on VSS
+       against 1.7% (layout top-final-e; layout top-final-d read 2.49% at
+       the context maps before their straps reached M8). Closed at both
+       levels for that grid; the chip's real bump sites are not known.
    * - 8
      - A prefix write changed the class of packets already in flight at
        one stage but not at another.
