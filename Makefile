@@ -296,16 +296,19 @@ ci-flow:
 	$(STEP) lookup_early signoff run signoff/mpls_lookup.toml -j 4 --early build/mpls_lookup/placed.def --out build/ci/lookup_early
 
 # Sign-off of both levels from a clean checkout, the bank first, then the project's own checks
+# With RECORD=1 each level's run writes its figures to runs/signoff.csv (sign-off's --record),
+# which the record check of later runs compares against.
 SIGNOFF_STEPS := 14
 SIGNOFF_STEP = STEP_DIR=build/signoff_steps scripts/ci_step.sh
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 
 signoff:
 	rm -rf build/signoff_steps
 	$(SIGNOFF_STEP) bank_final $(MAKE) --no-print-directory TOP=mpls_bank final
-	$(SIGNOFF_STEP) bank_signoff signoff run signoff/mpls_bank.toml -j 6 --out build/signoff/mpls_bank
+	$(SIGNOFF_STEP) bank_signoff signoff run signoff/mpls_bank.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/mpls_bank
 	$(SIGNOFF_STEP) lookup_final $(MAKE) --no-print-directory TOP=mpls_lookup top-final
 	$(SIGNOFF_STEP) lookup_bumps $(MAKE) --no-print-directory check-bump-sources
-	$(SIGNOFF_STEP) lookup_signoff signoff run signoff/mpls_lookup.toml -j 6 --out build/signoff/mpls_lookup
+	$(SIGNOFF_STEP) lookup_signoff signoff run signoff/mpls_lookup.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/mpls_lookup
 	$(SIGNOFF_STEP) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
 	$(SIGNOFF_STEP) bank_scan_shift $(MAKE) --no-print-directory TOP=mpls_bank scan-shift
 	$(SIGNOFF_STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift
