@@ -218,3 +218,47 @@ that decided something has a record in this folder.
      - 0 (DRC deck, 675 windows)
      - 7,293
      - top-signoff-1
+   * - top-final-f
+     - 3d8e3b2 with the margins of 6e4c19d, no ECO
+     - mpls_lookup
+     - routed, filled, GDS; repair margins 40 and 6 ps
+     - +37.0 (SS, sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - top-closing-2
+   * - top-final-f2
+     - as f, hold margin 12 ps
+     - mpls_lookup
+     - routed, filled, GDS
+     - +35.5 (SS, sign-off)
+     - 0
+     - -1.5 (sign-off)
+     - not recorded
+     - 0
+     - 7,446
+     - top-closing-2
+   * - top-final-g
+     - as f, hold ECO to 10 ps
+     - mpls_lookup
+     - routed, hold ECO, filled, GDS
+     - +37.0 (SS, sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - top-closing-2
+   * - top-final-h
+     - 6e4c19d
+     - mpls_lookup
+     - routed, hold ECO (113 cells), filled, GDS
+     - +37.0 (SS, sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - not recorded
+     - 0
+     - 7,630
+     - top-closing-2
