@@ -12,6 +12,41 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 5.4
+# M5 strap pairs at the rows' ends beside the context maps
+# The maps' grid takes the spine's straps out over each map and its 2 um halo, so the rows beside
+# a map column ended up to 5.6 um from the nearest M5 strap. On layout top-final-h a clock buffer
+# (clkbuf_8_5__f_clk, at 198.3, 583.5) at such a row end hung on that rail, and sign-off read a
+# static drop of 2.08% on VDD and 1.73% on VSS against 1.7%. A pair now stands 0.3 um outside the
+# halo on both sides of each map column, running the spine's height like the other straps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set map_columns {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "fakeram7_256x32" } {
+    set box [$inst getBBox]
+    lappend map_columns [list [$box xMin] [$box xMax]]
+  }
+}
+set map_columns [lsort -unique -integer -index 0 $map_columns]
+if { [llength $map_columns] != 2 } {
+  utl::error FLW 850 "expected two context-map columns, found [llength $map_columns]"
+}
+set map_halo [expr {round(2.0 * $dbu)}]
+set end_margin [expr {round(0.3 * $dbu)}]
+set pair_width [expr {round((0.12 + 0.072 + 0.12) * $dbu)}]
+set m5_track [expr {round(0.048 * $dbu)}]
+foreach column $map_columns {
+  lassign $column west east
+  foreach first [list [expr {$west - $map_halo - $end_margin - $pair_width}] \
+      [expr {$east + $map_halo + $end_margin}]] {
+    set first [expr {$first / $m5_track * $m5_track}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -starts_with POWER \
+      -offset [expr {double($first - [$core xMin]) / $dbu}] -pitch 1.0 -number_of_straps 1
+    utl::info FLW 851 [format "M5 strap pair beside the context maps at %.3f um" \
+      [expr {double($first) / $dbu}]]
+  }
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.8 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
