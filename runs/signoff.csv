@@ -11,7 +11,7 @@ mpls_bank,excepted_endpoints,0
 mpls_bank,exceptions,1
 mpls_bank,hold_slack_ns,0.012492
 mpls_bank,period_ns,0.741
-mpls_bank,power_mw,85.3027
+mpls_bank,power_mw,85.2951
 mpls_bank,setup_slack_ns,0.052847
 mpls_bank,synth_cells,11727
 mpls_bank,timed_endpoints,15470
