@@ -262,3 +262,25 @@ that decided something has a record in this folder.
      - 0
      - 7,630
      - top-closing-2
+   * - make-signoff-1
+     - fc7dfd8
+     - both
+     - make signoff RECORD=1, clean checkout: bank SIGNOFF PASS; top SIGNOFF FAIL, 28 passed, ir failed (2.08%)
+     - +37.0 (top, SS)
+     - 0
+     - +8.6 (top, FF)
+     - not recorded
+     - 0 (DRC deck, 675 windows)
+     - 7,630
+     - make-signoff-1
+   * - top-final-i
+     - 8896b68
+     - mpls_lookup
+     - routed, hold ECO (181 cells), filled, GDS
+     - +13.7 (SS, sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - not recorded
+     - 0 (router)
+     - 7,224
+     - make-signoff-1
