@@ -202,3 +202,108 @@ In the functional mode, against the mean clock arrival at the registers:
 header 330 ps in and out, result and statistics 330 ps, through-bus 300 ps
 each way. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
 5 fF.
+
+Size
+----
+
+The specification's first estimate was 35,000 cells a bank and 38,000 in
+the top, about 318,000 cells as placed with eight banks and 68 SRAMs. The
+design as built holds about half of that. Cell counts below leave out the
+SRAMs and banks as macros, and the taps, fill and decap cells.
+
+=================================== ========= ========= ===================================
+Count                               Bank      Top       Run
+=================================== ========= ========= ===================================
+First estimate                      35,000    38,000    the specification, before the RTL
+Synthesized cells                   11,727    21,470    bank: bank-signoff-3 and
+                                                        make-signoff-1 (``runs/signoff.csv``);
+                                                        top: top-signoff-1 and
+                                                        make-signoff-1, the same netlist
+Placed cells, routed layout         15,001    45,688    bank: bank-signoff-3 and
+                                                        make-signoff-1, the same layout; top:
+                                                        top-final-i (commit 8896b68), the
+                                                        flow's final report of it
+=================================== ========= ========= ===================================
+
+With eight banks the design has 8 x 11,727 + 21,470 = 115,286
+synthesized cells and 8 x 15,001 + 45,688 = 165,696, about 165,700,
+placed cells, 52% of the estimate. On layout top-final-h, which
+make-signoff-1 built at commit fc7dfd8, the top had 49,850 placed cells
+and the design 169,858. The two top layouts differ mainly in hold
+buffers (9,837 on layout h, 6,032 on layout i).
+
+The estimate was given as totals, with no count of registers, gates or
+wrappers by function, and no document of the project derives it. What it
+counted can therefore not be traced, and which of its parts differ from
+the design cannot be said. It also gave the bank about 3,500 um2 of
+cells, from which the first bank outline of about 135 um width was drawn.
+Placement measured 2,203 um2 of cells and taps, which set the width to
+121.986 um (Floorplan). The design review of the plan, counting from the
+plan before the RTL was written, came to about 13,000 synthesized cells
+a bank and 20,000 in the top, close to what synthesis then gave.
+
+Where the measured cells are can be read from the RTL and from the
+synthesis reports of the netlists that make-signoff-1 read:
+
+- Each of the eight ways (``bank_way``) has 1,144 to 1,165 cells, 9,259
+  in all: 260 registers (the 128-bit read word, the 128-bit corrected
+  word, two error flags and two read-tracking bits), two clock gates and
+  about 900 gates of SEC-DED correction.
+- The rest of the bank has 2,468 cells: 506 registers in the request,
+  access, data, check and response stages, the counters, the last
+  uncorrectable record, the scrubber and the clear, with the write
+  encoder, the eight key compares, the lowest-match select and the
+  120-bit response multiplexer.
+- The top has 10,424 registers of its 21,470 cells: 2,104 in the eight
+  bank ports, 2,062 in the result queue, 1,550 in the statistics queue,
+  1,580 in the issue queue, 1,360 in the resolver, 1,154 in the
+  through-bus, 461 in the header stage and 153 elsewhere. The other
+  11,046 cells are logic, 76 of them clock gates.
+
+Nothing that the estimate may have counted separately adds cells here.
+The SRAM wrappers (``sram_256x128``, ``sram_256x32``) hold only their
+macro and the clock gate wrapper one ``ICGx1`` cell. Scan insertion
+swaps each flop for a scan flop one for one, so it adds area (about 25%
+a flop) but no cells beyond its enable and chain buffers. The synthesis
+register report lists every register of the RTL as kept, 2,586 in the
+bank and 10,424 in the top, none removed.
+
+Placement, the clock tree, routing and their repairs added 3,274 cells to
+the bank and 24,218 to the top. By the repair that put them in:
+
+=========================================== ========= =========
+Added cells                                 Bank      Top
+=========================================== ========= =========
+Hold buffers                                1,675     6,032
+Delay cells of the hold ECO after routing   0         181
+Setup repair, buffers and inverters         1,075     9,609
+Slew repair buffers                         7         5,827
+Port buffers                                293       1,418
+Clock tree buffers                          158       701
+Scan enable and chain buffers               61        273
+Other, from resizing and long wires         5         177
+=========================================== ========= =========
+
+The bank grows by 28% from synthesis to the routed layout, the top by
+113%. The top's 21,470 cells are spread over a spine 750 um long, and
+nearly nine tenths of what was added there are buffers and delay cells of
+the setup, slew and hold repairs. The placed top is therefore 20% above
+its own estimate, while the bank is 57% below it.
+
+The planned size is corrected to the measured one, with ``NUM_BANKS`` at
+its largest value, 8, the count for which the rate limit of 2.1 cycles a
+packet stands (Rate):
+
+=================================== ============ ============
+Planned size, eight banks           Synthesized  Placed
+=================================== ============ ============
+Bank                                11,700       15,000
+Top                                 21,500       45,700
+Design                              115,300      165,700
+SRAMs                               68           68
+=================================== ============ ============
+
+The design is neither padded towards the first estimate nor cut. The
+locked cell limits, 70,000 for the bank and 76,000 for the top, stay at
+twice the first estimate. Sign-off's size check in make-signoff-1 read
+11,721 and 21,452 cells against them, buffers and ties aside.
