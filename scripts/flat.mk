@@ -1,6 +1,6 @@
 # Flat timing of the top with its banks, and the hand-off views
 
-.PHONY: flat-timing flat-timing-fault handoff
+.PHONY: flat-timing flat-timing-fault handoff handoff-sdc-check handoff-sdc-check-fault
 
 # Both levels' final databases are taken as they stand: neither is rebuilt
 # here, so that a run never races a level's own flow.
@@ -117,12 +117,18 @@ corner_code_slow := SS
 corner_code_fast := FF
 corner_code_typical := TT
 
+# Standalone constraints: one SDC for each level, mode and corner, with the
+# budgets against the mean clock arrival stated as numbers
+HANDOFF_SDC_SETS := $(foreach level,mpls_lookup mpls_bank,$(foreach mode,func shift, \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
+
 HANDOFF_FILES := mpls_lookup.gds mpls_lookup.v mpls_lookup.lef \
   $(foreach corner,$(HANDOFF_CORNERS),mpls_lookup_$(corner).lib mpls_lookup_$(corner).spef) \
   mpls_lookup_func.sdc mpls_lookup_shift.sdc \
   mpls_bank.gds mpls_bank.lef $(foreach corner,$(HANDOFF_CORNERS),mpls_bank_$(corner).lib) \
   mpls_bank.v $(foreach corner,$(HANDOFF_CORNERS),mpls_bank_$(corner).spef) \
-  mpls_bank_func.sdc mpls_bank_shift.sdc
+  mpls_bank_func.sdc mpls_bank_shift.sdc \
+  $(HANDOFF_SDC_SETS:=.sdc)
 
 about_mpls_lookup.gds := top layout with the eight banks merged, SRAMs as empty cells
 about_mpls_lookup.v := logical netlist of the final top, without taps, fill and decap
@@ -134,6 +140,11 @@ about_mpls_bank.lef := abstract of the bank
 about_mpls_bank.v := logical netlist of the final bank, for flat timing
 about_mpls_bank_func.sdc := functional constraints of the bank
 about_mpls_bank_shift.sdc := scan shift constraints of the bank
+mode_about_func := functional
+mode_about_shift := scan shift
+$(foreach set,$(HANDOFF_SDC_SETS),$(eval about_$(set).sdc := standalone $(mode_about_$(word 3,$(subst _, ,$(set)))) \
+  constraints of the $(if $(filter mpls_bank_%,$(set)),bank,top), $(corner_code_$(word 4,$(subst _, ,$(set)))), \
+  port budgets as numbers))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval about_mpls_lookup_$(corner).lib := \
   timing view of the top, $(corner_code_$(corner)), functional mode))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval about_mpls_lookup_$(corner).spef := \
@@ -195,6 +206,38 @@ $(HANDOFF)/mpls_lookup_%.lib: $(HANDOFF)/mpls_lookup_%.spef
 
 $(HANDOFF)/mpls_lookup.lef: $(HANDOFF)/mpls_lookup_slow.lib
 
+# Standalone constraints
+# A session with the project's constraints on the level's final database
+# writes the SDC of a mode and corner (scripts/handoff_sdc.tcl). The words
+# of a set name are the level's two, the mode and the corner.
+set_level = $(word 1,$(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
+set_mode = $(word 3,$(subst _, ,$(1)))
+set_corner = $(word 4,$(subst _, ,$(1)))
+handoff_sdc_libs = $(call cell_libs,$(corner_code_$(2))) $(if $(filter mpls_bank,$(1)), \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib, \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(BANK_VIEW_DIR)/mpls_bank_$(2).lib)
+
+# One session: $(1) set, $(2) SDC read, $(3) parasitics, $(4) log and
+# figures without suffix, $(5) more of the environment
+define handoff_sdc_session
+	$(call require_file,$(call final_database,$(call set_level,$(1))))
+	$(if $(filter mpls_lookup,$(call set_level,$(1))),$(call require_file,$(BANK_VIEW_DIR)/mpls_bank_$(call set_corner,$(1)).lib))
+	@echo "hand-off constraints: $(call set_level,$(1)), $(call set_mode,$(1)) mode, $(call set_corner,$(1)), $(2)"
+	@HANDOFF_SDC_LEVEL=$(call set_level,$(1)) HANDOFF_SDC_MODE=$(call set_mode,$(1)) \
+	HANDOFF_SDC_CORNER=$(call set_corner,$(1)) HANDOFF_SDC_FILE=$(2) HANDOFF_SDC_SPEF=$(3) \
+	HANDOFF_SDC_DATABASE=$(call final_database,$(call set_level,$(1))) \
+	HANDOFF_SDC_DATABASE_DATE="$$(date -r $(call final_database,$(call set_level,$(1))) '+%F %T')" \
+	HANDOFF_SDC_LIB_FILES="$(call handoff_sdc_libs,$(call set_level,$(1)),$(call set_corner,$(1)))" \
+	HANDOFF_SDC_FIGURES=$(4).txt $(5) \
+	$(PNR_RUN) scripts/handoff_sdc.tcl > $(4).log 2>&1 || { grep -E '^error' $(4).log || tail -20 $(4).log; exit 1; }
+endef
+
+define handoff_sdc_rule
+$(HANDOFF)/$(1).sdc: $(HANDOFF)/$(call set_level,$(1))_$(call set_corner,$(1)).spef
+	$$(call handoff_sdc_session,$(1),constraints/$(call set_level,$(1))_$(call set_mode,$(1)).sdc,$$<,$(HANDOFF_WORK)/$(1)_sdc,HANDOFF_SDC_WRITE=$$@)
+endef
+$(foreach set,$(HANDOFF_SDC_SETS),$(eval $(call handoff_sdc_rule,$(set))))
+
 $(HANDOFF):
 	mkdir -p $@ $(HANDOFF_WORK)
 
@@ -211,3 +254,50 @@ handoff:
 	    $$(stat -c %s $(HANDOFF)/$(file)) $$(sha256sum < $(HANDOFF)/$(file) | cut -c 1-16) '$(about_$(file))';) \
 	} > $(HANDOFF)/MANIFEST
 	cat $(HANDOFF)/MANIFEST
+
+# Check of the standalone constraints
+# On each level's final database, one mode and corner a session, the worst
+# setup and hold slack, and the worst of each port group, with the standalone
+# SDC must equal those with the project's SDC within 0.5 ps. Parasitics are
+# extracted afresh into the check's folder, as for flat timing.
+HANDOFF_SDC_CHECK ?= $(ROOT)/build/handoff_sdc_check
+HANDOFF_SDC_DIR ?= $(HANDOFF)
+HANDOFF_SDC_CHECK_SETS ?= $(HANDOFF_SDC_SETS)
+HANDOFF_SDC_TOLERANCE := 0.5
+HANDOFF_SDC_CHECK_FIGURES = $(foreach set,$(HANDOFF_SDC_CHECK_SETS), \
+  $(HANDOFF_SDC_CHECK)/$(set)_project.txt $(HANDOFF_SDC_CHECK)/$(set)_standalone.txt)
+check_spef = $(HANDOFF_SDC_CHECK)/$(call set_level,$(1))_$(call set_corner,$(1)).spef
+
+define handoff_sdc_check_rules
+$(HANDOFF_SDC_CHECK)/$(1)_project.txt: $(call check_spef,$(1))
+	$$(call handoff_sdc_session,$(1),constraints/$(call set_level,$(1))_$(call set_mode,$(1)).sdc,$$<,$$(@:.txt=))
+
+$(HANDOFF_SDC_CHECK)/$(1)_standalone.txt: $(call check_spef,$(1))
+	$$(call require_file,$(HANDOFF_SDC_DIR)/$(1).sdc)
+	@test $(HANDOFF_SDC_DIR)/$(1).sdc -nt $(call final_database,$(call set_level,$(1))) \
+	  || { echo "$(HANDOFF_SDC_DIR)/$(1).sdc is older than the level's database"; exit 1; }
+	$$(call handoff_sdc_session,$(1),$(HANDOFF_SDC_DIR)/$(1).sdc,$$<,$$(@:.txt=))
+endef
+$(foreach set,$(HANDOFF_SDC_CHECK_SETS),$(eval $(call handoff_sdc_check_rules,$(set))))
+
+handoff-sdc-check:
+	rm -rf $(HANDOFF_SDC_CHECK)
+	mkdir -p $(HANDOFF_SDC_CHECK)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j2 THREADS=4 \
+	  FLAT_BUILD=$(HANDOFF_SDC_CHECK) FLAT_CORNERS="$(HANDOFF_CORNERS)" \
+	  HANDOFF_SDC_CHECK=$(HANDOFF_SDC_CHECK) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
+	  HANDOFF_SDC_CHECK_SETS="$(HANDOFF_SDC_CHECK_SETS)" $(HANDOFF_SDC_CHECK_FIGURES)
+	tclsh scripts/handoff_sdc_compare.tcl $(HANDOFF_SDC_CHECK) $(HANDOFF_SDC_DIR) $(HANDOFF_SDC_TOLERANCE) \
+	  $(HANDOFF_SDC_CHECK_SETS) > $(HANDOFF_SDC_CHECK)/handoff_sdc_check.txt; \
+	  status=$$?; cat $(HANDOFF_SDC_CHECK)/handoff_sdc_check.txt; exit $$status
+
+# Fault case: one output budget of the bank's functional SDC at the slow
+# corner 20 ps larger. The check passes here only when it fails on that set.
+HANDOFF_SDC_FAULT := $(ROOT)/build/handoff_sdc_fault
+HANDOFF_SDC_FAULT_SET := mpls_bank_func_slow
+
+handoff-sdc-check-fault:
+	scripts/handoff_sdc_fault.sh $(HANDOFF_SDC_FAULT) $(HANDOFF_SDC_DIR) $(HANDOFF_SDC_FAULT_SET) \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-sdc-check \
+	  HANDOFF_SDC_CHECK=$(HANDOFF_SDC_FAULT)/check HANDOFF_SDC_DIR=$(HANDOFF_SDC_FAULT)/sdc \
+	  HANDOFF_SDC_CHECK_SETS=$(HANDOFF_SDC_FAULT_SET)
