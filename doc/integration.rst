@@ -140,30 +140,32 @@ register, and drives each bank's clock pin early by the bank's insertion
 delay, so that the bank's port registers and the spine's request and
 response registers beside it see the same arrival.
 
-The mean clock arrival at the top's registers from ``clk``, with the
-port's ``BUFx4`` driver, extracted wires and the 5% derate, is that of
-sign-off's clock check, and of flat timing where that check has not run:
+Sign-off's clock check gives the mean clock arrival at the top's
+registers from ``clk``, with the port's ``BUFx4`` driver, extracted wires
+and the 5% derate:
 
-======= ======================= ======================= =====================
-Corner  top-final-h             top-final-i             Bank alone
-        (make-signoff-1)        (flat timing)           (make-signoff-1)
-======= ======================= ======================= =====================
-SS      577.3 ps                579.2 ps                221.4 ps
-TT      455.2 ps                not run                 159.1 ps
-FF      384.8 ps                379.8 ps                124.2 ps
-======= ======================= ======================= =====================
+=========== ======================= ======================= =====================
+Corner      top-final-i             top-final-h             Bank alone
+            (commit 8896b68)        (make-signoff-1)        (make-signoff-1)
+=========== ======================= ======================= =====================
+SS          579.1 ps                577.3 ps                221.4 ps
+TT          452.4 ps                455.2 ps                159.1 ps
+FF          379.8 ps                384.8 ps                124.2 ps
+Port skew   within 28.1, 24.7 and   within 30.5, 26.4 and
+            22.3 ps of the mean     23.0 ps of the mean
+=========== ======================= ======================= =====================
 
-On layout h the 1,622 port registers lie within 30.5 ps of the mean at
-SS, 26.4 ps at TT and 23.0 ps at FF, against 37.05 ps. The figures of
-layout i come from flat timing (``make flat-timing`` on commit 8896b68),
-from its sessions of the top with the banks' views. On layout h those
-sessions gave the same 577.3 and 384.8 ps as sign-off's check. The flow's
-final report of layout i, with both corners in one session and the
-router's own extraction, reads the spine's
-registers from 539.4 to 583.1 ps at SS (mean 555.4) and from 338.0 to
-381.1 ps at FF (mean 359.7), the banks' registers from 556.7 to 571.7 ps
-and from 355.8 to 373.8 ps, and each bank's registers within 26.4 ps (SS)
-and 18.7 ps (FF) of the spine's port registers beside it.
+The figures of layout i come from sign-off's partial run on it
+(``--only slack,electrical,clocks,ir,grid,routing``, in ``build/so_I``),
+which passed all six checks. Port skew is that of the 1,623 port
+registers (1,622 on layout h) at SS, TT and FF, against 37.05 ps. Flat
+timing's sessions of the top with the banks' views give the same means
+to 0.1 ps on both layouts. The flow's final report of layout i, with
+both corners in one session and the router's own extraction, reads the
+spine's registers from 539.4 to 583.1 ps at SS (mean 555.4) and from
+338.0 to 381.1 ps at FF (mean 359.7), the banks' registers from 556.7 to
+571.7 ps and from 355.8 to 373.8 ps, and each bank's registers within
+26.4 ps (SS) and 18.7 ps (FF) of the spine's port registers beside it.
 
 Because every budget counts from the mean, the chip's tree must bring the
 edge to ``clk`` earlier than to the registers of the parser, the header
@@ -256,7 +258,7 @@ Layout               Static drop               Run
 ==================== ========================= ==========================================
 top, top-final-h     2.08% VDD, 1.73% VSS      make-signoff-1, fails against 1.7%
 top, top-final-i     1.16% VDD, 0.96% VSS      sign-off's partial run on layout i,
-                                               commit 8896b68 (record make-signoff-1)
+                                               commit 8896b68 (``build/so_I``)
 bank                 0.187%, worst rail        bank-signoff-3 and make-signoff-1
 ==================== ========================= ==========================================
 
@@ -334,8 +336,8 @@ What was not analysed
   break were not judged (make-signoff-1). The kit has no LVS deck, so LVS
   traced the metal to the cells' pins without extracting devices, and the
   banks inside the top only to their pins. The kit has no antenna rules.
-- DRC, LVS and the whole sign-off on layout top-final-i (record
-  make-signoff-1).
+- DRC, LVS and the whole sign-off on layout top-final-i. Its partial
+  run covered slack, electrical rules, clocks, drop, grid and routing.
 - Glitch power. The workload's activity comes from a run without cell
   delays.
 
