@@ -59,18 +59,21 @@ File                            Contents
 ``mpls_lookup_CORNER.spef``     parasitics of the top's nets
 ``mpls_lookup_func.sdc``        constraints of the functional mode (741 ps)
 ``mpls_lookup_shift.sdc``       constraints of scan shift (10 ns)
+``mpls_lookup_MODE_CORNER.sdc`` standalone constraints of each mode and corner, with the port
+                                budgets as numbers
 ``mpls_bank.gds``, ``.lef``     layout and abstract of the bank
 ``mpls_bank_CORNER.lib``        timing view of the bank
 ``mpls_bank.v``,                netlist and parasitics of the bank, for flat timing
 ``mpls_bank_CORNER.spef``
-``mpls_bank_func.sdc``,         constraints of the bank
-``mpls_bank_shift.sdc``
+``mpls_bank_func.sdc``,         constraints of the bank, and its standalone constraints
+``mpls_bank_shift.sdc``,
+``mpls_bank_MODE_CORNER.sdc``
 =============================== =============================================================
 
-The last hand-off views were written from layout top-final-h (the
-``handoff`` step of make-signoff-1). None has been written from layout
-top-final-i yet, so ``make handoff`` must run on it before the views go
-out.
+The views in ``build/handoff`` were written from layout top-final-i (top
+database of 20:54:24 in the manifest) and the bank of bank-signoff-3, by
+the ``make handoff`` of commit 1c78caa. The abstract of the top is the
+same file as that of layout top-final-h.
 
 The SRAMs (``fakeram_256x128`` in the banks and ``fakeram7_256x32`` in the
 spine) are empty cells in both GDS files, because the kit has no layout for
@@ -84,9 +87,15 @@ counted into the arcs. ``scan_en`` is held at 0 in that mode, so the views
 have no arcs on ``scan_en``. Timing of scan shift at the chip level must
 therefore use the netlists and SPEF files.
 
-The SDC files take their port references from the sign-off command's
-procedure ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``). A chip that
-times with its own constraints can take the budgets below instead.
+The project's SDC files take their port references from the sign-off
+command's procedure ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``), which
+a chip's timing tool does not have. The standalone files state each
+budget against the edge at ``clk``, with the reference register's clock
+latency at that corner as a number, and source nothing.
+``make handoff-sdc-check`` found the same worst slack with both, within
+0.001 ps, at both levels in every mode and corner (commit 1c78caa). A
+chip that times with its own constraints can take the budgets below
+instead.
 
 Ports and budgets
 -----------------
@@ -172,8 +181,8 @@ edge to ``clk`` earlier than to the registers of the parser, the header
 editor and the statistics block that face our ports, by the mean above at
 each corner. The timing views give the insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, with the derate, which
-a chip-level tree builder can balance against. The views of layout h give
-527 and 617 ps at SS, 412 and 493 ps at TT, and 346 and 421 ps at FF, for
+a chip-level tree builder can balance against. The views of layout i give
+529 and 608 ps at SS, 409 and 480 ps at TT, and 340 and 406 ps at FF, for
 a sharp rising edge at the pin.
 
 Reset and scan
@@ -351,8 +360,8 @@ Open items
 - Flat timing on layout i misses hold by 1.5 ps at FF, the one item of
   ``signoff/pending``. The admission register's window is to be widened
   before the whole run.
-- The hand-off views are to be written again from the layout that signs
-  off.
+- The hand-off views are those of layout i, and are to be written again
+  from the layout that signs off if it differs.
 - The chip's bump sites are to be given, and the top's drop run at them.
 - The LEF names only the spine's M9 straps as supply pins, while the drop
   analysis also feeds the M9 straps over the banks. Either the abstract
