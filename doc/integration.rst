@@ -9,8 +9,8 @@ straps. What the ports do is specified in the interface specification
 (MPLS label lookup: interface). These notes cover what the chip needs to
 place, clock, reset, test, power and time the block.
 
-The layout of record is top-final-i, built at commit 8896b68 with the bank
-of records bank-signoff-3 and make-signoff-1. Figures below name the
+The layout of record is top-final-i, built at commit 8896b68 with the
+bank layout of records bank-signoff-3 and make-signoff-1. Figures below name the
 layout and run they come from. Layout top-final-h is the top that
 make-signoff-1 built at commit fc7dfd8. The block is not signed off yet
 (Open items).
