@@ -92,4 +92,9 @@ hold buffers on it. On
 layout h the same path had 39.3 ps of setup and 13.3 ps of hold in the ECO's
 view.
 
-Not run on layout i: DRC, LVS, the whole sign-off and make signoff.
+Sign-off's ``--only drc,lvs`` on layout i (``build/so_I2``): LVS passes::
+
+    PASS  lvs          7 of 7 items passed, 729 s
+
+Its DRC run (675 windows) had not ended when this record was written; the
+whole sign-off and make signoff have not run on layout i.
