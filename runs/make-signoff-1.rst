@@ -76,8 +76,8 @@ the maps' own clock buffer at a similar row end (1.44%). Commit 8896b68
 puts an M5 strap pair 0.3 um outside the halo on both sides of each map
 column. Its layout, top-final-i, was checked by sign-off's ``--only
 slack,electrical,clocks,ir,grid,routing`` (``build/so_I``): ir, grid,
-clocks, electrical and slack pass, with the drop at 1.16% on VDD and 0.96%
-on VSS.
+clocks, electrical, slack and routing pass, with the drop at 1.16% on VDD
+and 0.96% on VSS.
 
 The new grid also moved placement and the clock tree. On layout i, setup
 is +13.7 ps at SS and hold +3.2 ps at FF in sign-off's check, both at
@@ -92,9 +92,10 @@ hold buffers on it. On
 layout h the same path had 39.3 ps of setup and 13.3 ps of hold in the ECO's
 view.
 
-Sign-off's ``--only drc,lvs`` on layout i (``build/so_I2``): LVS passes::
+The routing check of that run passed as well (6 of 6 checks). Sign-off's
+``--only drc,lvs`` on layout i (``build/so_I2``, 21:33 to 22:38 UTC)::
 
     PASS  lvs          7 of 7 items passed, 729 s
+    PASS  drc          3 of 3 items passed, 3822 s
 
-Its DRC run (675 windows) had not ended when this record was written; the
-whole sign-off and make signoff have not run on layout i.
+The whole sign-off and make signoff have not run on layout i.
