@@ -345,8 +345,9 @@ What was not analysed
   break were not judged (make-signoff-1). The kit has no LVS deck, so LVS
   traced the metal to the cells' pins without extracting devices, and the
   banks inside the top only to their pins. The kit has no antenna rules.
-- DRC, LVS and the whole sign-off on layout top-final-i. Its partial
-  run covered slack, electrical rules, clocks, drop, grid and routing.
+- The whole sign-off on layout top-final-i. Its partial runs covered
+  slack, electrical rules, clocks, drop, grid and routing, and DRC (the
+  same 675 windows) and LVS, all passing.
 - Glitch power. The workload's activity comes from a run without cell
   delays.
 

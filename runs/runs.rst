@@ -281,6 +281,6 @@ that decided something has a record in this folder.
      - 0
      - +3.2 (sign-off)
      - not recorded
-     - 0 (router)
+     - 0 (DRC deck, 675 windows)
      - 7,224
      - make-signoff-1
