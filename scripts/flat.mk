@@ -43,13 +43,19 @@ $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/%_$(corner).spef):
 	$(EXTRACT_RUN) scripts/flat_timing_spef.tcl > $(@D)/$*_spef.log 2>&1 \
 	  || { tail -20 $(@D)/$*_spef.log; exit 1; }
 
+# Bank placements of the top, for the budget table
+$(FLAT_BUILD)/mpls_lookup.placement:
+	$(call require_file,$(call final_def,mpls_lookup))
+	mkdir -p $(@D)
+	grep -E '^ *(UNITS DISTANCE MICRONS|- [^ ]+ mpls_bank )' $(call final_def,mpls_lookup) > $@
+
 # One session for each view, mode and corner
 # The stem is MODE_CORNER. The netlist view reads each bank's netlist and
 # parasitics under its instance; the Liberty view is the top as it was
 # built and timed, with the banks' views.
 session_mode = $(word 1,$(subst _, ,$*))
 session_corner = $(word 2,$(subst _, ,$*))
-FLAT_LEVEL_FILES = $(addprefix $(FLAT_BUILD)/,mpls_lookup.v mpls_bank.v \
+FLAT_LEVEL_FILES = $(addprefix $(FLAT_BUILD)/,mpls_lookup.v mpls_bank.v mpls_lookup.placement \
   $(foreach corner,$(FLAT_CORNERS),mpls_lookup_$(corner).spef mpls_bank_$(corner).spef))
 FLAT_SESSION_ENV = FLAT_MODE=$(session_mode) FLAT_CORNER=$(session_corner) \
   FLAT_SDC=$(FLAT_SDC_DIR)/mpls_lookup_$(session_mode).sdc \
@@ -81,13 +87,14 @@ $(FLAT_BUILD)/bank_%.txt: $(FLAT_LEVEL_FILES)
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
   $(foreach view,netlist liberty bank,$(FLAT_BUILD)/$(view)_$(mode)_$(corner).txt)))
 
+FLAT_TOP_REPORT ?= $(ROOT)/build/mpls_lookup/reports/top_final_timing.txt
+
 # Every run starts from an empty folder, so that no report of an older
 # database is taken for a new one.
 flat-timing:
 	rm -rf $(FLAT_BUILD)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j4 THREADS=4 $(FLAT_SESSIONS)
-	FLAT_TOP_REPORT=$(ROOT)/build/mpls_lookup/reports/top_final_timing.txt \
-	tclsh scripts/flat_timing_summary.tcl $(FLAT_BUILD)/flat_timing.txt $(FLAT_SESSIONS)
+	FLAT_TOP_REPORT=$(FLAT_TOP_REPORT) tclsh scripts/flat_timing_summary.tcl $(FLAT_BUILD)/flat_timing.txt $(FLAT_SESSIONS)
 
 # Fault case: the functional clock at 700 ps in a copy of the top's SDC
 # The check passes here only when flat timing fails on negative setup slack.

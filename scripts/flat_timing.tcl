@@ -1,5 +1,7 @@
 # Timing of the top at one corner and mode, its banks as netlist or as Liberty view
 
+source [file join [file dirname [info script]] flat_timing_groups.tcl]
+
 proc fail { message } {
   puts "error $message"
   exit 1
@@ -10,13 +12,16 @@ proc slack_ps { path_end } {
 }
 
 # Worst flat slack at each of a bank's port registers
-# The register is the path's end inside the bank for a request and its start
-# for a response, named as inside the bank alone.
+# The register is the path's end inside the bank for an input and its start
+# for an output, named as inside the bank alone.
 proc report_registers { bank group side paths } {
   set worst {}
-  foreach path $paths {
-    set pin [get_full_name [expr {$group eq "request" ? [$path endpoint] : [$path startpoint]}]]
-    set register [string range $pin [string length $bank/] [string last / $pin]-1]
+  foreach {path pin} $paths {
+    set name [get_full_name $pin]
+    if { [string first $bank/ $name] != 0 } {
+      fail "the $group path [get_full_name [$path startpoint]] to [get_full_name [$path endpoint]] has no register in $bank"
+    }
+    set register [string range $name [string length $bank/] [string last / $name]-1]
     set slack [$path slack]
     if { ![dict exists $worst $register] || $slack < [dict get $worst $register] } {
       dict set worst $register $slack
@@ -25,6 +30,16 @@ proc report_registers { bank group side paths } {
   dict for {register slack} $worst {
     puts [format "register %s %s %s %s %.1f" $bank $group $side $register [sta::time_sta_ui $slack]]
   }
+}
+
+# A search that fills its path count may have left registers out, so it fails.
+proc edge_paths { bank group side args } {
+  set limit 20000
+  set paths [find_timing_paths {*}$args -path_delay $side -group_path_count $limit]
+  if { [llength $paths] >= $limit } {
+    fail "the $side path search of the $group pins of $bank stopped at $limit paths"
+  }
+  return $paths
 }
 
 # Inputs
@@ -114,24 +129,39 @@ puts "slack setup $setup_wns $setup_tns"
 puts "slack hold $hold_wns $hold_tns"
 
 # Paths across each bank's edge
-# Flat, a path runs through the bank pin from register to register. With the
-# Liberty view, requests end and responses start at the pin.
-set groups {request {req_*} response {rsp_*} reset {rst_n} scan {scan_*}}
+# Flat, a path runs through the bank pin from register to register, and each
+# register inside the bank gets its worst path. With the Liberty view,
+# inputs end and outputs start at the pin.
+set groups [bank_port_groups $::env(FLAT_MODE)]
 set worst {}
 foreach bank $banks {
   set escaped [string map {[ \\[ ] \\]} $bank]
+  set ports [lmap pin [get_pins $escaped/*] { string range [get_full_name $pin] [string length $bank/] end }]
+  set left [ungrouped_ports $groups $::env(FLAT_MODE) $ports]
+  if { [llength $left] } {
+    fail "pins of $bank in no group: $left"
+  }
   dict for {group patterns} $groups {
     set pins [get_pins [lmap pattern $patterns { string cat $escaped / $pattern }]]
     set bank_inputs [get_pins -quiet -filter "direction == input" $pins]
     set bank_outputs [get_pins -quiet -filter "direction == output" $pins]
     foreach side {max min} {
+      set found {}
+      set ends {}
       if { $view eq "netlist" } {
-        set found [find_timing_paths -through $pins -path_delay $side -group_path_count 2000 -endpoint_path_count 8]
-        if { $group in {request response} } {
-          report_registers $bank $group $side $found
+        if { [llength $bank_inputs] } {
+          foreach path [edge_paths $bank $group $side -through $bank_inputs -endpoint_path_count 1] {
+            lappend found $path
+            lappend ends $path [$path endpoint]
+          }
+        }
+        if { [llength $bank_outputs] } {
+          foreach path [edge_paths $bank $group $side -through $bank_outputs -endpoint_path_count 8] {
+            lappend found $path
+            lappend ends $path [$path startpoint]
+          }
         }
       } else {
-        set found {}
         if { [llength $bank_inputs] } {
           lappend found {*}[find_timing_paths -to $bank_inputs -path_delay $side -group_path_count 1]
         }
@@ -141,17 +171,17 @@ foreach bank $banks {
       }
       if { [llength $found] == 0 } {
         puts "crossing $bank $group $side none"
-        if { $group in {request response} } {
-          fail "no $side path through the $group pins of $bank"
-        }
-        continue
+        fail "no $side path through the $group pins of $bank"
+      }
+      if { $view eq "netlist" } {
+        report_registers $bank $group $side $ends
       }
       set path [lindex [lsort -command { apply {{a b} { expr {[$a slack] < [$b slack] ? -1 : 1} }} } $found] 0]
       set slack [$path slack]
-      set ends [list [$path startpoint] [$path endpoint]]
-      puts "crossing $bank $group $side [slack_ps $path] [get_full_name [lindex $ends 0]] [get_full_name [lindex $ends 1]]"
+      set path_ends [list [$path startpoint] [$path endpoint]]
+      puts "crossing $bank $group $side [slack_ps $path] [get_full_name [lindex $path_ends 0]] [get_full_name [lindex $path_ends 1]]"
       if { ![dict exists $worst $group $side] || $slack < [lindex [dict get $worst $group $side] 0] } {
-        dict set worst $group $side [list $slack {*}$ends]
+        dict set worst $group $side [list $slack {*}$path_ends]
       }
     }
   }
@@ -181,7 +211,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
-foreach group {request response} {
+foreach group [dict keys $groups] {
   foreach side {max min} {
     puts "worst $group crossing, $side"
     lassign [dict get $worst $group $side] slack start end

@@ -4,6 +4,8 @@ set output [lindex $argv 0]
 set reports [lrange $argv 1 end]
 set faults {}
 set lines {}
+set groups {request write_data response reset scan}
+set group_pattern ([join $groups |])
 
 proc say { text } {
   global lines
@@ -41,12 +43,19 @@ foreach report $reports {
   if { [regexp -line {^reference mean clock arrival (\S+) ps, pin (\S+)$} $text -> mean pin] } {
     dict set sessions $key $view reference [list $mean $pin]
   }
-  foreach {-> group register setup hold} [regexp -all -line -inline {^register (request|response) (\S+) (\S+) (\S+)$} $text] {
+  set parsed 0
+  foreach {-> group register setup hold} [regexp -all -line -inline \
+      "^register $group_pattern (\\S+) (-?\[0-9.\]+) (-?\[0-9.\]+)\$" $text] {
     dict set sessions $key $view alone $group $register [list $setup $hold]
+    incr parsed
   }
   foreach {-> bank group side register slack} [regexp -all -line -inline \
-      {^register (\S+) (request|response) (max|min) (\S+) (\S+)$} $text] {
+      "^register (\\S+) $group_pattern (max|min) (\\S+) (-?\[0-9.\]+)\$" $text] {
     dict set sessions $key $view registers $bank $group $side $register $slack
+    incr parsed
+  }
+  if { $parsed != [llength [regexp -all -line -inline {^register } $text]] } {
+    lappend faults "unparsed register lines in $report"
   }
   foreach {-> bank setup hold} [regexp -all -line -inline {^interior (\S+) max (\S+) min (\S+)$} $text] {
     dict set sessions $key $view interior $bank [list $setup $hold]
@@ -90,6 +99,36 @@ foreach level {mpls_lookup mpls_bank} {
 }
 if { [dict size $stamps] == 2 && [dict get $stamps mpls_bank] > [dict get $stamps mpls_lookup] } {
   say "The bank's database is newer than the top's: the top's routes end on the earlier bank views."
+}
+
+# Bank placements, from the top's DEF
+# DEF names a mirror about the y axis FN, which the floorplan sets as MY.
+set orientations {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+set placements {}
+set file [file join [file dirname $output] mpls_lookup.placement]
+if { [file isfile $file] } {
+  set source [open $file]
+  set text [read $source]
+  close $source
+  set units [regexp -inline -line {^\s*UNITS DISTANCE MICRONS (\d+) ;} $text]
+  foreach line [split $text "\n"] {
+    if { [string trim $line] eq "" || [string match "*UNITS DISTANCE MICRONS*" $line] } {
+      continue
+    }
+    if { ![regexp {^\s*-\s+(\S+)\s+mpls_bank\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)\s} $line \
+        -> name x y orient] || ![dict exists $orientations $orient] || [llength $units] == 0 } {
+      lappend faults "unparsed placement line: $line"
+      continue
+    }
+    set scale [lindex $units 1]
+    dict set placements [string map {\\ {}} $name] [list [dict get $orientations $orient] \
+      [format %.3f [expr {double($x) / $scale}]] [format %.3f [expr {double($y) / $scale}]]]
+  }
+} else {
+  lappend faults "no record of the bank placements"
+}
+foreach bank [lsort -dictionary [dict keys $placements]] {
+  say [format "placement %-15s %-5s at %s %s um" $bank {*}[dict get $placements $bank]]
 }
 say ""
 
@@ -141,9 +180,9 @@ dict for {key views} $sessions {
 }
 
 # Paths across each bank's edge
-foreach group {request response reset scan} {
+foreach group $groups {
   say ""
-  say "Worst $group paths across each bank's edge (ps): flat, with the Liberty view, difference"
+  say "Worst [string map {_ { }} $group] paths across each bank's edge (ps): flat, with the Liberty view, difference"
   say ""
   say [format "%-6s %-6s %-15s %7s %7s %6s %7s %7s %6s" mode corner bank setup view diff hold view diff]
   dict for {key views} $sessions {
@@ -156,6 +195,9 @@ foreach group {request response reset scan} {
       foreach side {max min} {
         set flat [lindex [figure $key netlist crossing $bank $group $side] 0]
         set top [lindex [figure $key liberty crossing $bank $group $side] 0]
+        if { $flat eq "" || $top eq "" } {
+          lappend faults "no $group [expr {$side eq "max" ? "setup" : "hold"}] crossing of $bank in both views at [join $key { }]"
+        }
         lappend cells [format "%7s %7s %6s" $flat $top [difference $flat $top]]
       }
       say [format "%-6s %-6s %-15s %s %s" {*}$key $bank {*}$cells]
@@ -183,66 +225,214 @@ dict for {key views} $sessions {
 
 # Budget margin at each of a bank's port registers
 # Flat slack less the bank's own slack at the same register: below zero, the
-# top takes more of the cycle than the bank's budget leaves it.
-say ""
-say "Bank budgets in each placement (ps): the least of flat slack less the bank's own slack,"
-say "over the port registers. Below zero, the top uses more than the budget."
-say ""
-say [format "%-6s %-6s %-15s %9s %9s %9s %9s" mode corner bank "req setup" "req hold" "rsp setup" "rsp hold"]
+# top takes more of the cycle than the bank's budget leaves it. Every
+# register timed alone must be found flat, and the reverse.
+set checks {max setup min hold}
+set budgets {}
 dict for {key views} $sessions {
-  set overall {}
-  dict for {bank groups} [figure $key netlist registers] {
-    set cells {}
-    foreach group {request response} {
-      foreach side {max min} {
-        set least ""
-        dict for {register slack} [dict get $groups $group $side] {
-          set alone [figure $key bank alone $group $register]
-          if { $alone eq "" } {
-            lappend faults "no slack of $register alone at [join $key { }]"
-            continue
+  set banks [lsort -dictionary [dict keys [figure $key netlist registers]]]
+  if { [llength $banks] == 0 } {
+    lappend faults "no port registers timed flat at [join $key { }]"
+  }
+  foreach bank $banks {
+    if { ![dict exists $placements $bank] } {
+      lappend faults "no placement of $bank"
+    }
+  }
+  foreach group $groups {
+    set alone [figure $key bank alone $group]
+    if { [dict size $alone] == 0 } {
+      lappend faults "no $group registers of the bank alone at [join $key { }]"
+      continue
+    }
+    foreach {side check} $checks {
+      set index [expr {$side eq "max" ? 0 : 1}]
+      set own [tcl::mathfunc::min {*}[lmap {register figures} $alone { lindex $figures $index }]]
+      foreach bank $banks {
+        set flat_registers [figure $key netlist registers $bank $group $side]
+        set only_alone {}
+        foreach register [dict keys $alone] {
+          if { ![dict exists $flat_registers $register] } {
+            lappend only_alone $register
           }
-          set margin [expr {$slack - [lindex $alone [expr {$side eq "max" ? 0 : 1}]]}]
+        }
+        set only_flat {}
+        foreach register [dict keys $flat_registers] {
+          if { ![dict exists $alone $register] } {
+            lappend only_flat $register
+          }
+        }
+        if { [llength $only_alone] || [llength $only_flat] } {
+          lappend faults "$group $check registers of $bank at [join $key { }]:\
+            [llength $only_alone] timed alone only, [llength $only_flat] flat only\
+            ([lrange [concat $only_alone $only_flat] 0 2])"
+          continue
+        }
+        set least ""
+        dict for {register slack} $flat_registers {
+          set margin [expr {$slack - [lindex [dict get $alone $register] $index]}]
           if { $least eq "" || $margin < [lindex $least 0] } {
             set least [list $margin $register]
           }
-          if { ![dict exists $overall $group $side] || $margin < [lindex [dict get $overall $group $side] 0] } {
-            dict set overall $group $side [list $margin $bank $register]
-          }
         }
-        lappend cells [format %.1f [lindex $least 0]]
+        set flat [lindex [figure $key netlist crossing $bank $group $side] 0]
+        if { ![string is double -strict $flat] } {
+          lappend faults "no flat $group $check slack of $bank at [join $key { }]"
+          continue
+        }
+        dict set budgets $key $bank $group $side [list $flat $own {*}$least]
       }
-    }
-    say [format "%-6s %-6s %-15s %9s %9s %9s %9s" {*}$key $bank {*}$cells]
-  }
-  if { [dict size $overall] == 0 } {
-    lappend faults "no port register margins at [join $key { }]"
-  }
-  dict for {group sides} $overall {
-    dict for {side least} $sides {
-      lassign $least margin bank register
-      say [format "%-6s %-6s least %s %s margin %.1f at %s/%s" {*}$key $group \
-        [expr {$side eq "max" ? "setup" : "hold"}] $margin $bank $register]
     }
   }
 }
 
-# Worst request and response path of all placements
+proc orientation { bank } {
+  global placements
+  return [expr {[dict exists $placements $bank] ? [lindex [dict get $placements $bank] 0] : "-"}]
+}
+
+proc budget_row { prefix figures } {
+  set cells {}
+  foreach side {max min} {
+    if { ![dict exists $figures $side] } {
+      lappend cells [format "%8s %8s %8s" - - -]
+      continue
+    }
+    lassign [dict get $figures $side] flat own margin
+    lappend cells [format "%8s %8.1f %8.1f" $flat $own $margin]
+  }
+  return "$prefix [join $cells {  }]"
+}
+
+say ""
+say "Port budgets in each placement (ps): the worst flat slack across the group's bank pins, the bank's"
+say "own worst slack against its budgets, and the least margin over the group's registers, flat slack"
+say "less the bank's own slack at the same register. Below zero, the top uses more than the budget."
+say ""
+say [format "%-6s %-6s %-15s %-6s %-10s %8s %8s %8s  %8s %8s %8s" mode corner bank orient group \
+  "setup" own margin "hold" own margin]
+dict for {key banks} $budgets {
+  dict for {bank bank_groups} $banks {
+    dict for {group figures} $bank_groups {
+      say [budget_row [format "%-6s %-6s %-15s %-6s %-10s" {*}$key $bank [orientation $bank] $group] $figures]
+    }
+  }
+  foreach group $groups {
+    foreach {side check} $checks {
+      set least ""
+      dict for {bank bank_groups} $banks {
+        if { ![dict exists $bank_groups $group $side] } {
+          continue
+        }
+        lassign [dict get $bank_groups $group $side] flat own margin register
+        if { $least eq "" || $margin < [lindex $least 0] } {
+          set least [list $margin $bank $register]
+        }
+      }
+      if { $least ne "" } {
+        say [format "%-6s %-6s least %s %s margin %.1f at %s/%s" {*}$key $group $check {*}$least]
+      }
+    }
+  }
+}
+
+# Budgets over all modes and corners
+# Each figure is the least over the sessions, and a budget holds where its
+# least margin is zero or more in every placement. The scan ports' budgets
+# differ by mode (330 ps in the functional mode, 5 ns in scan shift), so
+# scan gets a row for each mode.
+proc budget_row_name { group mode } {
+  return [expr {$group eq "scan" ? "scan_$mode" : $group}]
+}
+set rows {}
+foreach group $groups {
+  foreach mode {func shift} {
+    set row [budget_row_name $group $mode]
+    if { $row ni $rows && [lsearch -index 0 [dict keys $sessions] $mode] >= 0 } {
+      lappend rows $row
+    }
+  }
+}
+say ""
+say "Port budgets over all modes and corners (ps): the least of each figure above"
+say ""
+say [format "%-15s %-6s %-10s %8s %8s %8s  %8s %8s %8s" bank orient group "setup" own margin "hold" own margin]
+set overall {}
+dict for {key banks} $budgets {
+  dict for {bank bank_groups} $banks {
+    dict for {group sides} $bank_groups {
+      set row [budget_row_name $group [lindex $key 0]]
+      dict for {side figures} $sides {
+        lassign $figures flat own margin register
+        if { ![dict exists $overall $bank $row $side] } {
+          dict set overall $bank $row $side [list $flat $own $margin $key $register]
+          continue
+        }
+        set least [dict get $overall $bank $row $side]
+        lassign $least least_flat least_own least_margin
+        if { $margin < $least_margin } {
+          set least [lreplace $least 2 4 $margin $key $register]
+        }
+        dict set overall $bank $row $side [lreplace $least 0 1 \
+          [expr {min($flat, $least_flat)}] [expr {min($own, $least_own)}]]
+      }
+    }
+  }
+}
+foreach bank [lsort -dictionary [dict keys $overall]] {
+  foreach row $rows {
+    if { ![dict exists $overall $bank $row] } {
+      lappend faults "no $row budget figures of $bank"
+      continue
+    }
+    say [budget_row [format "%-15s %-6s %-10s" $bank [orientation $bank] $row] [dict get $overall $bank $row]]
+  }
+}
+say ""
+foreach row $rows {
+  foreach {side check} $checks {
+    set misses 0
+    set least ""
+    dict for {bank bank_rows} $overall {
+      if { ![dict exists $bank_rows $row $side] } {
+        continue
+      }
+      lassign [dict get $bank_rows $row $side] flat own margin key register
+      if { $margin < 0 } {
+        incr misses
+      }
+      if { $least eq "" || $margin < [lindex $least 0] } {
+        set least [list $margin {*}$key $bank $register]
+      }
+    }
+    if { $least eq "" } {
+      continue
+    }
+    set verdict [expr {$misses ? "misses in $misses of [dict size $overall] placements" \
+      : "holds in all [dict size $overall] placements"}]
+    say [format "budget %s %s %s, least margin %.1f ps at %s %s %s/%s" $row $check $verdict {*}$least]
+  }
+}
+
+# Worst path of each group over all placements
 say ""
 say "Worst flat path across a bank's edge, over all eight placements"
 say ""
 dict for {key views} $sessions {
-  foreach group {request response} {
+  foreach group $groups {
     foreach side {max min} {
       set worst ""
-      dict for {bank groups} [figure $key netlist crossing] {
-        set found [dict get $groups $group $side]
+      dict for {bank bank_groups} [figure $key netlist crossing] {
+        if { ![dict exists $bank_groups $group $side] } {
+          continue
+        }
+        set found [dict get $bank_groups $group $side]
         if { $worst eq "" || [lindex $found 0] < [lindex $worst 0] } {
           set worst $found
         }
       }
       lassign $worst slack start end
-      say [format "%-6s %-6s %-8s %-5s %7s  %s -> %s" {*}$key $group [expr {$side eq "max" ? "setup" : "hold"}] \
+      say [format "%-6s %-6s %-10s %-5s %7s  %s -> %s" {*}$key $group [expr {$side eq "max" ? "setup" : "hold"}] \
         $slack $start $end]
     }
   }
