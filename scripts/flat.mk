@@ -1,6 +1,6 @@
 # Flat timing of the top with its banks, and the hand-off views
 
-.PHONY: flat-timing flat-timing-fault handoff handoff-sdc-check handoff-sdc-check-fault
+.PHONY: flat-timing flat-timing-fault budget-table handoff handoff-sdc-check handoff-sdc-check-fault
 
 # Both levels' final databases are taken as they stand: neither is rebuilt
 # here, so that a run never races a level's own flow.
@@ -95,6 +95,13 @@ flat-timing:
 	rm -rf $(FLAT_BUILD)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j4 THREADS=4 $(FLAT_SESSIONS)
 	FLAT_TOP_REPORT=$(FLAT_TOP_REPORT) tclsh scripts/flat_timing_summary.tcl $(FLAT_BUILD)/flat_timing.txt $(FLAT_SESSIONS)
+
+# Bank port budgets of the integration notes, from the last flat timing run
+BUDGET_TABLE := doc/bank_port_budgets.inc
+
+budget-table:
+	$(call require_file,$(FLAT_BUILD)/flat_timing.txt)
+	python3 scripts/budget_table.py $(FLAT_BUILD)/flat_timing.txt $(BUDGET_TABLE)
 
 # Fault case: the functional clock at 700 ps in a copy of the top's SDC
 # The check passes here only when flat timing fails on negative setup slack.
