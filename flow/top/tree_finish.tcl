@@ -77,11 +77,15 @@ foreach input [$ready_gate getITerms] {
 
 # Useful skew for the issue count at the header port
 # The count of headers not yet issued stands at the north edge beside the
-# header pins, on an early leaf, and takes the issue pop from the issue
-# queue in mid-spine, whose entries sit behind clock gates with deep gated
-# trees: sign-off read that path 22 ps short at SS with the pop launched
-# 117 ps after the count's clock. The count's registers drive only the
-# ready register beside them, so their clock is taken two buffers later.
+# header pins and takes both hdr_valid and the issue pop from the issue queue
+# in mid-spine. Each stage of ISSUE_COUNT_SKEW_STAGES is a buffer taken into
+# the count registers' clock, which gives the pop that much more time and the
+# header port that much less. Two stages (commit 8284d7d) left layout
+# top-final-i with hdr_valid into u_admission.pending[2] at +13.7 ps of setup
+# at SS and +3.2 ps of hold at FF in sign-off's check, and -1.5 ps of hold in
+# flat timing: each 1 ps that a hold cell gives at FF costs about 3 ps at SS,
+# while the clock's buffers scale by about 1.3, so the port's window is wider
+# with the count clocked at the mean.
 set count_pins {}
 foreach inst [$block getInsts] {
   if { [string match {u_admission.pending*} [$inst getName]] && [[$inst getMaster] isSequential] } {
@@ -97,14 +101,14 @@ foreach pin $count_pins {
 }
 set skew_buffer 0
 dict for {leaf pins} $leaves {
-  foreach stage {0 1} {
+  for {set stage 0} {$stage < $::env(ISSUE_COUNT_SKEW_STAGES)} {incr stage} {
     set clock_buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pins] \
       -buffer_name issue_count_clock_$skew_buffer -net_name issue_count_clock_$skew_buffer]
     [[[$block findInst [get_full_name $clock_buffer]] findITerm Y] getNet] setSigType CLOCK
     incr skew_buffer
   }
 }
-utl::info FLW 935 "issue count registers clocked two buffers later ([llength $count_pins] registers, $skew_buffer buffers)"
+utl::info FLW 935 "issue count registers: [llength $count_pins] registers, $skew_buffer clock buffers taken in"
 
 # The shift enable's buffer tree, built with the scan chains, is kept as built
 # Scan enable is held in the functional mode, so its paths have slack to spare, and the
