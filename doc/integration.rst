@@ -330,6 +330,88 @@ On layout i the hold miss is ``hdr_valid`` into
 ``u_admission.pending[2]``, which sign-off's own check of the top alone
 reads at +3.2 ps.
 
+Bank port budgets
+-----------------
+
+The bank is signed off alone, against budgets at its ports, and one
+layout serves all eight placements. Like the top's, the budgets count
+from the mean clock arrival at the bank's registers, with every input
+driven by ``BUFx4_ASAP7_75t_R``, every output loaded with 5 fF and a
+minimum delay of 0 ps outside every port. They are set in the bank's
+constraints of each mode and checked by the bank's sign-off.
+
+=========== ============================================ ============ ==========
+Group       Bank ports                                   Functional   Scan shift
+=========== ============================================ ============ ==========
+Request     ``req_valid``, ``req_op``, ``req_bucket``,   330 ps       330 ps
+            ``req_way``, ``req_key``
+Write data  ``req_wdata``                                330 ps       330 ps
+Response    ``rsp_valid``, ``rsp_hit``, ``rsp_way``,     330 ps       330 ps
+            ``rsp_err``, ``rsp_data``
+Reset       ``rst_n``                                    330 ps       330 ps
+Scan        ``scan_in``, ``scan_out``, and ``scan_en``   330 ps       5,000 ps
+            in scan shift
+=========== ============================================ ============ ==========
+
+A budget holds in a placement when the top leaves the bank at least that
+share of the cycle on every path across the bank's edge. Flat timing
+measures this at each of the bank's port registers. It keeps the worst
+flat path through each group's pins to or from every register inside
+every bank, and the worst path of the bank alone against its budgets at
+the same registers. The bank's cells and wires are the same in both, so
+the flat slack less the bank's own slack is what the top's wires, loads
+and clock arrivals leave of the budget, and the least of it over a
+group's registers is the group's margin in that placement. Below zero the
+top takes more than the budget and the path holds only on the bank's
+inside slack. A port in no group, a group without a timed path, or a
+register timed in one run and not in the other fails flat timing.
+
+``make TOP=mpls_lookup budget-table`` writes the tables below from
+``build/flat/flat_timing.txt`` into ``doc/bank_port_budgets.inc``. The
+figures are those of layout top-final-i (commit 8896b68) with the bank of
+bank-signoff-3, timed by the flat timing scripts of commit 9328f00. Scan
+gets a row for each mode, because its budget differs by mode, and the
+other groups' margins are the same in both modes.
+
+.. include:: bank_port_budgets.inc
+
+On layout i the request, write data and reset budgets hold in every
+placement, with at least 36.2 ps to spare, and so does the response
+budget for setup. In these four groups mirroring makes no difference of
+note: the mirrored west bank of a pair often has the smaller setup
+margin, by up to 21 ps, and hold margins go either way.
+
+The response budget misses on hold in every placement, by 19.4 to
+55.5 ps. The flat paths still meet hold, by 26.3 ps at the least, because
+the bank alone keeps 54.1 ps on its responses. At ``rsp_way[2]`` of
+``bank[5]`` at SS, where the miss is largest, the path reported alone and
+flat with the same inputs shows three assumptions of the budget falling
+short together:
+
+- The 5 fF load makes the bank's output buffer slower alone than on its
+  short wire in place, 64.8 ps against 37.2 ps.
+- The spine's response register needs 6.0 ps of hold time, which the
+  0 ps minimum leaves out.
+- The top clocks that register 84.0 ps after the bank's register, or
+  43.4 ps after common-path pessimism is removed, while the bank alone
+  counts from a reference 21.9 ps after it.
+
+The budgets have not been changed. A response budget that holds needs
+either a negative minimum delay outside the response ports, about
+-56 ps, which the bank must then meet alone, or a hold margin on the
+spine's response registers in the top.
+
+Scan misses in the functional mode on setup in every placement, by up to
+84.4 ps at the head of a chain in ``bank[7]``. The top's own scan ports
+keep only a token 10 ps in that mode, and the top's scan wires are long:
+from the ``scan_in`` pins on the north edge to the chain heads of the
+southern banks, and from the chain ends of the northern banks to the
+``scan_out`` pins on the south edge. These paths carry no data in the
+functional mode. In both modes scan misses on hold by 2.0 and 5.7 ps at
+the head of chain 2 of ``bank[0]`` and ``bank[1]``, the pair nearest the
+``scan_in`` pins, and flat scan hold slack stays at 18.3 ps or more. In scan
+shift the setup budget holds with at least 709.8 ps to spare.
+
 What was not analysed
 ---------------------
 
