@@ -158,6 +158,12 @@ from bit 35 down to bit 0:
    bank   = (h[31:16] * NUM_BANKS) >> 16;
    bucket = h[7:0];
 
+The bank is taken from the upper half of the hash by a multiply rather
+than a bit slice, so that every count from 4 to 8 spreads keys evenly. With
+eight banks it is ``h[31:29]`` and with four ``h[31:30]``. For example, key
+``{0x0001, 1000}`` has ``h`` = 0x8CC05C62, so it lies in bucket 0x62 and
+on bank 4 of eight, bank 3 of six or bank 2 of four.
+
 A key can be stored only in its own bank and bucket, in any of the eight
 ways. Software places keys with the same hash.
 
@@ -352,7 +358,9 @@ Opcode  Name             Address                            Effect
 8       COUNTER_READ     16 clear, 14:12 bank               reply data = the bank's counters
 ======= ================ ================================== ==================================
 
-Other address bits are ignored. WORD_READ with half 0 gives payload bits
+Other address bits are ignored. The bank field has three bits, so a
+command names banks 0 to 7, and bit 15 does not make a bank number of 8
+or more. WORD_READ with half 0 gives payload bits
 63:0 in reply data 63:0. With half 1 it gives payload bits 119:64 in reply
 data 55:0, and zero above. Its flags are bit 0 (corrected) and bit 1
 (uncorrectable) of that one way.
@@ -406,10 +414,17 @@ Bits        Field
 Status Name          Cause
 ====== ============= ===========================================================
 0      OK
-1      NO_BANK       bank number not below NUM_BANKS; nothing is written
+1      NO_BANK       bank number not below NUM_BANKS; nothing changes
 2      BAD_ADDRESS   register index not in the table, or a write to INFO
 3      BAD_OPCODE    opcode 0 or above 8; nothing happens
 ====== ============= ===========================================================
+
+A command whose bank field names a bank at or above ``NUM_BANKS``
+(WORD_WRITE, WORD_WRITE_RAW, WORD_READ or COUNTER_READ) replies with status
+NO_BANK, zero data and zero flags. No word is written, no count or record
+is cleared, and the command keeps its place in the order of replies. With
+the eight banks as built every bank field names a bank, so NO_BANK is
+returned only by a block built with fewer.
 
 Order and timing
 ----------------
@@ -431,7 +446,15 @@ room for every header in flight, so a stalled ``res_ready`` or
 
 With eight banks, random four-entry stacks of ORDINARY labels, and both
 outputs always ready, the block takes a header every 2.06 cycles on
-average (at most 2.1).
+average (at most 2.1). With four banks it takes one every 2.22 cycles
+(at most 2.25). The requirement gives no figure for five to seven banks,
+and they are held to the four-bank limit of 2.25, since more banks only
+remove conflicts.
+
+Packets whose lookups all fall on one bank are taken every two cycles with
+one lookup each and every four cycles with four, whichever the bank, once
+the issue queue is full. With four lookups a packet the bank serves one
+lookup in every cycle.
 
 Where requests meet
 -------------------
