@@ -17,6 +17,11 @@ package mpls_bench_pkg;
     return (n == 16) ? 8'h00 : 8'hFF;
   endfunction
 
+  // A bank that the runs name, or another where the design has fewer
+  function automatic int existing_bank(int wanted, int otherwise);
+    return (wanted < bank_count) ? wanted : otherwise;
+  endfunction
+
   typedef struct packed {
     bit [175:0] header;
     int id;
@@ -54,7 +59,7 @@ package mpls_bench_pkg;
     int extra_cycles [int];
 
     // Table loader
-    bit [7:0] loader_ways [NUM_BANKS][BUCKETS];
+    bit [7:0] loader_ways [MAX_BANKS][BUCKETS];
     bit loader_keys [bit [35:0]];
     int avoid_prefix;
     table_key_t pool [$];
@@ -203,7 +208,7 @@ package mpls_bench_pkg;
 
     // Table loader
     function void loader_reset();
-      for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int b = 0; b < MAX_BANKS; b++) begin
         for (int bucket = 0; bucket < BUCKETS; bucket++) begin
           loader_ways[b][bucket] = 8'h0;
         end
@@ -336,8 +341,8 @@ package mpls_bench_pkg;
         0: return map_read($urandom_range(3), $urandom_range(255));
         1: return register_read($urandom_range(2));
         2: return word_read($urandom_range(1), k.bank, k.way, k.bucket);
-        3: return word_read($urandom_range(1), $urandom_range(NUM_BANKS - 1), $urandom_range(7), $urandom_range(255));
-        4: return counter_read($urandom_range(NUM_BANKS - 1), 1'b0);
+        3: return word_read($urandom_range(1), $urandom_range(MAX_BANKS - 1), $urandom_range(7), $urandom_range(255));
+        4: return counter_read($urandom_range(MAX_BANKS - 1), 1'b0);
         5: return word_write(k.bank, k.way, k.bucket, random_payload(k.table_id, k.label));
         6: return map_write($urandom_range(3), interface_index, {1'b1, 15'($urandom), table_id});
         default: return command(bad_opcode(), 24'($urandom), random_data());

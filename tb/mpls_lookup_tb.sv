@@ -1,10 +1,13 @@
 `timescale 1ns/1ps
 
 // Self-checking testbench of mpls_lookup; +test=NAME selects the run
-module mpls_lookup_tb;
+module mpls_lookup_tb #(
+  parameter int NUM_BANKS = 8
+);
   import mpls_model_pkg::*;
   import mpls_bench_pkg::*;
 
+  localparam int SCAN_CHAINS = 16 + 5 * NUM_BANKS;
   localparam int LATENCY = 14;
   localparam int RESET_READY_LIMIT = 264;
   localparam int QUEUE_DEPTH = 16;
@@ -32,7 +35,15 @@ module mpls_lookup_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // Sign-off runs the design as built, with the bench's default of eight banks. The bench at other
+  // counts defines BANK_COUNT_OVERRIDE, so that NUM_BANKS reaches the design.
+`ifdef BANK_COUNT_OVERRIDE
+  mpls_lookup #(
+    .NUM_BANKS (NUM_BANKS)
+  ) dut (
+`else
   mpls_lookup dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hdr_valid     (hdr_valid),
@@ -619,6 +630,20 @@ module mpls_lookup_tb;
     $display("FIGURE workload_end_ns %0.3f", edge_ns(bench.accept_cycle[last_id]));
   endtask
 
+  // A label on the bank in the first table and elsewhere in the second, or the other way round
+  function automatic bit [19:0] label_between_tables(bit [15:0] table_id, bit [15:0] other_table, int bank,
+                                                     bit in_first);
+    bit [19:0] label;
+    for (int tries = 0; tries < 10000; tries++) begin
+      label = bench.find_label(in_first ? table_id : other_table, bank, -1);
+      if (key_bank({in_first ? other_table : table_id, label}) != bank) begin
+        return label;
+      end
+    end
+    fail($sformatf("no label on bank %0d in only one of tables %h and %h", bank, table_id, other_table));
+    return label;
+  endfunction
+
   // Three and four lookups on one bank, back to back
   task automatic run_conflicts();
     bit [15:0] table_id;
@@ -627,11 +652,12 @@ module mpls_lookup_tb;
     bit [3:0][19:0] labels;
     table_key_t same_bucket [4];
     int latency;
-    int offset;
     int other;
     int first;
     int second;
 
+    // The hash is linear, so where the hash of the two tables' difference gives bank 0, most labels
+    // fall on one bank in both tables. The second table is moved until it does not.
     table_id = 16'h3C3C;
     table_context = 16'h5A5A;
     while (key_bank({table_context ^ table_id, 20'h0}) == 0) begin
@@ -656,18 +682,17 @@ module mpls_lookup_tb;
                4 - count, latency);
     end
 
-    // Entries below an ordinary one use the interface's table, which decides whether three meet on a bank
+    // Entries below an ordinary one use the interface's table, which decides whether three meet on a bank.
+    // Their labels fall on bank b in one table and not in the other, so taking the wrong table moves the conflict.
     void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1C0C));
     bench.map_interface(8'h5A, table_context);
     bench.avoid_prefix = 12'hC0C;
-    // The hash is linear, so a label's banks in the two tables differ by a fixed offset
-    offset = key_bank({table_context ^ table_id, 20'h0});
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int same = 0; same < 2; same++) begin
         labels[0] = 20'hC0C5A;
         labels[1] = bench.find_label(table_context, b, -1);
-        labels[2] = bench.find_label(table_id, same ? b : b ^ offset, -1);
-        labels[3] = bench.find_label(table_id, same ? b : b ^ offset, -1);
+        labels[2] = label_between_tables(table_id, table_context, b, same);
+        labels[3] = label_between_tables(table_id, table_context, b, same);
         measure_latency(bench.stack_header(labels, 3, interface_index), 1'b1, latency);
       end
     end
@@ -824,6 +849,100 @@ module mpls_lookup_tb;
     wait_idle();
   endtask
 
+  // Word and counter commands to every bank number from NUM_BANKS up, with address bit 15 clear and set,
+  // reply NO_BANK with zero data and flags. They aim at the way and bucket of a key in every bank that
+  // exists, and every bank holds an uncorrectable word, so a write or a clear that reached a real bank
+  // shows in the lookups, the reads and the counts read back afterwards.
+  task automatic check_missing_banks();
+    localparam bit [15:0] TABLE_ID = 16'h6767;
+    localparam bit [7:0] INTERFACE_INDEX = 8'h67;
+    table_key_t keys [NUM_BANKS];
+    int first_read [NUM_BANKS];
+    int second_read [NUM_BANKS];
+    int replies [$];
+    bit [127:0] reply;
+    bit [127:0] word;
+    bit [23:0] address;
+    int planted_bucket [NUM_BANKS];
+    int commands;
+
+    bench.map_interface(INTERFACE_INDEX, TABLE_ID);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      keys[b] = bench.load_key(TABLE_ID, b, -1);
+      planted_bucket[b] = (keys[b].bucket + 128) % BUCKETS;
+      word = encode_word(bench.random_payload(TABLE_ID, 20'($urandom)));
+      word[9] = ~word[9];
+      word[70] = ~word[70];
+      void'(bench.word_write_raw(b, keys[b].way, planted_bucket[b], word));
+    end
+    wait_idle();
+    wait_cycles(SCRUB_PASS_CYCLES + 512);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      first_read[b] = bench.counter_read(b, 1'b0);
+    end
+    wait_idle();
+
+    // Every command kind that names a bank
+    for (int missing = NUM_BANKS; missing < MAX_BANKS; missing++) begin
+      for (int high = 0; high < 2; high++) begin
+        foreach (keys[b]) begin
+          address = bench.word_address(-1, missing, keys[b].way, keys[b].bucket);
+          address[15] = high[0];
+          replies.push_back(bench.command(OPCODE_WORD_WRITE, address,
+                                          {8'($urandom), bench.random_payload(TABLE_ID, keys[b].label)}));
+          replies.push_back(bench.command(OPCODE_WORD_WRITE_RAW, address,
+                                          encode_word(bench.random_payload(TABLE_ID, keys[b].label))));
+          for (int half = 0; half < 2; half++) begin
+            address[16] = half[0];
+            replies.push_back(bench.command(OPCODE_WORD_READ, address, bench.random_data()));
+          end
+        end
+        for (int clear = 0; clear < 2; clear++) begin
+          address = 24'($urandom);
+          address[16] = clear[0];
+          address[15:12] = {high[0], 3'(missing)};
+          replies.push_back(bench.command(OPCODE_COUNTER_READ, address, bench.random_data()));
+        end
+      end
+    end
+    commands = replies.size();
+    wait_idle();
+    foreach (replies[i]) begin
+      reply = bench.replies[replies[i]];
+      if (reply[REPLY_STATUS +: 2] != STATUS_NO_BANK || reply[REPLY_DATA +: 64] != 64'h0 || reply[REPLY_FLAGS +: 3] != 3'h0) begin
+        fail($sformatf("missing banks: %s", describe_result(reply)));
+      end
+    end
+
+    // Read back: keys, both halves of their words, and counts that were not cleared
+    foreach (keys[b]) begin
+      void'(bench.send_lookup(keys[b].label, INTERFACE_INDEX));
+      void'(bench.word_read(0, b, keys[b].way, keys[b].bucket));
+      void'(bench.word_read(1, b, keys[b].way, keys[b].bucket));
+      second_read[b] = bench.counter_read(b, 1'b0);
+    end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (bench.uncorrectable_count(bench.replies[second_read[b]])
+          < bench.uncorrectable_count(bench.replies[first_read[b]])) begin
+        fail($sformatf("missing banks: bank %0d uncorrectable count fell from %0d to %0d after counter reads of missing banks",
+                       b, bench.uncorrectable_count(bench.replies[first_read[b]]),
+                       bench.uncorrectable_count(bench.replies[second_read[b]])));
+      end
+      if (bench.uncorrectable_count(bench.replies[first_read[b]]) == 0) begin
+        fail($sformatf("missing banks: bank %0d counted no uncorrectable word after an idle scrub pass", b));
+      end
+    end
+    $display("missing banks: %0d commands to banks %0d to %0d replied, keys and counts of banks 0 to %0d read back",
+             commands, NUM_BANKS, MAX_BANKS - 1, NUM_BANKS - 1);
+
+    // The planted words are overwritten, so that later counts start from clean banks
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      void'(bench.word_write(b, keys[b].way, planted_bucket[b], 120'h0));
+    end
+    wait_idle();
+  endtask
+
   // Commands, registers, reads, and commands between lookups
   task automatic run_config();
     bit [15:0] table_id;
@@ -953,27 +1072,35 @@ module mpls_lookup_tb;
     wait_idle();
 
     // Opcodes 0 and 9 to 15 change nothing
+    bank = existing_bank(5, 1);
     void'(bench.map_write(2, 8'h77, $urandom));
     void'(bench.map_write(0, 8'h00, $urandom));
-    void'(bench.word_write(5, 6, 8'h77, {$urandom, $urandom, $urandom, $urandom}));
+    void'(bench.word_write(bank, 6, 8'h77, {$urandom, $urandom, $urandom, $urandom}));
     void'(bench.word_write(0, 0, 8'h00, {$urandom, $urandom, $urandom, $urandom}));
     void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1ABC));
     for (int opcode = 0; opcode < 16; opcode++) begin
       if (opcode >= 1 && opcode <= 8) continue;
-      void'(bench.command(4'(opcode), bench.word_address(-1, 5, 6, 8'h77), bench.random_data()));
+      void'(bench.command(4'(opcode), bench.word_address(-1, bank, 6, 8'h77), bench.random_data()));
       void'(bench.command(4'(opcode), 24'h0, bench.random_data()));
       void'(bench.command(4'(opcode), 24'h010000, bench.random_data()));
     end
     void'(bench.map_read(2, 8'h77));
     void'(bench.map_read(0, 8'h00));
-    void'(bench.word_read(0, 5, 6, 8'h77));
-    void'(bench.word_read(1, 5, 6, 8'h77));
+    void'(bench.word_read(0, bank, 6, 8'h77));
+    void'(bench.word_read(1, bank, 6, 8'h77));
     void'(bench.word_read(0, 0, 0, 8'h00));
     void'(bench.word_read(1, 0, 0, 8'h00));
     void'(bench.register_read(REGISTER_CONTEXT));
     void'(bench.register_write(REGISTER_CONTEXT, 32'h0));
 
-    // With eight banks every bank number exists, so NO_BANK cannot be produced
+    // Commands to bank numbers that the design lacks
+    if (NUM_BANKS < MAX_BANKS) begin
+      check_missing_banks();
+    end else begin
+      $display("missing banks: not checked, since with %0d banks every bank number of a command names a bank",
+               NUM_BANKS);
+    end
+
     for (int b = 0; b < NUM_BANKS; b++) begin
       void'(bench.counter_read(b, 1'b0));
       void'(bench.counter_read(b, 1'b1));
@@ -1090,7 +1217,17 @@ module mpls_lookup_tb;
     bit [127:0] reply;
     bit [127:0] reply_after;
     int flip;
+    int record_bank;
+    int duplicate_bank;
+    int two_way_bank;
+    int three_way_bank;
 
+    // With fewer banks, the cases below move from banks 4 to 7 to lower ones. The record bank must hold
+    // its one uncorrectable word alone, and banks 0 and 1 hold two each, so it moves to bank 3.
+    record_bank = existing_bank(6, 3);
+    duplicate_bank = existing_bank(4, 3);
+    two_way_bank = existing_bank(7, 0);
+    three_way_bank = existing_bank(5, 1);
     table_id = 16'h5E5E;
     interface_index = 8'h55;
     for (int i = 0; i < BUCKETS; i++) begin
@@ -1108,8 +1245,8 @@ module mpls_lookup_tb;
       void'(bench.word_read(1, k.bank, k.way, k.bucket));
     end
 
-    // Double-bit errors: one word in bank 6, two in banks 0 and 1
-    record_key = bench.plant_key(table_id, 6, 2);
+    // Double-bit errors: one word in the record bank, two in banks 0 and 1
+    record_key = bench.plant_key(table_id, record_bank, 2);
     double.push_back(record_key);
     for (int n = 0; n < 4; n++) begin
       double.push_back(bench.plant_key(table_id, n / 2, 2));
@@ -1131,43 +1268,43 @@ module mpls_lookup_tb;
     bench.expect_fields(bench.send_lookup(label, interface_index), payload[79:76], 0, 1'b1);
 
     // The same key in ways 2 and 5 and a single-bit error in way 6
-    label = bench.fresh_bucket_label(table_id, 4);
+    label = bench.fresh_bucket_label(table_id, duplicate_bank);
     bucket = key_bucket({table_id, label});
-    bench.loader_ways[4][bucket] = 8'hFF;
+    bench.loader_ways[duplicate_bank][bucket] = 8'hFF;
     payload = bench.random_payload(table_id, label);
-    void'(bench.word_write(4, 2, bucket, payload));
-    void'(bench.word_write(4, 5, bucket, bench.random_payload(table_id, label)));
-    label_other = bench.find_label(table_id, 4, bucket);
+    void'(bench.word_write(duplicate_bank, 2, bucket, payload));
+    void'(bench.word_write(duplicate_bank, 5, bucket, bench.random_payload(table_id, label)));
+    label_other = bench.find_label(table_id, duplicate_bank, bucket);
     word = encode_word(bench.random_payload(table_id, label_other));
     flip = $urandom_range(127);
     word[flip] = ~word[flip];
-    void'(bench.word_write_raw(4, 6, bucket, word));
+    void'(bench.word_write_raw(duplicate_bank, 6, bucket, word));
     bench.expect_fields(bench.send_lookup(label, interface_index), payload[79:76], 0, 1'b1);
     void'(bench.send_lookup(label_other, interface_index));
 
-    // Two uncorrectable ways in the one such bucket of bank 7: the higher way is recorded
-    label = bench.fresh_bucket_label(table_id, 7);
+    // Two uncorrectable ways in one bucket: the higher way is recorded
+    label = bench.fresh_bucket_label(table_id, two_way_bank);
     bucket = key_bucket({table_id, label});
-    bench.loader_ways[7][bucket] = 8'hFF;
+    bench.loader_ways[two_way_bank][bucket] = 8'hFF;
     for (int n = 0; n < 2; n++) begin
       word = encode_word(bench.random_payload(table_id, label));
       word[3 + 40 * n] = ~word[3 + 40 * n];
       word[100 - 20 * n] = ~word[100 - 20 * n];
-      void'(bench.word_write_raw(7, 1 + 4 * n, bucket, word));
+      void'(bench.word_write_raw(two_way_bank, 1 + 4 * n, bucket, word));
     end
     void'(bench.send_lookup(label, interface_index));
 
     // The same key in ways 0, 1 and 4, with a double-bit error in way 0
-    label = bench.fresh_bucket_label(table_id, 5);
+    label = bench.fresh_bucket_label(table_id, three_way_bank);
     bucket = key_bucket({table_id, label});
-    bench.loader_ways[5][bucket] = 8'hFF;
+    bench.loader_ways[three_way_bank][bucket] = 8'hFF;
     word = encode_word(bench.random_payload(table_id, label));
     word[5] = ~word[5];
     word[90] = ~word[90];
-    void'(bench.word_write_raw(5, 0, bucket, word));
+    void'(bench.word_write_raw(three_way_bank, 0, bucket, word));
     payload = bench.random_payload(table_id, label);
-    void'(bench.word_write(5, 1, bucket, payload));
-    void'(bench.word_write(5, 4, bucket, bench.random_payload(table_id, label)));
+    void'(bench.word_write(three_way_bank, 1, bucket, payload));
+    void'(bench.word_write(three_way_bank, 4, bucket, bench.random_payload(table_id, label)));
     bench.expect_fields(bench.send_lookup(label, interface_index), payload[79:76], 0, 1'b1);
     wait_idle();
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -1201,39 +1338,40 @@ module mpls_lookup_tb;
                            uncorrectable_words[b]);
     end
 
-    // Clear, then the one uncorrectable word of bank 6 is found again
-    id_clear = bench.counter_read(6, 1'b1);
-    id_after = bench.counter_read(6, 1'b0);
+    // Clear, then the one uncorrectable word of the record bank is found again
+    id_clear = bench.counter_read(record_bank, 1'b1);
+    id_after = bench.counter_read(record_bank, 1'b0);
     wait_idle();
     reply = bench.replies[id_clear];
     reply_after = bench.replies[id_after];
-    if (bench.uncorrectable_count(reply) < bench.uncorrectable_count(bench.replies[second_read[6]])) begin
-      fail($sformatf("bank 6: uncorrectable count fell from %0d to %0d without a clear",
-                     bench.uncorrectable_count(bench.replies[second_read[6]]), bench.uncorrectable_count(reply)));
+    if (bench.uncorrectable_count(reply) < bench.uncorrectable_count(bench.replies[second_read[record_bank]])) begin
+      fail($sformatf("bank %0d: uncorrectable count fell from %0d to %0d without a clear", record_bank,
+                     bench.uncorrectable_count(bench.replies[second_read[record_bank]]), bench.uncorrectable_count(reply)));
     end
     if (reply[REPLY_DATA + 32 +: 12] != {1'b1, record_key.way, record_key.bucket}) begin
-      fail($sformatf("bank 6: last uncorrectable word given as bucket %0d way %0d (recorded %b), planted in bucket %0d way %0d",
-                     reply[REPLY_DATA + 32 +: 8], reply[REPLY_DATA + 40 +: 3], reply[REPLY_DATA + 43],
+      fail($sformatf("bank %0d: last uncorrectable word given as bucket %0d way %0d (recorded %b), planted in bucket %0d way %0d",
+                     record_bank, reply[REPLY_DATA + 32 +: 8], reply[REPLY_DATA + 40 +: 3], reply[REPLY_DATA + 43],
                      record_key.bucket, record_key.way));
     end
     if (bench.uncorrectable_count(reply_after) > bench.accept_cycle[id_after] - bench.accept_cycle[id_clear] + 16) begin
-      fail($sformatf("bank 6: uncorrectable count %0d just after a clear", bench.uncorrectable_count(reply_after)));
+      fail($sformatf("bank %0d: uncorrectable count %0d just after a clear", record_bank,
+                     bench.uncorrectable_count(reply_after)));
     end
     if (bench.uncorrectable_count(reply_after) == 0 && reply_after[REPLY_DATA + 32 +: 12] != 12'h0) begin
-      fail($sformatf("bank 6: record %h left after a clear with no uncorrectable word found since",
+      fail($sformatf("bank %0d: record %h left after a clear with no uncorrectable word found since", record_bank,
                      reply_after[REPLY_DATA + 32 +: 12]));
     end
-    $display("bank 6: uncorrectable count %0d at the clear, %0d just after it", bench.uncorrectable_count(reply),
-             bench.uncorrectable_count(reply_after));
+    $display("bank %0d: uncorrectable count %0d at the clear, %0d just after it", record_bank,
+             bench.uncorrectable_count(reply), bench.uncorrectable_count(reply_after));
     wait_cycles(SCRUB_PASS_CYCLES + 512);
-    id_later = bench.counter_read(6, 1'b0);
-    id = bench.counter_read(6, 1'b0);
+    id_later = bench.counter_read(record_bank, 1'b0);
+    id = bench.counter_read(record_bank, 1'b0);
     wait_idle();
     for (int n = 0; n < 2; n++) begin
       reply = bench.replies[n == 0 ? id_later : id];
       if (bench.uncorrectable_count(reply) < 1 || reply[REPLY_DATA + 32 +: 12] != {1'b1, record_key.way, record_key.bucket}) begin
-        fail($sformatf("bank 6: a pass after the clear, count %0d and record bucket %0d way %0d (recorded %b)",
-                       bench.uncorrectable_count(reply), reply[REPLY_DATA + 32 +: 8], reply[REPLY_DATA + 40 +: 3],
+        fail($sformatf("bank %0d: a pass after the clear, count %0d and record bucket %0d way %0d (recorded %b)",
+                       record_bank, bench.uncorrectable_count(reply), reply[REPLY_DATA + 32 +: 8], reply[REPLY_DATA + 40 +: 3],
                        reply[REPLY_DATA + 43]));
       end
     end
@@ -1569,7 +1707,6 @@ module mpls_lookup_tb;
 
   // Uncorrectable count of a bank full of double-bit errors saturates
   task automatic run_saturation();
-    localparam int BANK = 4;
     bit [127:0] word;
     bit [127:0] reply;
     bit [127:0] reply_after;
@@ -1582,11 +1719,13 @@ module mpls_lookup_tb;
     int id_clear;
     int id_after;
     int first_bit;
+    int bank;
 
+    bank = existing_bank(4, NUM_BANKS - 1);
     cycle_limit = 1200000;
     bench.map_interface(8'h77, 16'h7777);
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (b != BANK) begin
+      if (b != bank) begin
         repeat (4) void'(bench.load_key(16'h7777, b, -1));
       end
     end
@@ -1599,10 +1738,10 @@ module mpls_lookup_tb;
         first_bit = $urandom_range(126);
         word[first_bit] = ~word[first_bit];
         word[first_bit + 1] = ~word[first_bit + 1];
-        void'(bench.word_write_raw(BANK, way, bucket, word));
+        void'(bench.word_write_raw(bank, way, bucket, word));
       end
     end
-    repeat (8) void'(bench.send_lookup(bench.find_label(16'h7777, BANK, -1), 8'h77));
+    repeat (8) void'(bench.send_lookup(bench.find_label(16'h7777, bank, -1), 8'h77));
     repeat (8) void'(bench.send_lookup(bench.pool_pick(16'h7777, -1).label, 8'h77));
     wait_idle();
 
@@ -1610,7 +1749,7 @@ module mpls_lookup_tb;
     previous_cycle = start;
     saturated_reads = 0;
     while (saturated_reads < 3) begin
-      id = bench.counter_read(BANK, 1'b0);
+      id = bench.counter_read(bank, 1'b0);
       wait_reply(id, reply);
       count = bench.uncorrectable_count(reply);
       if (count < previous) begin
@@ -1636,11 +1775,11 @@ module mpls_lookup_tb;
       previous_cycle = bench.accept_cycle[id];
       wait_cycles(saturated_reads > 0 ? 256 : 1024);
     end
-    $display("uncorrectable count of bank %0d read as 0xFFFF three times, %0d cycles after planting began", BANK,
+    $display("uncorrectable count of bank %0d read as 0xFFFF three times, %0d cycles after planting began", bank,
              cycle - start);
 
-    id_clear = bench.counter_read(BANK, 1'b1);
-    id_after = bench.counter_read(BANK, 1'b0);
+    id_clear = bench.counter_read(bank, 1'b1);
+    id_after = bench.counter_read(bank, 1'b0);
     wait_idle();
     reply = bench.replies[id_clear];
     reply_after = bench.replies[id_after];
@@ -2323,13 +2462,14 @@ module mpls_lookup_tb;
 
   initial begin
     int seed;
+    bank_count = NUM_BANKS;
     model = new();
     bench = new(model);
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+    $display("test %s, clock period %0.3f ns, %0d banks", test_name, period_ns, NUM_BANKS);
 
     wait_clear();
 

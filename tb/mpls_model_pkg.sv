@@ -1,12 +1,14 @@
 // Reference model of the label lookup, used by the testbench as its scoreboard
 package mpls_model_pkg;
 
-  localparam int NUM_BANKS = 8;
+  localparam int MAX_BANKS = 8;
   localparam int WAYS = 8;
   localparam int BUCKETS = 256;
   localparam int MAP_COPIES = 4;
   localparam int MAP_ENTRIES = 256;
-  localparam int SCAN_CHAINS = 16 + 5 * NUM_BANKS;
+
+  // Bank count of the design under test, set by the bench before the first header
+  int bank_count = MAX_BANKS;
 
   // Entry classes
   localparam bit [2:0] CLASS_ELI = 3'd0;
@@ -97,7 +99,7 @@ package mpls_model_pkg;
     bit [31:0] h;
     bit [31:0] product;
     h = key_hash(key);
-    product = {16'h0, h[31:16]} * NUM_BANKS;
+    product = {16'h0, h[31:16]} * 32'(bank_count);
     return int'(product >> 16);
   endfunction
 
@@ -211,16 +213,16 @@ package mpls_model_pkg;
 
   class mpls_model;
 
-    bit [127:0] words [NUM_BANKS][BUCKETS][WAYS];
+    bit [127:0] words [MAX_BANKS][BUCKETS][WAYS];
     bit [31:0] map_entries [MAP_COPIES][MAP_ENTRIES];
     bit [12:0] context_register;
 
     // A count can be nonzero only after a word with that kind of error was stored
-    bit corrected_possible [NUM_BANKS];
-    bit uncorrectable_possible [NUM_BANKS];
+    bit corrected_possible [MAX_BANKS];
+    bit uncorrectable_possible [MAX_BANKS];
 
     // Workload figures
-    int unsigned bank_lookups [NUM_BANKS];
+    int unsigned bank_lookups [MAX_BANKS];
 
     // Issue cycles the last packet needs beyond its two
     int last_extra_cycles;
@@ -231,7 +233,7 @@ package mpls_model_pkg;
     endfunction
 
     function void reset();
-      for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int b = 0; b < MAX_BANKS; b++) begin
         for (int bucket = 0; bucket < BUCKETS; bucket++) begin
           for (int w = 0; w < WAYS; w++) begin
             words[b][bucket][w] = '0;
@@ -249,7 +251,7 @@ package mpls_model_pkg;
     endfunction
 
     function void clear_bank_lookups();
-      for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int b = 0; b < MAX_BANKS; b++) begin
         bank_lookups[b] = 0;
       end
     endfunction
@@ -302,7 +304,7 @@ package mpls_model_pkg;
       int bank;
       int bucket;
       int way;
-      for (int index = 0; index < NUM_BANKS * BUCKETS * WAYS; index++) begin
+      for (int index = 0; index < bank_count * BUCKETS * WAYS; index++) begin
         bank = index / (BUCKETS * WAYS);
         bucket = (index / WAYS) % BUCKETS;
         way = index % WAYS;
@@ -348,7 +350,7 @@ package mpls_model_pkg;
       lookup_t outcome [4];
       int depth;
       bit bottom_seen;
-      int per_bank [NUM_BANKS];
+      int per_bank [MAX_BANKS];
       int most_on_one_bank;
       int pop_count;
       int last_consumed;
@@ -413,7 +415,7 @@ package mpls_model_pkg;
       end
 
       // Issue cycles beyond the two that every packet has
-      for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int b = 0; b < bank_count; b++) begin
         per_bank[b] = 0;
       end
       most_on_one_bank = 0;
@@ -521,7 +523,7 @@ package mpls_model_pkg;
           read_data[31:0] = map_entries[address[9:8]][address[7:0]];
         end
         OPCODE_WORD_WRITE, OPCODE_WORD_WRITE_RAW, OPCODE_WORD_READ: begin
-          if (bank >= NUM_BANKS) begin
+          if (bank >= bank_count) begin
             status = STATUS_NO_BANK;
           end else if (opcode == OPCODE_WORD_WRITE) begin
             store_word(bank, bucket, way, encode_word(data[119:0]));
@@ -547,13 +549,13 @@ package mpls_model_pkg;
           if (address[7:0] == REGISTER_CONTEXT) begin
             read_data[12:0] = context_register;
           end else if (address[7:0] == REGISTER_INFO) begin
-            read_data[3:0] = 4'(NUM_BANKS);
+            read_data[3:0] = 4'(bank_count);
           end else begin
             status = STATUS_BAD_ADDRESS;
           end
         end
         OPCODE_COUNTER_READ: begin
-          if (bank >= NUM_BANKS) begin
+          if (bank >= bank_count) begin
             status = STATUS_NO_BANK;
           end else begin
             // Counts come from the scrubber's timing, so only fields that
