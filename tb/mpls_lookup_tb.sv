@@ -515,14 +515,46 @@ module mpls_lookup_tb #(
     return low_ns + real'(edge_number - 1) * period_ns;
   endfunction
 
+  // Cycles a packet of a stream of packets with the given number of lookups, all on one bank.
+  // The first packets are taken faster while the issue queue fills, so the rate is measured after them.
+  task automatic bank_stream(bit [15:0] table_id, bit [7:0] interface_index, int bank, int lookups,
+                             output real cycles_per_packet);
+    localparam int STREAM_PACKETS = 64;
+    localparam int SETTLE_PACKETS = 8;
+    bit [3:0][19:0] labels;
+    int ids [STREAM_PACKETS];
+    real expected;
+    labels = '0;
+    for (int n = 0; n < STREAM_PACKETS; n++) begin
+      for (int i = 0; i < lookups; i++) begin
+        labels[i] = bench.pool_pick(table_id, bank).label;
+      end
+      ids[n] = bench.send_stack(labels, lookups - 1, interface_index);
+    end
+    wait_idle();
+    cycles_per_packet = real'(bench.accept_cycle[ids[STREAM_PACKETS - 1]] - bench.accept_cycle[ids[SETTLE_PACKETS]])
+                      / real'(STREAM_PACKETS - 1 - SETTLE_PACKETS);
+    expected = (lookups > 2) ? real'(lookups) : 2.0;
+    if (cycles_per_packet > expected + 0.01 || cycles_per_packet < expected - 0.01) begin
+      fail($sformatf("bank %0d: packets of %0d lookups on it alone taken every %0.3f cycles, the issue rules give %0.1f",
+                     bank, lookups, cycles_per_packet, expected));
+    end
+  endtask
+
+  // Rate of random four-label stacks that the requirement sets: 2.1 cycles a packet with eight banks
+  // and 2.25 with four. It names no figure between, so five to seven banks are held to the four-bank one.
+  function automatic real rate_limit();
+    return (NUM_BANKS == 8) ? 2.1 : 2.25;
+  endfunction
+
   // Sustained workload, latency and rate of every bank
   task automatic run_workload();
     localparam int PACKETS = 2000;
-    localparam int RATE_PACKETS = 33;
     bit [15:0] tables [2];
     bit [7:0] interfaces [2];
     int bank_latency [NUM_BANKS];
-    real bank_rate [NUM_BANKS];
+    real single_rate [NUM_BANKS];
+    real full_rate [NUM_BANKS];
     int order [NUM_BANKS];
     bit [3:0][19:0] labels;
     int latency;
@@ -549,23 +581,14 @@ module mpls_lookup_tb #(
     end
     wait_idle();
 
-    // One lookup on each bank
+    // One lookup on each bank alone, then streams of one and of four lookups on it
     for (int b = 0; b < NUM_BANKS; b++) begin
       labels = '0;
       labels[0] = bench.pool_pick(tables[0], b).label;
       measure_latency(bench.stack_header(labels, 0, interfaces[0]), 1'b1, latency);
       bank_latency[b] = latency;
-      first_id = -1;
-      for (int n = 0; n < RATE_PACKETS; n++) begin
-        labels[0] = bench.pool_pick(tables[0], b).label;
-        id = bench.send_stack(labels, 0, interfaces[0]);
-        if (first_id < 0) begin
-          first_id = id;
-        end
-        last_id = id;
-      end
-      wait_idle();
-      bank_rate[b] = real'(bench.accept_cycle[last_id] - bench.accept_cycle[first_id]) / real'(RATE_PACKETS - 1);
+      bank_stream(tables[0], interfaces[0], b, 1, single_rate[b]);
+      bank_stream(tables[0], interfaces[0], b, 4, full_rate[b]);
     end
 
     // Other stacks without a conflict
@@ -619,10 +642,15 @@ module mpls_lookup_tb #(
       max_latency = (bank_latency[b] > max_latency) ? bank_latency[b] : max_latency;
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
-      $display("bank %0d: latency %0d cycles, single lookups at %0.2f cycles a packet, %0.3f workload lookups a cycle",
-               b, bank_latency[b], bank_rate[b], real'(model.bank_lookups[b]) / real'(window));
+      $display("BANK %0d latency_cycles=%0d single_lookup_cycles_per_packet=%0.3f bank_lookups_per_cycle=%0.3f workload_lookups_per_cycle=%0.3f",
+               b, bank_latency[b], single_rate[b], 4.0 / full_rate[b], real'(model.bank_lookups[b]) / real'(window));
     end
-    $display("workload: %0d packets in %0d cycles", PACKETS, window);
+    $display("workload: %0d packets in %0d cycles with %0d banks, %0.3f cycles a packet against %0.2f", PACKETS, window,
+             NUM_BANKS, cycles_per_packet, rate_limit());
+    if (cycles_per_packet > rate_limit()) begin
+      fail($sformatf("random four-label stacks at %0.3f cycles a packet with %0d banks, the requirement is %0.2f",
+                     cycles_per_packet, NUM_BANKS, rate_limit()));
+    end
     $display("FIGURE cycles_per_packet %0.3f", cycles_per_packet);
     $display("FIGURE latency_cycles %0d", max_latency);
     $display("FIGURE latency_spread_cycles %0d", max_latency - min_latency);
