@@ -228,7 +228,7 @@ check-floorplan: $(BUILD)/placed.odb
 check-floorplan-fault: $(BUILD)/placed.odb
 	$(CHECK_ENV) scripts/check_floorplan_fault.sh $(BUILD)/placed.def $(BUILD)/turned.def $(CHECKER)
 
-# Four-state reset and scan shift
+# Four-state reset, bench at other bank counts and scan shift
 include scripts/checks.mk
 
 # Flat timing across both levels, and the hand-off views
@@ -247,7 +247,7 @@ check-unrouted-fault:
 
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 34
+CI_STEPS := 36
 STEP = scripts/ci_step.sh
 
 ci:
@@ -259,6 +259,8 @@ ci-lookup-function:
 	$(STEP) lookup_function signoff run signoff/mpls_lookup.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/lookup_function
 	$(STEP) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
 	$(STEP) reset_xcheck_fault $(MAKE) --no-print-directory reset-xcheck-fault
+	$(STEP) bank_count $(MAKE) --no-print-directory bank-count
+	$(STEP) bank_count_fault $(MAKE) --no-print-directory bank-count-fault
 
 ci-bank-function:
 	$(STEP) bank_function signoff run signoff/mpls_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/bank_function

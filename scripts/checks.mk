@@ -1,6 +1,6 @@
-# Four-state reset and scan shift checks
+# Four-state reset, bank count and scan shift checks
 
-.PHONY: reset-xcheck reset-xcheck-fault scan-shift scan-shift-fault
+.PHONY: reset-xcheck reset-xcheck-fault bank-count bank-count-fault scan-shift scan-shift-fault
 
 CHECK_BUILD = $(abspath $(BUILD)/..)
 
@@ -10,6 +10,15 @@ reset-xcheck:
 
 reset-xcheck-fault:
 	SIMULATE="$(SIMULATE)" scripts/reset_xcheck_fault.sh $(CHECK_BUILD)/reset_xcheck/fault
+
+# The lookup's bench at four and six banks, and the fault case that must fail
+BANK_COUNTS ?= 4 6
+
+bank-count:
+	SIMULATE="$(SIMULATE)" scripts/bank_count.sh $(CHECK_BUILD)/bank_count $(BANK_COUNTS)
+
+bank-count-fault:
+	SIMULATE="$(SIMULATE)" scripts/bank_count_fault.sh $(CHECK_BUILD)/bank_count/fault
 
 # Shift through every chain of the placed level, the top with its banks' own netlist
 # The databases are taken as they stand: run the level's place first.
