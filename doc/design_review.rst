@@ -72,7 +72,8 @@ specification.
      - serious
      - The limit holds for eight banks. A lower bank count after synthesis
        re-sets the limit for that count.
-     - ``workload`` at the chosen ``NUM_BANKS``
+     - ``workload`` at the chosen ``NUM_BANKS``, and at four and six banks
+       against 2.25 (``make bank-count``)
    * - 7
      - Banks draw about 2 W/mm2. Scaled from the kit's measured case, the
        top's drop over a bank reaches about 2%, above its planned share.
@@ -111,7 +112,7 @@ specification.
        defined reply.
      - minor
      - The reply's status is NO_BANK.
-     - ``config``
+     - ``config`` at four and six banks (``make bank-count``)
    * - 12
      - Placed utilization rises above the synthesized figure (scan flops,
        taps, hold buffers), so an outline set from synthesis gives about
