@@ -86,7 +86,7 @@ for count in "${counts[@]}"; do
 done
 
 if [ "$failed" -eq 0 ]; then
-  echo "PASS bank_count: $(wc -l < "$out/runs") runs at each count of ${counts[*]} banks"
+  echo "PASS bank_count: every run listed in $out/runs at ${counts[*]} banks"
 else
   echo "FAIL bank_count: $failed runs failed"
   exit 1
