@@ -293,6 +293,44 @@ keeps running through reset and the clear. Each side has 300 ps of the
 cycle outside, so the parser's drivers and the header editor's receivers
 should face these pin ranges directly.
 
+Latency and rate of each bank
+-----------------------------
+
+Every bank gives the same latency and the same rate, wherever it is
+placed, so the chip can treat the banks alike. The testbench's workload
+run measures each bank alone: the header-to-result latency of one lookup
+on an empty pipeline, the spacing of a stream of one-lookup packets on the
+bank, and the bank's lookups a cycle in a stream of packets whose four
+lookups all fall on it. Both streams are measured once the issue queue has
+filled. The last column is the bank's share of the 2,000 random
+four-label stacks that follow, which the block took at 2.049 cycles a
+packet against the limit of 2.1.
+
+The figures come from ``make bank-count BANK_COUNTS=8 RUNS=workload`` at
+commit 9fb80f4, which runs the workload with eight banks in the four-state
+simulator at its seed 1 and with the bench's default seed (no ``+seed``).
+They are copied from the run's ``BANK`` lines.
+
+====== ========= ================= ================== ==================
+Bank   Latency   One-lookup        Lookups a cycle,   Workload lookups
+       (cycles)  packets (cycles   four a packet      a cycle
+                 a packet)
+====== ========= ================= ================== ==================
+0      14        2.000             1.000              0.241
+1      14        2.000             1.000              0.249
+2      14        2.000             1.000              0.249
+3      14        2.000             1.000              0.244
+4      14        2.000             1.000              0.243
+5      14        2.000             1.000              0.235
+6      14        2.000             1.000              0.248
+7      14        2.000             1.000              0.245
+====== ========= ================= ================== ==================
+
+The latency is below the limit of 16 cycles, and its spread over the banks
+is zero. Built with four or six banks, the block gives the same latency
+and stream figures on every bank, and takes the random stacks every 2.218
+and 2.101 cycles against 2.25 (``make bank-count`` at the same commit).
+
 Timing across the levels
 ------------------------
 
