@@ -35,13 +35,19 @@ set_input_delay {*}$outside -min 0 [get_ports {req_* rst_n}]
 
 # Responses
 # Outside: up to 150 um of spine wire to the response register beside the pair, and its setup.
+# For hold, that register is clocked up to about 45 ps after the mean and needs 6 ps of its
+# own, less the shortest spine wire: flat timing of layout top-final-j read the top taking up to
+# 56.6 ps more than a minimum of 0 allowed. The bank keeps its responses 65 ps past the edge.
 set response_budget 330
+set response_hold -65
 set_output_delay {*}$outside -max $response_budget [get_ports rsp_*]
-set_output_delay {*}$outside -min 0 [get_ports rsp_*]
+set_output_delay {*}$outside -min $response_hold [get_ports rsp_*]
 
 # Scan chain ends
 # The chains' end flops see these ports in this mode too; they keep the request and response budgets.
+# The spine's scan flops ahead of a chain's head are clocked up to 10 ps before the mean.
+set scan_hold -10
 set_input_delay {*}$outside -max $request_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min $scan_hold [get_ports scan_in*]
 set_output_delay {*}$outside -max $response_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min $response_hold [get_ports scan_out*]

@@ -25,10 +25,15 @@ set outside [at_mean_arrival clk]
 # Scan
 # Outside: up to 750 um of spine wire straight to the top's pins, so the outside takes half the shift period.
 set scan_budget 5000
+# For hold, the spine's scan flops ahead of a chain's head are clocked up to 10 ps before the
+# mean, and those after a chain's end as late as the response registers.
+set scan_hold -10
+set response_hold -65
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in* scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min $scan_hold [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min $response_hold [get_ports scan_out*]
 
 # Requests and reset
 # Outside: the clock to output of the spine's register beside the pair, and up to 150 um of spine wire.
@@ -41,4 +46,4 @@ set_input_delay {*}$outside -min 0 [get_ports {req_* rst_n}]
 # Outside: up to 150 um of spine wire to the response register beside the pair, and its setup.
 set response_budget 330
 set_output_delay {*}$outside -max $response_budget [get_ports rsp_*]
-set_output_delay {*}$outside -min 0 [get_ports rsp_*]
+set_output_delay {*}$outside -min $response_hold [get_ports rsp_*]

@@ -31,16 +31,25 @@ reason = "scan chains are stitched after global placement"
 
 # Port budgets of the bank, from the spine's request and response registers beside each pair
 [[timing.port]]
-name = ["req_*", "rst_n", "scan_in*"]
+name = ["req_*", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# The spine's registers around a chain's ends and beside the response ports are clocked apart
+# from the mean, so the bank keeps that much hold for them (flat timing of layout top-final-j)
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.010, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["rsp_*", "scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.330]
+output_ns = [-0.065, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -55,5 +64,19 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 0.330]
 output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.010, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rsp_*", "scan_out*"]
+modes = ["shift"]
+output_ns = [-0.065, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
