@@ -110,6 +110,25 @@ dict for {leaf pins} $leaves {
 }
 utl::info FLW 935 "issue count registers: [llength $count_pins] registers, $skew_buffer clock buffers taken in"
 
+# Useful skew for the header clock gate
+# The gate's enable comes from hdr_valid, whose budget counts from the mean
+# arrival, while the gate's own clock pin stands above its gated tree, about
+# 225 ps before the mean at SS, and the gating check takes 70 ps of setup.
+# On layout top-final-k1 (the bank of commit a3a6ac8) the path read -7.2 ps at SS.
+# Each stage of HEADER_GATE_SKEW_STAGES is a buffer taken into the gate's
+# clock, which moves the header registers behind it by as much.
+set header_gate [$block findInst u_header.u_header_gate.u_icg]
+if { $header_gate eq "NULL" } {
+  utl::error FLW 938 "no header clock gate u_header.u_header_gate.u_icg"
+}
+for {set stage 0} {$stage < $::env(HEADER_GATE_SKEW_STAGES)} {incr stage} {
+  set clock_buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+    -load_pins [get_pins u_header.u_header_gate.u_icg/CLK] \
+    -buffer_name header_gate_clock_$stage -net_name header_gate_clock_$stage]
+  [[[$block findInst [get_full_name $clock_buffer]] findITerm Y] getNet] setSigType CLOCK
+}
+utl::info FLW 939 "header clock gate: $::env(HEADER_GATE_SKEW_STAGES) clock buffers taken in"
+
 # The shift enable's buffer tree, built with the scan chains, is kept as built
 # Scan enable is held in the functional mode, so its paths have slack to spare, and the
 # repair at global routing resized its buffers down to BUFx2: sign-off then read 51 enable
