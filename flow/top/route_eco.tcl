@@ -51,30 +51,67 @@ proc worst_slack_at { pin delay corner } {
   return $worst
 }
 
-# Register data and scan inputs short of the target
+# Register inputs and output ports short of the target
 set short {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $target] {
   set pin [get_property $path endpoint]
   if { [get_property $pin is_port] } {
+    # An output port takes its delay cells in front of the buffer that drives it alone.
+    set bterm [$block findBTerm [get_full_name $pin]]
+    set net [$bterm getNet]
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if { [llength [$net getITerms]] != 1 || $driver eq "" } {
+      continue
+    }
+    set inputs [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if { [llength $inputs] != 1 } {
+      continue
+    }
+    set input [lindex $inputs 0]
+    lappend short [list [[$input getInst] getName]/[[$input getMTerm] getName] [get_property $path slack] \
+      [get_ports [get_full_name $pin]]]
     continue
   }
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   if { $inst eq "NULL" || ![[$inst getMaster] isSequential] } {
     continue
   }
-  lappend short [list [get_full_name $pin] [get_property $path slack]]
+  lappend short [list [get_full_name $pin] [get_property $path slack] $pin]
 }
+# Scan enable inputs short of the target in the shift mode
+# The flow's constraints hold scan_en at 0, so no repair ever sees its paths, and the shift
+# mode times it as an input from the ports' reference. On layout top-final-k1 a scan flop
+# behind the header's clock gate, clocked 74 ps after the mean at FF, read -10.1 ps of hold
+# in flat timing. Here the case analysis is lifted
+# for a moment and scan_en takes the shift mode's minimum of 0 against the same reference.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+set enable_short 0
+foreach path [find_timing_paths -path_delay min -corner fast -through [get_ports scan_en] \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+  set pin [get_property $path endpoint]
+  if { [get_property $pin is_port] } {
+    continue
+  }
+  lappend short [list [get_full_name $pin] [get_property $path slack] $pin]
+  incr enable_short
+}
+set_case_analysis 0 [get_ports scan_en]
+utl::info FLW 945 [format "hold ECO: %d scan enable inputs under %.1f ps at FF in the shift mode" \
+  $enable_short $target]
+
 set worst_before [sta::worst_slack -min -corner fast]
-utl::info FLW 940 [format "hold ECO: %d register inputs under %.1f ps at FF, worst %.1f ps" \
+utl::info FLW 940 [format "hold ECO: %d endpoints under %.1f ps at FF, worst %.1f ps" \
   [llength $short] $target $worst_before]
 
 global_route -start_incremental
 set added {}
 set skipped 0
 foreach entry $short {
-  lassign $entry pin_name slack
-  set setup [worst_slack_at [get_pins $pin_name] max slow]
+  lassign $entry pin_name slack endpoint
+  set setup [worst_slack_at $endpoint max slow]
   set count [expr {min($most, int(ceil(($target - $slack) / $step_fast)))}]
   while { $count > 0 && $setup ne "" && $setup - $count * $step_slow < $keep } {
     incr count -1
@@ -94,7 +131,7 @@ foreach entry $short {
     lappend added [$block findInst [get_full_name $cell]]
   }
 }
-utl::info FLW 942 [format "hold ECO: %d delay cells before %d register inputs, %d left for setup" \
+utl::info FLW 942 [format "hold ECO: %d delay cells before %d endpoints, %d left for setup" \
   [llength $added] [expr {[llength $short] - $skipped}] $skipped]
 
 if { [llength $added] > 0 } {
