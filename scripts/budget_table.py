@@ -22,6 +22,9 @@ SUBJECTS = {
     "scan_shift": "The scan budget of scan shift",
 }
 MODES = {"func": "the functional mode", "shift": "scan shift"}
+# In the functional mode scan_en holds every scan flop on its functional input, so the scan
+# ports carry no data there and their figures are shown without a verdict.
+NOT_JUDGED = {"scan_func"}
 CHECKS = ("setup", "hold")
 NUMBER = r"-?\d+\.\d"
 
@@ -179,7 +182,10 @@ def write(path, databases, placements, figures, verdicts, failures):
     for row, label in ROWS.items():
         for name in CHECKS:
             verdict = verdicts[(row, name)]
-            outcome = f"misses in {verdict['misses']}" if verdict["misses"] else "holds"
+            if row in NOT_JUDGED:
+                outcome = "not judged"
+            else:
+                outcome = f"misses in {verdict['misses']}" if verdict["misses"] else "holds"
             rows.append([label, name]
                         + [f"{figures[(bank, row)][name][2]:+.1f}" for bank in banks] + [outcome])
     text += [
@@ -196,7 +202,7 @@ def write(path, databases, placements, figures, verdicts, failures):
         for name in CHECKS:
             verdict = verdicts[(row, name)]
             count = verdict["misses"]
-            if count == 0:
+            if count == 0 or row in NOT_JUDGED:
                 continue
             where = "every placement" if count == len(banks) else f"{count} of the {len(banks)} placements"
             bank, register = verdict["where"].split("/", 1)
@@ -209,6 +215,10 @@ def write(path, databases, placements, figures, verdicts, failures):
         findings.append("Every other budget holds in all placements.")
     else:
         findings.append("Every budget holds in all placements.")
+    findings.append(
+        "The scan ports carry no data in the functional mode, where scan_en holds every scan flop"
+        " on its functional input, so their functional-mode rows are shown but not judged."
+    )
     if failures:
         findings.append("Flat timing itself failed on this layout with " + " and ".join(failures) + ".")
     else:
