@@ -74,8 +74,8 @@ export POST_CTS_TCL = $(DESIGN_DIR)/tree_finish.tcl
 export TREE_SDC_FILE = $(LEVEL_BUILD)/synth/mpls_lookup.sdc
 # Buffers taken into the issue count registers' clock after the tree (tree_finish.tcl)
 export ISSUE_COUNT_SKEW_STAGES = 0
-# Buffers taken into the header clock gate's clock after the tree (tree_finish.tcl)
-export HEADER_GATE_SKEW_STAGES = 1
+# Clock gates that take the SLVT cell after the tree (tree_finish.tcl)
+export SLVT_CLOCK_GATES = u_header.u_header_gate.u_icg
 # Repair margins, from the gap between what the repair sees and what sign-off measures
 # On layout top-final-e the worst setup path (hdr_data into the header register) had 24.3 ps at
 # the end of the repair at global routing and 0.8 ps in sign-off's check. Of the 23.5 ps, 8.7 come

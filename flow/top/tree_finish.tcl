@@ -110,24 +110,55 @@ dict for {leaf pins} $leaves {
 }
 utl::info FLW 935 "issue count registers: [llength $count_pins] registers, $skew_buffer clock buffers taken in"
 
-# Useful skew for the header clock gate
-# The gate's enable comes from hdr_valid, whose budget counts from the mean
-# arrival, while the gate's own clock pin stands above its gated tree, about
-# 225 ps before the mean at SS, and the gating check takes 70 ps of setup.
-# On layout top-final-k1 (the bank of commit a3a6ac8) the path read -7.2 ps at SS.
-# Each stage of HEADER_GATE_SKEW_STAGES is a buffer taken into the gate's
-# clock, which moves the header registers behind it by as much.
-set header_gate [$block findInst u_header.u_header_gate.u_icg]
-if { $header_gate eq "NULL" } {
-  utl::error FLW 938 "no header clock gate u_header.u_header_gate.u_icg"
+# The header clock gate takes the SLVT cell
+# A gate's clock pin stands above its gated tree, about 225 ps before the
+# mean at SS, while an enable from a port counts from the mean, and the RVT
+# gate's own setup takes about 70 ps of what is left. On layout top-final-k1
+# (the bank of commit a3a6ac8) hdr_valid into the header gate read -7.2 ps
+# at SS. A buffer in front of the gate's clock (layout k4) put the header
+# registers 41.9 ps after the mean at SS, over the 37 ps that port registers
+# may lie from it. The SLVT gate sets up in about 50 ps and passes the clock
+# a few ps sooner. Taken for all four gates enabled from ports (layout k5),
+# it also moved the through-bus stage's registers earlier and left that
+# stage's inputs at +4.0 ps of setup, so SLVT_CLOCK_GATES names the header
+# gate alone. Each named gate must have its enable from an input port.
+proc reaches_input_port { iterm depth } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "INPUT" } {
+      return 1
+    }
+  }
+  if { $depth == 0 } {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if { ![$driver isOutputSignal] || [[[$driver getInst] getMaster] isSequential] } {
+      continue
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if { [$input isInputSignal] && [reaches_input_port $input [expr {$depth - 1}]] } {
+        return 1
+      }
+    }
+  }
+  return 0
 }
-for {set stage 0} {$stage < $::env(HEADER_GATE_SKEW_STAGES)} {incr stage} {
-  set clock_buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
-    -load_pins [get_pins u_header.u_header_gate.u_icg/CLK] \
-    -buffer_name header_gate_clock_$stage -net_name header_gate_clock_$stage]
-  [[[$block findInst [get_full_name $clock_buffer]] findITerm Y] getNet] setSigType CLOCK
+set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+foreach name $::env(SLVT_CLOCK_GATES) {
+  set gate [$block findInst $name]
+  if { $gate eq "NULL" || [[$gate getMaster] getName] ne "ICGx1_ASAP7_75t_R" } {
+    utl::error FLW 938 "no RVT clock gate $name"
+  }
+  if { ![reaches_input_port [$gate findITerm ENA] 4] } {
+    utl::error FLW 938 "clock gate $name has no enable from an input port"
+  }
+  $gate swapMaster $fast_gate
+  utl::info FLW 939 "clock gate $name now SLVT"
 }
-utl::info FLW 939 "header clock gate: $::env(HEADER_GATE_SKEW_STAGES) clock buffers taken in"
 
 # The shift enable's buffer tree, built with the scan chains, is kept as built
 # Scan enable is held in the functional mode, so its paths have slack to spare, and the
