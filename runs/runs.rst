@@ -284,3 +284,80 @@ that decided something has a record in this folder.
      - 0 (DRC deck, 675 windows)
      - 7,224
      - make-signoff-1
+   * - top-final-j
+     - 1255591
+     - mpls_lookup
+     - routed, hold ECO (284 cells), filled, GDS
+     - +18.5 (SS, sign-off)
+     - 0
+     - +13.7 (sign-off)
+     - not recorded
+     - 0
+     - 7,222
+     - top-closing-3
+   * - top-final-j1
+     - 1255591 with one skew stage
+     - mpls_lookup
+     - routed, hold ECO (144 cells)
+     - +27.8 (SS, sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+     - top-closing-3
+   * - make-signoff-2
+     - 996314d
+     - both
+     - make signoff RECORD=1, clean checkout: SIGNOFF PASS at both levels, 14 own steps passed
+     - +18.5 (top, SS)
+     - 0
+     - +13.7 (top, FF)
+     - not recorded
+     - 0 (DRC deck, 675 windows)
+     - 7,222
+     - make-signoff-2
+   * - top-final-k1
+     - a3a6ac8
+     - mpls_lookup
+     - routed, hold ECO (90 cells)
+     - -7.2 (SS, top alone in flat timing)
+     - -7.2
+     - -6.8 (shift, FF, top alone)
+     - not recorded
+     - not run
+     - not recorded
+     - top-closing-3
+   * - top-final-k4
+     - 5328756
+     - mpls_lookup
+     - routed, hold ECO (112 cells); clock check failed
+     - +28.0 (SS, sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+     - top-closing-3
+   * - top-final-k5
+     - e4a4b7b with four SLVT gates
+     - mpls_lookup
+     - routed, hold ECO (78 cells)
+     - +4.0 (SS, sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+     - top-closing-3
+   * - top-final-k6
+     - e4a4b7b
+     - mpls_lookup
+     - routed, hold ECO (174 cells)
+     - +38.5 (SS, sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+     - top-closing-3
