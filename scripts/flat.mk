@@ -261,8 +261,15 @@ handoff:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j3 THREADS=4 \
 	  $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	@{ echo "mpls_lookup hand-off"; \
+	  echo "commit $$(git -C $(ROOT) rev-parse --short=12 HEAD)$$(git -C $(ROOT) status --porcelain --untracked-files=no | grep -q . && echo ', with uncommitted changes')"; \
 	  for level in mpls_lookup mpls_bank; do \
-	    echo "$$level database $$(date -r $(ROOT)/build/$$level/final.odb '+%F %T')"; done; \
+	    echo "$$level database $$(date -r $(ROOT)/build/$$level/final.odb '+%F %T')"; \
+	    report=$(ROOT)/build/signoff/$$level/report.json; \
+	    if [ -s $$report ]; then \
+	      echo "$$level sign-off $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$report)," \
+	        "report of $$(date -r $$report '+%F %T') in build/signoff/$$level"; \
+	    else echo "$$level sign-off: no report in build/signoff/$$level"; fi; \
+	  done; \
 	  echo; printf '%-26s %10s  %-16s  %s\n' file bytes sha256 contents; \
 	  $(foreach file,$(HANDOFF_FILES),printf '%-26s %10s  %-16s  %s\n' $(file) \
 	    $$(stat -c %s $(HANDOFF)/$(file)) $$(sha256sum < $(HANDOFF)/$(file) | cut -c 1-16) '$(about_$(file))';) \
