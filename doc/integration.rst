@@ -9,11 +9,12 @@ straps. What the ports do is specified in the interface specification
 (MPLS label lookup: interface). These notes cover what the chip needs to
 place, clock, reset, test, power and time the block.
 
-The layout of record is top-final-i, built at commit 8896b68 with the
-bank layout of records bank-signoff-3 and make-signoff-1. Figures below name the
-layout and run they come from. Layout top-final-h is the top that
-make-signoff-1 built at commit fc7dfd8. The block is not signed off yet
-(Open items).
+The layout of record is top-final-k6, which ``make signoff`` built at
+commit e4a4b7b (run make-signoff-3), with the bank built by the same run.
+Release 1.0 is that commit. Figures below name the layout and run they
+come from. Layout top-final-j is the top that make-signoff-2 signed off at
+commit 996314d, before the bank's response and scan budgets were
+tightened.
 
 Outlines and layers
 -------------------
@@ -29,7 +30,7 @@ Level           Outline (um)       Layers
 
 The chip sees only the top. Its outline is the die area fixed at RTL
 freeze, and sign-off's goal check holds it there (330,268 um2 in
-make-signoff-1). Inside, the banks stand in four mirrored pairs on each
+make-signoff-2 and make-signoff-3). Inside, the banks stand in four mirrored pairs on each
 side of the spine, the west bank of each pair placed MY and the east one
 R0, and the pairs stand 10.08 um apart. The spine runs between
 x = 121.986 and 318.654 um.
@@ -52,7 +53,7 @@ file with its size and checksum and the dates of the two databases.
 File                            Contents
 =============================== =============================================================
 ``mpls_lookup.gds``             layout of the top with the banks merged
-``mpls_lookup.lef``             abstract of the top, with VDD and VSS on the spine's M9 straps
+``mpls_lookup.lef``             abstract of the top, with VDD and VSS on every M9 strap
 ``mpls_lookup_CORNER.lib``      timing view of the top for ``slow``, ``fast`` and ``typical``
                                 (SS, FF and TT)
 ``mpls_lookup.v``               logical netlist of the top, without taps, fill and decap
@@ -70,10 +71,9 @@ File                            Contents
 ``mpls_bank_MODE_CORNER.sdc``
 =============================== =============================================================
 
-The views in ``build/handoff`` were written from layout top-final-i (top
-database of 20:54:24 in the manifest) and the bank of bank-signoff-3, by
-the ``make handoff`` of commit 1c78caa. The abstract of the top is the
-same file as that of layout top-final-h.
+The views of release 1.0 are those that ``make handoff`` wrote in run
+make-signoff-3 from layouts top-final-k6 and its bank. ``make handoff`` on
+a checkout of the release after ``make signoff`` writes them again.
 
 The SRAMs (``fakeram_256x128`` in the banks and ``fakeram7_256x32`` in the
 spine) are empty cells in both GDS files, because the kit has no layout for
@@ -93,7 +93,8 @@ a chip's timing tool does not have. The standalone files state each
 budget against the edge at ``clk``, with the reference register's clock
 latency at that corner as a number, and source nothing.
 ``make handoff-sdc-check`` found the same worst slack with both, within
-0.001 ps, at both levels in every mode and corner (commit 1c78caa). A
+0.001 ps, at both levels in every mode and corner: 156 comparisons on
+layout top-final-k6 and its bank. A
 chip that times with its own constraints can take the budgets below
 instead.
 
@@ -108,7 +109,8 @@ no hold margin of its own on these paths.
 
 Pins stand on the north edge (y = 749.52 um) or the south edge (y = 0),
 all within the spine, between x = 123.0 and 317.7 um. The positions below
-are those of layouts top-final-h and top-final-i, which are the same. The
+are those of layout top-final-k6. The pin placer sets them after
+placement, so they moved by up to 17 um against layout top-final-j. The
 through-bus keeps to the middle band (x = 195.3 to 245.3 um), and
 ``clk``, ``rst_n``, ``hdr_valid`` and ``hdr_ready`` to within 2 um of the
 middle, x = 220.32 um (``flow/top/pins.tcl``).
@@ -116,21 +118,21 @@ middle, x = 220.32 um (``flow/top/pins.tcl``).
 =================== ===== ===== ====== ======= ================ ========== ==========
 Port                Dir   Width Edge   Layer   x (um)           Budget     Shift mode
 =================== ===== ===== ====== ======= ================ ========== ==========
-``hdr_valid``       in    1     north  M7      218.4            330 ps     330 ps
-``hdr_data``        in    176   north  M5, M7  202.6 to 316.8   330 ps     330 ps
-``hdr_ready``       out   1     north  M5      218.4            330 ps     330 ps
-``res_valid``       out   1     south  M5      234.7            330 ps     330 ps
-``res_data``        out   128   south  M5, M7  219.1 to 292.8   330 ps     330 ps
-``res_ready``       in    1     south  M5      234.8            330 ps     330 ps
-``stat_valid``      out   1     south  M7      196.6            330 ps     330 ps
-``stat_data``       out   96    south  M5, M7  161.3 to 213.1   330 ps     330 ps
-``stat_ready``      in    1     south  M7      196.4            330 ps     330 ps
-``pkt_in_valid``    in    1     north  M5      234.6            300 ps     300 ps
-``pkt_in_data``     in    576   north  M5, M7  197.8 to 240.9   300 ps     300 ps
-``pkt_out_valid``   out   1     south  M7      236.0            300 ps     300 ps
-``pkt_out_data``    out   576   south  M5, M7  200.4 to 242.3   300 ps     300 ps
-``rst_n``           in    1     north  M5      218.4            100 ps     200 ps
-``clk``             in    1     north  M5      220.7            741 ps     10 ns
+``hdr_valid``       in    1     north  M5      218.4            330 ps     330 ps
+``hdr_data``        in    176   north  M5, M7  200.6 to 316.8   330 ps     330 ps
+``hdr_ready``       out   1     north  M7      218.5            330 ps     330 ps
+``res_valid``       out   1     south  M5      218.0            330 ps     330 ps
+``res_data``        out   128   south  M5, M7  220.0 to 292.3   330 ps     330 ps
+``res_ready``       in    1     south  M5      218.1            330 ps     330 ps
+``stat_valid``      out   1     south  M7      182.6            330 ps     330 ps
+``stat_data``       out   96    south  M5, M7  161.1 to 213.9   330 ps     330 ps
+``stat_ready``      in    1     south  M5      182.4            330 ps     330 ps
+``pkt_in_valid``    in    1     north  M7      235.2            300 ps     300 ps
+``pkt_in_data``     in    576   north  M5, M7  198.1 to 240.3   300 ps     300 ps
+``pkt_out_valid``   out   1     south  M5      237.3            300 ps     300 ps
+``pkt_out_data``    out   576   south  M5, M7  200.1 to 242.4   300 ps     300 ps
+``rst_n``           in    1     north  M7      218.4            100 ps     200 ps
+``clk``             in    1     north  M5      218.7            741 ps     10 ns
                                                                 clock      clock
 ``scan_en``         in    1     north  M7      154.8            held at 0  3,000 ps
 ``scan_in``         in    56    north  M5, M7  123.0 to 317.6   10 ps      3,000 ps
@@ -154,35 +156,28 @@ registers from ``clk``, with the port's ``BUFx4`` driver, extracted wires
 and the 5% derate:
 
 =========== ======================= ======================= =====================
-Corner      top-final-i             top-final-h             Bank alone
-            (commit 8896b68)        (make-signoff-1)        (make-signoff-1)
+Corner      top-final-k6            top-final-j             Bank alone, bank of
+            (make-signoff-3)        (make-signoff-2)        make-signoff-3
 =========== ======================= ======================= =====================
-SS          579.1 ps                577.3 ps                221.4 ps
-TT          452.4 ps                455.2 ps                159.1 ps
-FF          379.8 ps                384.8 ps                124.2 ps
-Port skew   within 28.1, 24.7 and   within 30.5, 26.4 and
-            22.3 ps of the mean     23.0 ps of the mean
+SS          591.7 ps                574.7 ps                220.3 ps
+TT          462.5 ps                448.4 ps                160.2 ps
+FF          388.2 ps                376.0 ps                126.8 ps
+Port skew   within 17.7, 13.9 and   within 18.6, 14.9 and   within 7.3, 8.1 and
+            11.9 ps of the mean     16.6 ps of the mean     8.4 ps of the mean
 =========== ======================= ======================= =====================
 
-The figures of layout i come from sign-off's partial run on it
-(``--only slack,electrical,clocks,ir,grid,routing``, in ``build/so_I``),
-which passed all six checks. Port skew is that of the 1,623 port
-registers (1,622 on layout h) at SS, TT and FF, against 37.05 ps. Flat
-timing's sessions of the top with the banks' views give the same means
-to 0.1 ps on both layouts. The flow's final report of layout i, with
-both corners in one session and the router's own extraction, reads the
-spine's registers from 539.4 to 583.1 ps at SS (mean 555.4) and from
-338.0 to 381.1 ps at FF (mean 359.7), the banks' registers from 556.7 to
-571.7 ps and from 355.8 to 373.8 ps, and each bank's registers within
-26.4 ps (SS) and 18.7 ps (FF) of the spine's port registers beside it.
+Port skew is that of the top's port registers (1,622 on layout k6, 1,623
+on layout j) and the bank's 382, at SS, TT and FF, against 37.05 ps. The
+bank of make-signoff-3 has a deeper tree than that of make-signoff-2,
+which moved the top's mean 17 ps later at SS.
 
 Because every budget counts from the mean, the chip's tree must bring the
 edge to ``clk`` earlier than to the registers of the parser, the header
 editor and the statistics block that face our ports, by the mean above at
 each corner. The timing views give the insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, with the derate, which
-a chip-level tree builder can balance against. The views of layout i give
-529 and 608 ps at SS, 409 and 480 ps at TT, and 340 and 406 ps at FF, for
+a chip-level tree builder can balance against. The views of layout k6 give
+547 and 626 ps at SS, 430 and 492 ps at TT, and 359 and 415 ps at FF, for
 a sharp rising edge at the pin.
 
 Reset and scan
@@ -203,7 +198,7 @@ cycles. The reset must last at least one edge.
 
 Scan is full scan in 56 chains. Chains 0 to 15 belong to the spine and
 hold at most 652 flops each, and chains 16 + 5b to 20 + 5b belong to bank
-b and hold at most 518 (CI fc7dfd8, floorplan check and scan shift), so
+b and hold at most 518 (make-signoff-3, floorplan check and scan shift), so
 no chain holds more than 800 flops. Every scan flop has only an inverted
 output, so the value inverts at each flop along a chain, and the pattern
 tool must take each chain's order and length from the netlist. The chip
@@ -224,17 +219,18 @@ the spine's M1 and M2 rails reach the mesh through M5 to M7 straps, and
 the context maps are strapped on M5 to M7 up to M8, with an M5 strap pair
 beside each map column (commit 8896b68).
 
-The supply pins of the LEF are the spine's M9 straps, which run the full
-height of the die: 24 VDD straps with centres from x = 127.986 to
-311.986 um and 25 VSS straps from 123.986 to 315.986 um. The ends of the
-M8 straps at the west and east edges are pins too. Over the banks the M9
-straps are separate pieces, one per bank, joined to the spine's through
-the M8 straps. They are in the GDS but are not pins of the LEF, which
-blocks every layer from M1 to M9 over the whole die, so no chip wire may
-cross the block (Open items).
+Every M9 strap is a supply pin of the LEF: the spine's straps, 24 of
+VDD with centres from x = 127.986 to 311.986 um and 25 of VSS from
+123.986 to 315.986 um, run the full height of the die, and over each bank
+the straps are pieces a bank long, joined to the spine's through the M8
+straps (192 M9 shapes on VDD and 195 on VSS in the view of layout k6). The
+ends of the M8 straps at the west and east edges are pins too. The banks'
+macro grid gives its straps no pins in the database, so the abstract
+session adds them to the view (commit 0927cdf). The LEF blocks every layer
+from M1 to M9 over the whole die, so no chip wire may cross the block.
 
-Power at the bench's workload was 732 mW at TT on layout h
-(make-signoff-1), with each bank counted at the 85.3 mW of its own run.
+Power at the bench's workload was 728.8 mW at TT on layout k6
+(make-signoff-3), with each bank counted at the 85.1 mW of its own run.
 It rests on the SRAM power estimates below, so it is an estimate.
 
 Bump sites for IR drop
@@ -258,7 +254,7 @@ the die. Each bump feeds every M9 strap of its net under it at three
 points 6 um apart along the strap, over the banks as well as the spine.
 ``scripts/bump_sources.py`` writes these feed points from the final DEF
 into the power sources of ``signoff/mpls_lookup.toml``, 777 on VDD and 660
-on VSS for layout top-final-i. The analysis is static, with ideal supplies
+on VSS for layouts top-final-i to k6. The analysis is static, with ideal supplies
 at those points, so no bump, package or redistribution resistance is
 counted.
 
@@ -267,11 +263,13 @@ Layout               Static drop               Run
 ==================== ========================= ==========================================
 top, top-final-h     2.08% VDD, 1.73% VSS      make-signoff-1, fails against 1.7%
 top, top-final-i     1.16% VDD, 0.96% VSS      sign-off's partial run on layout i,
-                                               commit 8896b68 (``build/so_I``)
-bank                 0.187%, worst rail        bank-signoff-3 and make-signoff-1
+                                               commit 8896b68
+top, top-final-j     1.133% VDD, 1.119% VSS    make-signoff-2
+top, top-final-k6    1.187% VDD, 1.148% VSS    make-signoff-3
+bank                 0.187%, worst rail        make-signoff-2 and make-signoff-3
 ==================== ========================= ==========================================
 
-On layout i the two levels add up to 1.35% on VDD, within the 2%. The
+On layout k6 the two levels add up to 1.37% on VDD, within the 2%. The
 bank's figure and the top's rest on the SRAM power estimates of the
 specification (6 mW for each 256x128 and 2 mW for each 256x32). The
 coordinates of the chip's real bump sites must reach us before the
@@ -283,9 +281,9 @@ Through-bus
 
 The parser's 576-bit packet data bus crosses the block from north to south
 in exactly two cycles, in the middle band of the spine. ``pkt_in_valid``
-and ``pkt_in_data`` enter on the north edge between x = 197.8 and
-240.9 um, and ``pkt_out_valid`` and ``pkt_out_data`` leave on the south
-edge between x = 200.4 and 242.3 um, on M5 and M7. The two register stages
+and ``pkt_in_data`` enter on the north edge between x = 198.1 and
+240.3 um, and ``pkt_out_valid`` and ``pkt_out_data`` leave on the south
+edge between x = 200.1 and 242.4 um, on M5 and M7. The two register stages
 stand in the band at about 30% and 70% of the height. The first takes a
 word when ``pkt_in_valid`` is high, and the second when the first holds a
 valid word. The bus has no ready and never stalls. It is not reset and
@@ -362,11 +360,15 @@ Layout           Setup, SS    Hold, FF     Run
 ================ ============ ============ =========================================
 top-final-h      +43.7 ps     +3.5 ps      make-signoff-1
 top-final-i      +19.8 ps     -1.5 ps      flat timing of commit 8896b68, fails
+top-final-j      +18.4 ps     +9.1 ps      make-signoff-2
+top-final-k6     +19.9 ps     +4.2 ps      make-signoff-3
 ================ ============ ============ =========================================
 
-On layout i the hold miss is ``hdr_valid`` into
-``u_admission.pending[2]``, which sign-off's own check of the top alone
-reads at +3.2 ps.
+On layout i the hold miss was ``hdr_valid`` into
+``u_admission.pending[2]``, whose clock was then taken two buffers late
+(record top-closing-3). On layout k6 the least hold is
+``pkt_in_data[100]`` into ``u_bus_stage1.out_data[100]`` at FF, which
+sign-off's own check of the top alone reads at +9.2 ps.
 
 Bank port budgets
 -----------------
@@ -374,22 +376,27 @@ Bank port budgets
 The bank is signed off alone, against budgets at its ports, and one
 layout serves all eight placements. Like the top's, the budgets count
 from the mean clock arrival at the bank's registers, with every input
-driven by ``BUFx4_ASAP7_75t_R``, every output loaded with 5 fF and a
-minimum delay of 0 ps outside every port. They are set in the bank's
-constraints of each mode and checked by the bank's sign-off.
+driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF. They
+are set in the bank's constraints of each mode and checked by the bank's
+sign-off. The minimum is the earliest that a signal may change outside
+the bank after the edge: 0 ps for requests and reset, 10 ps before the
+edge at the scan inputs, and 65 ps after it at the responses and scan
+outputs, which the bank keeps in hold margin of its own (commit a3a6ac8).
 
-=========== ============================================ ============ ==========
-Group       Bank ports                                   Functional   Scan shift
-=========== ============================================ ============ ==========
-Request     ``req_valid``, ``req_op``, ``req_bucket``,   330 ps       330 ps
+=========== ============================================ ============== ================
+Group       Bank ports                                   Functional     Scan shift
+                                                         (max, min)     (max, min)
+=========== ============================================ ============== ================
+Request     ``req_valid``, ``req_op``, ``req_bucket``,   330, 0 ps      330, 0 ps
             ``req_way``, ``req_key``
-Write data  ``req_wdata``                                330 ps       330 ps
-Response    ``rsp_valid``, ``rsp_hit``, ``rsp_way``,     330 ps       330 ps
+Write data  ``req_wdata``                                330, 0 ps      330, 0 ps
+Response    ``rsp_valid``, ``rsp_hit``, ``rsp_way``,     330, -65 ps    330, -65 ps
             ``rsp_err``, ``rsp_data``
-Reset       ``rst_n``                                    330 ps       330 ps
-Scan        ``scan_in``, ``scan_out``, and ``scan_en``   330 ps       5,000 ps
-            in scan shift
-=========== ============================================ ============ ==========
+Reset       ``rst_n``                                    330, 0 ps      330, 0 ps
+Scan        ``scan_in``                                  330, -10 ps    5,000, -10 ps
+            ``scan_out``                                 330, -65 ps    5,000, -65 ps
+            ``scan_en``, in scan shift                   held at 0      5,000, 0 ps
+=========== ============================================ ============== ================
 
 A budget holds in a placement when the top leaves the bank at least that
 share of the cycle on every path across the bank's edge. Flat timing
@@ -406,49 +413,39 @@ register timed in one run and not in the other fails flat timing.
 
 ``make TOP=mpls_lookup budget-table`` writes the tables below from
 ``build/flat/flat_timing.txt`` into ``doc/bank_port_budgets.inc``. The
-figures are those of layout top-final-i (commit 8896b68) with the bank of
-bank-signoff-3, timed by the flat timing scripts of commit 9328f00. Scan
-gets a row for each mode, because its budget differs by mode, and the
-other groups' margins are the same in both modes.
+figures are those of layout top-final-k6 and its bank, from the flat
+timing of run make-signoff-3. Scan gets a row for each mode, because its
+budget differs by mode, and the other groups' margins are the same in
+both modes.
 
 .. include:: bank_port_budgets.inc
 
-On layout i the request, write data and reset budgets hold in every
-placement, with at least 36.2 ps to spare, and so does the response
-budget for setup. In these four groups mirroring makes no difference of
-note: the mirrored west bank of a pair often has the smaller setup
-margin, by up to 21 ps, and hold margins go either way.
+Every budget holds in all eight placements, mirrored or not. The least
+margins are 30.0 ps for requests (hold, ``bank[3]``), 41.6 ps for write
+data (hold, ``bank[7]``), 14.0 ps for responses (hold, ``bank[3]``),
+78.0 ps for reset (hold, ``bank[5]``) and 10.2 ps for scan in scan shift
+(hold, ``bank[0]``). Mirroring makes no consistent difference: within a pair either bank
+can have the smaller margin, by up to 52 ps on request setup
+(``bank[0]`` and ``bank[1]``).
 
-The response budget misses on hold in every placement, by 19.4 to
-55.5 ps. The flat paths still meet hold, by 26.3 ps at the least, because
-the bank alone keeps 54.1 ps on its responses. At ``rsp_way[2]`` of
-``bank[5]`` at SS, where the miss is largest, the path reported alone and
-flat with the same inputs shows three assumptions of the budget falling
-short together:
+On layout top-final-j, with a minimum of 0 ps at every port, the response
+budget missed hold in every placement, least margin -56.6 ps at
+``rsp_way[2]`` of ``bank[4]`` at SS, and the scan budget missed hold by
+4.8 ps at chain heads in ``bank[0]`` and ``bank[1]``; the flat paths still
+met, on the bank's inside slack (make-signoff-2). On the worst response
+path the spine's register was clocked 43.4 ps after the bank's, against
+21.9 ps in the bank's own check, needed 6.0 ps of hold time, and the
+budget's 5 fF load made the bank's output buffer 64.8 ps against 37.2 ps
+on the real wire. Record top-closing-3 gives the change and its cost to
+the top.
 
-- The 5 fF load makes the bank's output buffer slower alone than on its
-  short wire in place, 64.8 ps against 37.2 ps.
-- The spine's response register needs 6.0 ps of hold time, which the
-  0 ps minimum leaves out.
-- The top clocks that register 84.0 ps after the bank's register, or
-  43.4 ps after common-path pessimism is removed, while the bank alone
-  counts from a reference 21.9 ps after it.
-
-The budgets have not been changed. A response budget that holds needs
-either a negative minimum delay outside the response ports, about
--56 ps, which the bank must then meet alone, or a hold margin on the
-spine's response registers in the top.
-
-Scan misses in the functional mode on setup in every placement, by up to
-84.4 ps at the head of a chain in ``bank[7]``. The top's own scan ports
-keep only a token 10 ps in that mode, and the top's scan wires are long:
-from the ``scan_in`` pins on the north edge to the chain heads of the
-southern banks, and from the chain ends of the northern banks to the
-``scan_out`` pins on the south edge. These paths carry no data in the
-functional mode. In both modes scan misses on hold by 2.0 and 5.7 ps at
-the head of chain 2 of ``bank[0]`` and ``bank[1]``, the pair nearest the
-``scan_in`` pins, and flat scan hold slack stays at 18.3 ps or more. In scan
-shift the setup budget holds with at least 709.8 ps to spare.
+In the functional mode ``scan_en`` holds every scan flop on its
+functional input, so the scan ports carry no data there, and their
+functional-mode rows are shown without a verdict. Their setup margins in
+that mode are negative in five placements (down to -64.5 ps at
+``bank[7]``), because the top's scan wires from the ``scan_in`` pins on
+the north edge to the chain heads of the southern banks are long, and
+the top's own scan ports keep only a token 10 ps in that mode.
 
 What was not analysed
 ---------------------
@@ -460,34 +457,29 @@ What was not analysed
   and their power is the specification's estimate, so slack around them,
   power and drop are estimates. They have no layout: DRC and LVS take
   them as black boxes at their LEF pins.
-- DRC beyond sign-off's sample. On layout h the deck ran on 675 of the
-  die's 3,375 windows, and markers in the rules that stock blocks also
-  break were not judged (make-signoff-1). The kit has no LVS deck, so LVS
-  traced the metal to the cells' pins without extracting devices, and the
-  banks inside the top only to their pins. The kit has no antenna rules.
-- The whole sign-off on layout top-final-i. Its partial runs covered
-  slack, electrical rules, clocks, drop, grid and routing, and DRC (the
-  same 675 windows) and LVS, all passing.
+- DRC beyond sign-off's sample. The deck ran on 675 of the die's 3,375
+  windows, as sign-off draws them, and markers in the rules that stock
+  blocks also break were not judged (make-signoff-2 and make-signoff-3).
+  The kit has no LVS deck, so LVS traced the metal to the cells' pins
+  without extracting devices, and the banks inside the top only to their
+  pins. The kit has no antenna rules.
 - Glitch power. The workload's activity comes from a run without cell
   delays.
+- Builds with fewer than eight banks. The bench runs at four and six banks
+  on the RTL (``make bank-count``), but only eight banks are built and
+  timed. The design review's fix for five to seven banks (register the
+  hash before the multiply) is not in the RTL.
 
 Open items
 ----------
 
-- The top is not signed off. Run make-signoff-1 failed it on the static
-  drop alone, on layout top-final-h. Layout top-final-i passes the drop in
-  sign-off's partial run, and a whole ``make signoff RECORD=1`` on it is
-  the next step.
-- Flat timing on layout i misses hold by 1.5 ps at FF, the one item of
-  ``signoff/pending``. The admission register's window is to be widened
-  before the whole run.
-- The hand-off views are those of layout i, and are to be written again
-  from the layout that signs off if it differs.
 - The chip's bump sites are to be given, and the top's drop run at them.
-- The LEF names only the spine's M9 straps as supply pins, while the drop
-  analysis also feeds the M9 straps over the banks. Either the abstract
-  gives those straps as pins, or the chip's bumps over the banks are
-  joined to them from the GDS.
 - The chip's SRAM layouts and views are to replace the kit's empty cells
   and typical-only models, and slack, power and drop are then to be
   checked again.
+- A build at five to seven banks needs the design review's fix 13 and a
+  timing run at that count.
+- Hold margins are thin at the bank's scan inputs (+6.1 ps at FF in the
+  bank's own sign-off, against the new 10 ps budget) and at the through-bus
+  inputs of the top (+4.2 ps in flat timing, +9.2 ps in sign-off's check
+  of the top alone). Both are met.

@@ -181,8 +181,16 @@ data register of its own, loaded from the middle register with the
 bank's write request one edge before the bank takes it; the middle
 register holds for two edges, so the register beside the bank always
 reads a stable word. Every request port then starts at a register beside
-its bank, and the same 330 ps hold in all eight placements. Every port's
-minimum delay is 0, so no placement takes hold credit from the outside.
+its bank, and the same 330 ps hold in all eight placements.
+
+For hold, the bank keeps its responses and scan outputs at least 65 ps
+after the edge, and takes scan inputs that may change 10 ps before it;
+requests and reset have a minimum of 0. With a minimum of 0 everywhere,
+flat timing read the response budget short by up to 56.6 ps in every
+placement, because the spine's response registers are clocked up to
+about 45 ps after the mean and need 6 ps of hold of their own (record
+top-closing-3). With these minimums every budget holds in all eight
+placements (record make-signoff-3).
 
 Routing and power
 -----------------
@@ -215,22 +223,20 @@ SRAMs and banks as macros, and the taps, fill and decap cells.
 Count                               Bank      Top       Run
 =================================== ========= ========= ===================================
 First estimate                      35,000    38,000    the specification, before the RTL
-Synthesized cells                   11,727    21,470    bank: bank-signoff-3 and
-                                                        make-signoff-1 (``runs/signoff.csv``);
-                                                        top: top-signoff-1 and
-                                                        make-signoff-1, the same netlist
-Placed cells, routed layout         15,001    45,688    bank: bank-signoff-3 and
-                                                        make-signoff-1, the same layout; top:
-                                                        top-final-i (commit 8896b68), the
-                                                        flow's final report of it
+Synthesized cells                   11,727    21,470    make-signoff-3 (``runs/signoff.csv``),
+                                                        the same counts as make-signoff-1
+Placed cells, routed layout         15,200    45,196    make-signoff-3 (``runs/signoff.csv``),
+                                                        layouts top-final-k6 and its bank
 =================================== ========= ========= ===================================
 
 With eight banks the design has 8 x 11,727 + 21,470 = 115,286
-synthesized cells and 8 x 15,001 + 45,688 = 165,696, about 165,700,
+synthesized cells and 8 x 15,200 + 45,196 = 166,796, about 166,800,
 placed cells, 52% of the estimate. On layout top-final-h, which
-make-signoff-1 built at commit fc7dfd8, the top had 49,850 placed cells
-and the design 169,858. The two top layouts differ mainly in hold
-buffers (9,837 on layout h, 6,032 on layout i).
+make-signoff-1 built at commit fc7dfd8, the top had 49,850 placed cells,
+and on layout top-final-j (make-signoff-2) 46,213. The top layouts differ
+mainly in hold buffers. The bank of make-signoff-3, built to the tighter
+hold budgets of its responses and scan ports, has 199 placed cells more
+than that of make-signoff-2.
 
 The estimate was given as totals, with no count of registers, gates or
 wrappers by function, and no document of the project derives it. What it

@@ -353,11 +353,22 @@ that decided something has a record in this folder.
    * - top-final-k6
      - e4a4b7b
      - mpls_lookup
-     - routed, hold ECO (174 cells)
+     - routed, hold ECO (174 cells), filled, GDS
      - +38.5 (SS, sign-off)
      - 0
      - +9.2 (sign-off)
      - not recorded
-     - not run
+     - 0 (make-signoff-3)
+     - 7,266
+     - top-closing-3, make-signoff-3
+   * - make-signoff-3
+     - e4a4b7b
+     - both
+     - make signoff RECORD=1, clean checkout: SIGNOFF PASS at both levels, 14 own steps passed; release 1.0
+     - +38.5 (top, SS)
+     - 0
+     - +9.2 (top, FF)
      - not recorded
-     - top-closing-3
+     - 0 (DRC deck, 675 windows)
+     - 7,266
+     - make-signoff-3
