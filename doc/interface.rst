@@ -263,10 +263,25 @@ The first rule that applies gives the result:
 1. The TTL of entry 0 is 0 or 1: TTL_EXPIRED.
 2. ``k = d`` and one of the four entries has S set: PAYLOAD.
 3. ``k = 4`` and none of the four has S set: STACK_EXCEPTION.
-4. Entry k missed, or its map entry is invalid: DROP.
-5. Entry k hit: the action and fields of the matching word.
+4. Entry k missed, its map entry is invalid, or its lookup reports an
+   uncorrectable word (error flag 1): DROP.
+5. Entry k hit and its lookup reports no uncorrectable word: the action and
+   fields of the matching word.
 
-The lookups of entries below the terminating one are discarded.
+The lookups of entries below the terminating one are discarded, so an
+uncorrectable word in their buckets changes nothing.
+
+Rule 4 takes an uncorrectable lookup as of release 1.1. Release 1.0
+forwarded on entry k's matching word even when its bucket held an
+uncorrectable word, although the matching word may itself be the damaged
+one, or the damaged way may hide a lower-numbered match. A DROP under rule
+4 carries the error flags of entry k's lookup as they came back (zero when
+entry k was not looked up because its map entry is invalid), hit 0, and
+zero swap, push and next-hop fields. A corrected error alone (flag 0)
+still forwards. The statistics record is not affected: it reports entry
+k's lookup as it came back, so a bucket with a matching way and an
+uncorrectable word shows hit 1 and that way in the record and hit 0 in
+the result.
 
 Result
 ------

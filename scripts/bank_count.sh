@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The lookup's bench at other bank counts: bank_count.sh OUT_DIR COUNT...
-# SIMULATE names the simulator's bench runner. DESIGN_ROOT holds the designs/ and rtl/ folders to
-# simulate, the checkout by default. RUNS lists the runs, by default every run of the design's bench.
+# SIMULATE names the simulator's bench runner. DESIGN_ROOT holds the designs/, rtl/ and tb/ folders
+# to simulate, the checkout by default. RUNS lists the runs, by default every run of the design's bench.
 set -euo pipefail
 out=$1
 shift
@@ -25,10 +25,11 @@ for path in json.load(open(root + "/designs/mpls_lookup.json"))["files"]:
 ' "$design_root" > "$sources"
 ls tb/models/*.v >> "$sources"
 python3 -c '
-import json
-for path in json.load(open("designs/mpls_lookup.json"))["bench"]["files"]:
-    print(path)
-' >> "$sources"
+import json, sys
+root = sys.argv[1]
+for path in json.load(open(root + "/designs/mpls_lookup.json"))["bench"]["files"]:
+    print(root + "/" + path)
+' "$design_root" >> "$sources"
 while read -r source; do
   if [ ! -f "$source" ]; then
     echo "FAIL bank_count: missing source $source"
@@ -41,10 +42,10 @@ if [ -n "${RUNS:-}" ]; then
   printf '+test=%s\n' $RUNS > "$out/runs"
 else
   python3 -c '
-import json
-for plusargs in json.load(open("designs/mpls_lookup.json"))["bench"]["plusargs"]:
+import json, sys
+for plusargs in json.load(open(sys.argv[1] + "/designs/mpls_lookup.json"))["bench"]["plusargs"]:
     print(plusargs)
-' > "$out/runs"
+' "$design_root" > "$out/runs"
 fi
 if [ ! -s "$out/runs" ]; then
   echo "FAIL bank_count: no run to simulate"

@@ -10,7 +10,7 @@ fault_copy() {
   local copy=$out/$1/design
   rm -rf "$copy"
   mkdir -p "$copy"
-  cp -r "$source_root/rtl" "$source_root/designs" "$copy"
+  cp -r "$source_root/rtl" "$source_root/designs" "$source_root/tb" "$copy"
   sed -i -E "$3" "$copy/rtl/$2"
   if cmp -s "$source_root/rtl/$2" "$copy/rtl/$2"; then
     echo "FAIL bank_count_fault: the edit of $1 found nothing to change in $2"

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Router DRC count and two-corner slack of a routed level
+# Router DRC count and two-corner slack of a routed level: check_routed.sh BUILD [TIMING [ROUTE_LOG]]
 set -euo pipefail
 build=$1
 timing=${2:-$build/reports/final_timing.txt}
 top=$(basename "$build")
-route_log=$build/flow/logs/asap7/$top/base/5_2_route.log
+route_log=${3:-$build/flow/logs/asap7/$top/base/5_2_route.log}
 failed=0
 
 violations=$(sed -n 's/.*Number of violations = \([0-9]*\)\..*/\1/p' "$route_log" | tail -n 1)

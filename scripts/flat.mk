@@ -3,8 +3,13 @@
 .PHONY: flat-timing flat-timing-fault budget-table handoff handoff-sdc-check handoff-sdc-check-fault
 
 # Both levels' final databases are taken as they stand: neither is rebuilt
-# here, so that a run never races a level's own flow.
-final_database = $(ROOT)/build/$(1)/final.odb
+# here, so that a run never races a level's own flow. LOOKUP_BUILD names the
+# top's folder under build/ (mpls_lookup_eco for release 1.1), and
+# SIGNOFF_REPORTS the folder of each level's sign-off report.
+LOOKUP_BUILD ?= mpls_lookup
+SIGNOFF_REPORTS ?= build/signoff
+level_build = $(ROOT)/build/$(if $(filter mpls_lookup,$(1)),$(LOOKUP_BUILD),$(1))
+final_database = $(call level_build,$(1))/final.odb
 BANK_VIEW_DIR := $(ROOT)/build/mpls_bank/abstract
 view_libs = $(call cell_libs,$(1)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
@@ -29,7 +34,7 @@ $(FLAT_BUILD)/%.v:
 	$(PNR_RUN) flow/common/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # Parasitics are extracted from each level's DEF in OpenROAD (scripts/flat_timing_spef.tcl).
-final_def = $(ROOT)/build/$(1)/final.def
+final_def = $(call level_build,$(1))/final.def
 level_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(if $(filter mpls_bank,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef, \
@@ -87,7 +92,7 @@ $(FLAT_BUILD)/bank_%.txt: $(FLAT_LEVEL_FILES)
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
   $(foreach view,netlist liberty bank,$(FLAT_BUILD)/$(view)_$(mode)_$(corner).txt)))
 
-FLAT_TOP_REPORT ?= $(ROOT)/build/mpls_lookup/reports/top_final_timing.txt
+FLAT_TOP_REPORT ?= $(call level_build,mpls_lookup)/reports/top_final_timing.txt
 
 # Every run starts from an empty folder, so that no report of an older
 # database is taken for a new one.
@@ -170,8 +175,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval about_mpls_bank_$(corner).spef := \
 
 # Copies
 $(HANDOFF)/mpls_lookup.gds: | $(HANDOFF)
-	$(call require_file,$(ROOT)/build/mpls_lookup/final.gds)
-	cp $(ROOT)/build/mpls_lookup/final.gds $@
+	$(call require_file,$(call level_build,mpls_lookup)/final.gds)
+	cp $(call level_build,mpls_lookup)/final.gds $@
 
 $(HANDOFF)/mpls_bank.gds: | $(HANDOFF)
 	$(call require_file,$(ROOT)/build/mpls_bank/final.gds)
@@ -263,12 +268,13 @@ handoff:
 	@{ echo "mpls_lookup hand-off"; \
 	  echo "commit $$(git -C $(ROOT) rev-parse --short=12 HEAD)$$(git -C $(ROOT) status --porcelain --untracked-files=no | grep -q . && echo ', with uncommitted changes')"; \
 	  for level in mpls_lookup mpls_bank; do \
-	    echo "$$level database $$(date -r $(ROOT)/build/$$level/final.odb '+%F %T')"; \
-	    report=$(ROOT)/build/signoff/$$level/report.json; \
+	    build=$$(if [ $$level = mpls_lookup ]; then echo $(LOOKUP_BUILD); else echo $$level; fi); \
+	    echo "$$level database build/$$build, $$(date -r $(ROOT)/build/$$build/final.odb '+%F %T')"; \
+	    report=$(ROOT)/$(SIGNOFF_REPORTS)/$$build/report.json; \
 	    if [ -s $$report ]; then \
 	      echo "$$level sign-off $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$report)," \
-	        "report of $$(date -r $$report '+%F %T') in build/signoff/$$level"; \
-	    else echo "$$level sign-off: no report in build/signoff/$$level"; fi; \
+	        "report of $$(date -r $$report '+%F %T') in $(SIGNOFF_REPORTS)/$$build"; \
+	    else echo "$$level sign-off: no report in $(SIGNOFF_REPORTS)/$$build"; fi; \
 	  done; \
 	  echo; printf '%-26s %10s  %-16s  %s\n' file bytes sha256 contents; \
 	  $(foreach file,$(HANDOFF_FILES),printf '%-26s %10s  %-16s  %s\n' $(file) \
