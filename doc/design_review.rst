@@ -149,3 +149,101 @@ specification.
      - The two valid flops are not reset, and the bus runs during reset
        and the clear.
      - ``reset`` (through-bus checked across resets of 1 to 20 edges)
+
+Release 1.1
+-----------
+
+Release 1.1 drops a packet whose terminating entry's lookup reports an
+uncorrectable word (rule 4 of the interface specification's resolution),
+and is made as an ECO on the routed 1.0 top. Before the RTL patch was
+written, the new rule and the ECO's method were read against the
+requirements and the interface specification, with the same aim of
+finding concrete failing cases. Findings 16 to 22 came from that reading,
+with the patched and the 1.0 synthesis, an equivalence run between them,
+and a random simulation of both netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - Random simulation finds the changed registers only by chance. A
+       changed result bit differs on one random vector in 64, and 64
+       vectors flagged 33 of the 81 changed registers.
+     - serious
+     - The changed registers come from the equivalence checker, with
+       registers paired by name, and the simulation (8,192 vectors) must
+       name exactly the same ones, or the ECO stops.
+     - ``make eco-difference`` and ``make eco-patch`` (81 registers,
+       ``u_resolver.result_data`` bits 28 to 43, 55 to 114, 118 and 122
+       to 125)
+   * - 17
+     - A net of the routed design taken as equal to a new net on its
+       simulated values alone can be wrong: with 64 vectors, 69 of the
+       144 new functions matched some old net. Nets that are almost
+       always 0, tie nets and the scan enable (0 in the comparison)
+       match far too easily.
+     - serious
+     - Only nets whose 8,192 simulated values hold at least one in 64 of
+       either value are reused, never a scan-enable or clock net, and the
+       patched netlist is proved equal to the new synthesis before any
+       wire changes.
+     - the proof inside the ECO stage (``flow/eco/eco_apply.tcl``), and
+       sign-off's equiv and rtl checks of the ECO configuration
+   * - 18
+     - Both syntheses number gates and nets from one counter, and the
+       patched one renumbers the whole netlist: 21,738 of its net names
+       exist in the routed database on other nets. A copy under the new
+       names would join unrelated nets.
+     - serious
+     - Every new cell and net takes the prefix ``eco11_``, and both the
+       patch generator and the layout script stop if a name they create
+       exists.
+     - ``make eco-patch`` and ``make eco-layout`` (no clash; no fault
+       case was run)
+   * - 19
+     - Copying the changed registers' whole fan-in cones takes 236 cells
+       and select nets of fanout 126, which the layout has split into
+       buffered branches.
+     - minor
+     - The patch is found as substitutions: the fewest routed nets that,
+       given one new function, mend every changed register and disturb no
+       other point. Two nets (the select that the 81 registers' gates
+       share, split in two by the layout) take the new function; five
+       cells are added and two removed.
+     - ``make eco-patch``; sign-off's frozen check (cells added 5,
+       removed 2, moved 0, nets rerouted 12)
+   * - 20
+     - The start database was rewritten while it was read, and an older
+       layout had hold delay cells in front of five of the changed
+       registers, which a patch that reconnects at the register input
+       would remove.
+     - minor
+     - The ECO copies the 1.0 top's final database with its checksum into
+       its own folder and starts from that copy, which is also the frozen
+       check's start. The patch reconnects at the select net's driver,
+       ahead of every register input and delay cell.
+     - ``make eco-start`` (``SHA256SUMS``); sign-off's slack check at FF
+       in both modes
+   * - 21
+     - Two cases of the bench's ``errors`` run expected the 1.0 result, a
+       forward with an uncorrectable way beside the matching word.
+     - serious
+     - Both now expect DROP with hit 0 and the error flags, and the
+       statistics record with the lookup's hit and way.
+     - ``errors`` and ``uncorrectable`` of the patched bench
+   * - 22
+     - The new rule's wording took the error flags "as they came back"
+       also for an invalid map entry, where nothing is looked up, and
+       left the result's hit against the statistics record's unstated.
+     - minor
+     - The specification gives zero flags when entry k was not looked up,
+       and states that the record keeps the lookup's hit and way while
+       the result's hit is 0.
+     - ``classes`` (invalid map entries) and ``uncorrectable``
+

@@ -1,6 +1,7 @@
 # Release 1.1: the uncorrectable-lookup change as an ECO on the routed 1.0 top
 # The 1.0 sources and scripts build the start database as before. The patches in eco/ are applied
 # to a copy of the sources in build/eco/src, and the ECO's own stages write build/mpls_lookup_eco.
+# As for the levels' own stages, each stage is redone when the sum over its inputs changes.
 
 .PHONY: eco-sources eco-synth eco-start eco-difference eco-patch eco-logic eco-layout eco-final eco \
   eco-bank-count eco-equivalence eco-pictures
@@ -79,7 +80,11 @@ ECO_COMPARE = LIBERTY_FILES="$(ECO_LIBERTY)" RTL_FILES="$(ECO_RTL_FILES)" THREAD
 
 eco-difference: $(ECO_BUILD)/difference/difference.json
 
-$(ECO_BUILD)/difference/difference.json: $(ECO_START_DIR)/netlist.v $(ECO_NETLIST) tools/eco_compare.sh
+$(ECO_BUILD)/difference.sum: $(ECO_START_DIR)/netlist.v $(ECO_NETLIST) FORCE
+	$(call record_sum,$(ECO_START_DIR)/netlist.v $(ECO_NETLIST) $(ECO_RTL_FILES) tools/eco_compare.sh \
+	  scripts/netlist_edit.py)
+
+$(ECO_BUILD)/difference/difference.json: $(ECO_BUILD)/difference.sum
 	$(ECO_COMPARE) difference $(@D) $(ECO_NETLIST) $(ECO_START_DIR)/netlist.v
 
 # Patch: the nets that take new functions and the cells to copy, checked against the difference
@@ -88,7 +93,10 @@ ECO_PATCH := $(ECO_BUILD)/patch.tcl
 
 eco-patch: $(ECO_PATCH)
 
-$(ECO_PATCH): $(ECO_BUILD)/difference/difference.json scripts/eco_patch.py
+$(ECO_BUILD)/patch.sum: $(ECO_BUILD)/difference/difference.json FORCE
+	$(call record_sum,$(ECO_BUILD)/difference/difference.json scripts/eco_patch.py)
+
+$(ECO_PATCH): $(ECO_BUILD)/patch.sum
 	python3 scripts/eco_patch.py --old $(ECO_START_DIR)/netlist.v --new $(ECO_NETLIST) \
 	  --lib $(call cell_libs,SS) --box fakeram7_256x32:rd_out \
 	  mpls_bank:rsp_valid,rsp_hit,rsp_way,rsp_err,rsp_data,scan_out \
@@ -103,7 +111,11 @@ ECO_FLOW_SETTINGS = DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(ECO_BUI
 
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) flow/eco/eco_apply.tcl
+$(ECO_BUILD)/layout.sum: $(ECO_PATCH) FORCE
+	$(call record_sum,$(ECO_PATCH) $(ECO_START_DIR)/SHA256SUMS flow/eco/eco_apply.tcl flow/top/config.mk \
+	  tools/tools.mk)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/layout.sum
 	rm -rf $(ECO_RESULTS) $(ECO_BUILD)/final.*
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START_DIR)/final.odb $(ECO_RESULTS)/eco_start.odb
@@ -119,7 +131,10 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) flow/eco/eco_apply.tcl
 # Final database, DEF, GDS and netlist from the flow's last stage
 eco-final: $(ECO_BUILD)/final.odb
 
-$(ECO_BUILD)/final.odb: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_BUILD)/final.sum: $(ECO_RESULTS)/6_1_fill.odb FORCE
+	$(call record_sum,$(ECO_RESULTS)/6_1_fill.odb flow/top/config.mk $(wildcard $(ROOT)/build/mpls_bank/final.gds))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sum
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(FLOW) $(ECO_FLOW_SETTINGS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final.def
@@ -139,19 +154,24 @@ $(ECO_REPORTS)/endpoints.txt: $(ECO_BUILD)/difference/difference.json
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["registers"]))' $< > $@
 
-$(ECO_REPORTS)/paths_before.txt: $(ECO_REPORTS)/endpoints.txt flow/eco/eco_paths.tcl
+$(ECO_BUILD)/timing.sum: $(ECO_BUILD)/final.odb FORCE
+	$(call record_sum,$(ECO_START_DIR)/SHA256SUMS $(ECO_BUILD)/final.odb $(ECO_BUILD)/difference/difference.json \
+	  flow/eco/eco_paths.tcl flow/common/stage_timing.tcl constraints/mpls_lookup_func.sdc \
+	  $(wildcard $(ROOT)/build/mpls_bank/abstract/mpls_bank_*.lib))
+
+$(ECO_REPORTS)/paths_before.txt: $(ECO_BUILD)/timing.sum $(ECO_REPORTS)/endpoints.txt
 	DATABASE=$(ECO_START_DIR)/final.odb SDC=constraints/mpls_lookup_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	ENDPOINTS_FILE=$< $(ECO_TIMING_LIBS) $(PNR_RUN) flow/eco/eco_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	ENDPOINTS_FILE=$(ECO_REPORTS)/endpoints.txt $(ECO_TIMING_LIBS) $(PNR_RUN) flow/eco/eco_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 	grep -E '^(endpoints|slow|fast) ' $@
 
-$(ECO_REPORTS)/paths_after.txt: $(ECO_REPORTS)/endpoints.txt flow/eco/eco_paths.tcl $(ECO_BUILD)/final.odb
+$(ECO_REPORTS)/paths_after.txt: $(ECO_BUILD)/timing.sum $(ECO_REPORTS)/endpoints.txt
 	DATABASE=$(ECO_BUILD)/final.odb SDC=constraints/mpls_lookup_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	ENDPOINTS_FILE=$< $(ECO_TIMING_LIBS) $(PNR_RUN) flow/eco/eco_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	ENDPOINTS_FILE=$(ECO_REPORTS)/endpoints.txt $(ECO_TIMING_LIBS) $(PNR_RUN) flow/eco/eco_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 	grep -E '^(endpoints|slow|fast) ' $@
 
-$(ECO_REPORTS)/top_final_timing.txt: $(ECO_BUILD)/final.odb flow/common/stage_timing.tcl
+$(ECO_REPORTS)/top_final_timing.txt: $(ECO_BUILD)/timing.sum
 	mkdir -p $(@D)
 	DATABASE=$(ECO_BUILD)/final.odb SDC=constraints/mpls_lookup_func.sdc PARASITICS=extracted \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(ECO_TIMING_LIBS) $(PNR_RUN) flow/common/stage_timing.tcl > $@.log 2>&1 \
