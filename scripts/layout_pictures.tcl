@@ -243,31 +243,37 @@ proc draw_region {region image} {
   foreach inst [window_insts $window_dbu] {
     set box [$inst getBBox]
     set pixels [format "%.1f,%.1f %.1f,%.1f" \
-      [expr {([$box xMin] - $x_origin) * $to_pixel + 0.5}] [expr {($y_top - [$box yMax]) * $to_pixel + 0.5}] \
-      [expr {([$box xMax] - $x_origin) * $to_pixel - 0.5}] [expr {($y_top - [$box yMin]) * $to_pixel - 0.5}]]
+      [expr {([$box xMin] - $x_origin) * $to_pixel + 0.5}] \
+      [expr {($y_top - [$box yMax]) * $to_pixel + 0.5}] \
+      [expr {([$box xMax] - $x_origin) * $to_pixel - 0.5}] \
+      [expr {($y_top - [$box yMin]) * $to_pixel - 0.5}]]
     if {![is_logic $inst]} {
       append fill_boxes "rectangle $pixels\n"
       continue
     }
     append logic_boxes "rectangle $pixels\n"
     if {$before && ![dict exists $kept [plain_name $inst]]} {
-      lappend removed [list [plain_name $inst] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend removed [list [plain_name $inst] $corners]
     }
   }
   set channel [open $stem.cells.mvg w]
   puts $channel "viewbox 0 0 $width $height"
   puts $channel "stroke none\nfill $::region_fill_color\n$fill_boxes"
-  puts $channel "stroke $::region_cell_edge\nstroke-width 1\nfill $::region_cell_color\n$logic_boxes"
+  puts $channel "stroke $::region_cell_edge\nstroke-width 1"
+  puts $channel "fill $::region_cell_color\n$logic_boxes"
   close $channel
 
-  # Marked cells in red, dashed where they are only places to come; removed cells in yellow
+  # Marked cells in red, dashed where they are only places to come, and removed cells in yellow
+  # named on the left, because a removed cell often sits where a new one comes.
   set channel [open $stem.marks.mvg w]
   puts $channel "viewbox 0 0 $width $height\nfont DejaVu-Sans\nfont-size 17\nstroke-width 3"
+  set place [list $x_origin $y_top $to_pixel $width]
   foreach mark [dict get $region marked] {
-    puts $channel [mark_cell $mark $::region_mark_color $before $x_origin $y_top $to_pixel $width]
+    puts $channel [mark_cell $mark $::region_mark_color $before right {*}$place]
   }
   foreach mark $removed {
-    puts $channel [mark_cell $mark $::region_removed_color 0 $x_origin $y_top $to_pixel $width]
+    puts $channel [mark_cell $mark $::region_removed_color 0 left {*}$place]
   }
   close $channel
 
@@ -280,41 +286,76 @@ proc draw_region {region image} {
     }
   }
   set bar_pixels [expr {round($bar * $scale)}]
-  set legend [list -background black -font DejaVu-Sans -pointsize 15 -fill #d8d8d8 -gravity center \
-    ( -size ${bar_pixels}x6 xc:#d8d8d8 +size ) "label: $bar um   "]
+  set style [list -background black -font DejaVu-Sans -pointsize 15 -fill #d8d8d8 -gravity center]
   set pattern [dict get $region pattern]
-  set keys [list $::region_cell_color cells $::region_wire_color "other routing" \
-    $::region_mark_color [expr {$before ? "places of $pattern" : $pattern}]]
+  # Routing is added to the fill below it, so the swatch shows the sum.
+  set fill_rgb [scan $::region_fill_color #%2x%2x%2x]
+  set wire_rgb [scan $::region_wire_color #%2x%2x%2x]
+  set routing_on_fill #[join [lmap a $fill_rgb b $wire_rgb {
+    format %02x [expr {min(255, $a + $b)}]
+  }] {}]
+  set cell_keys [list $::region_cell_color cells $::region_fill_color "fill and taps" \
+    $routing_on_fill "other routing"]
+  set mark_keys [list $::region_mark_color [expr {$before ? "places of $pattern" : $pattern}]]
   if {$before} {
-    lappend keys $::region_removed_color "removed cells ([llength $removed])"
+    lappend mark_keys $::region_removed_color "cells removed"
   }
+  set net_keys {}
   foreach layer $net_layers {
-    lappend keys [dict get $::region_layer_colors $layer] $layer
+    lappend net_keys [dict get $::region_layer_colors $layer] $layer
   }
   if {[dict size $nets]} {
-    lappend keys $::region_via_color vias
+    lappend net_keys $::region_via_color vias
   }
-  foreach {color text} $keys {
-    lappend legend ( -size 14x14 xc:$color +size ) "label:  $text    "
+  set legend {}
+  foreach keys [list $cell_keys $mark_keys $net_keys] title [list "" "" "nets of $pattern  "] {
+    if {![llength $keys]} {
+      continue
+    }
+    set row [list ( {*}$style]
+    if {![llength $legend]} {
+      lappend row ( -size ${bar_pixels}x6 xc:#d8d8d8 +size ) "label: $bar um   "
+    } elseif {$title ne ""} {
+      lappend row "label:$title"
+    }
+    foreach {color text} $keys {
+      lappend row ( -size 14x14 xc:$color +size ) "label: $text   "
+    }
+    lappend legend {*}$row +append -gravity west -splice 6x0 -extent ${width}x24 )
   }
   set marked_count [llength [dict get $region marked]]
-  set caption "label:[$block getName] from $::env(PICTURE_DEF), window of\
-    [dict get $region margin] um around the $marked_count cells $pattern"
+  set caption "[$block getName] from $::env(PICTURE_DEF),\
+    window of [dict get $region margin] um around the $marked_count cells $pattern"
   if {$before} {
-    append caption " of [dict get $region def]"
+    append caption " of [dict get $region def]. [llength $removed] cells here are missing there"
   }
-  set net_text "label:signal nets of $pattern drawn on every layer:\
-    [dict size $nets] of [llength [dict get $region nets]]"
+  append caption ". The signal nets of $pattern are drawn on every layer"
   if {$before} {
-    append net_text " exist here"
+    append caption ", [dict size $nets] of [llength [dict get $region nets]] existing here"
   }
+  append caption .
 
-  # Rows, cells, faint routing added on top, then the nets and the marks
-  set command [list convert -size ${width}x${height} xc:black -draw $rows \
-    -compose over mvg:$stem.cells.mvg -composite \
+  # Rows, cells and faint routing added on top, in a few shades
+  # The picture's palette is these shades and the key colours, so that the reduction to 64
+  # colours keeps every key colour, however few pixels it covers.
+  exec convert -size ${width}x${height} xc:black -draw $rows \
+    -background none -compose over mvg:$stem.cells.mvg -composite \
     ( $stem.routing.png -colorspace Gray -threshold 1% -filter Box -resize ${width}x${height}! \
-      +level-colors black,$::region_wire_color ) -compose plus -composite]
-  set net_images [lmap layer $net_layers {list $stem.net_$layer.png [dict get $::region_layer_colors $layer]}]
+      +level-colors black,$::region_wire_color ) -compose plus -composite \
+    +dither -colors 40 $stem.base.png
+  set swatches [list xc:#000000 xc:#d8d8d8]
+  foreach {color text} [concat $cell_keys $mark_keys $net_keys] {
+    lappend swatches xc:$color
+  }
+  exec convert $stem.base.png -unique-colors ( -size 1x1 {*}$swatches +append ) +append \
+    $stem.palette.png
+
+  # Nets of the marked cells and the marks over the base
+  set command [list convert $stem.base.png]
+  set net_images {}
+  foreach layer $net_layers {
+    lappend net_images [list $stem.net_$layer.png [dict get $::region_layer_colors $layer]]
+  }
   if {[dict size $nets]} {
     lappend net_images [list $stem.net_vias.png $::region_via_color]
   }
@@ -326,26 +367,26 @@ proc draw_region {region image} {
         -threshold 0 -morphology Dilate Square:1 ) \
       -alpha off -compose CopyOpacity -composite ) -compose over -composite
   }
-  lappend command -compose over mvg:$stem.marks.mvg -composite \
-    ( {*}$legend +append -gravity west -splice 6x0 -extent ${width}x26 ) \
-    ( -background black -font DejaVu-Sans -pointsize 15 -fill #d8d8d8 $caption \
-      -gravity west -splice 6x0 -extent ${width}x22 ) \
-    ( -background black -font DejaVu-Sans -pointsize 15 -fill #d8d8d8 $net_text \
-      -gravity west -splice 6x0 -extent ${width}x22 ) -append \
-    +repage +dither -colors 64 PNG8:$image
+  lappend command -background none -compose over mvg:$stem.marks.mvg -composite \
+    {*}$legend \
+    ( {*}$style -size [expr {$width - 12}]x -gravity west "caption:$caption" +size \
+      -bordercolor black -border 6x4 ) -append \
+    +repage +dither -remap $stem.palette.png PNG8:$image
   exec {*}$command
   puts "[file tail $image]: ${width}x${height} px, [format %.3f $resolution] um per pixel drawn,\
     [dict size $nets] nets on [join $net_layers {, }], [llength $removed] cells removed"
 }
 
-# Box and name of one cell {name {x0 y0 x1 y1}}, at least 16 pixels across, dashed for a place
-proc mark_cell {mark color dashed x_origin y_top to_pixel width} {
+# Cell {name {x0 y0 x1 y1}} filled, with a box at least 16 pixels across and its name
+# A place still to be taken gets only a dashed box.
+proc mark_cell {mark color dashed side x_origin y_top to_pixel width} {
   lassign $mark name box
   lassign $box bx0 by0 bx1 by1
   set left [expr {($bx0 - $x_origin) * $to_pixel}]
   set right [expr {($bx1 - $x_origin) * $to_pixel}]
   set top [expr {($y_top - $by1) * $to_pixel}]
   set bottom [expr {($y_top - $by0) * $to_pixel}]
+  set cell [format "rectangle %.1f,%.1f %.1f,%.1f" $left $top $right $bottom]
   set grow_x [expr {max(4, (16 - ($right - $left)) / 2)}]
   set grow_y [expr {max(4, (16 - ($bottom - $top)) / 2)}]
   set left [expr {$left - $grow_x}]
@@ -353,13 +394,16 @@ proc mark_cell {mark color dashed x_origin y_top to_pixel width} {
   set top [expr {$top - $grow_y}]
   set bottom [expr {$bottom + $grow_y}]
   set baseline [expr {($top + $bottom) / 2 + 6}]
-  # Names go right of the box, or left of it near the right edge
-  if {$right + 10 * [string length $name] + 8 < $width} {
-    set text [format "text %.1f,%.1f '%s'" [expr {$right + 6}] $baseline $name]
+  # Names go on the given side of the box, unless they would leave the picture there
+  set length [expr {10 * [string length $name]}]
+  if {$side eq "right" ? $right + $length + 8 < $width : $left - $length - 8 < 0} {
+    set start [expr {$right + 6}]
   } else {
-    set text [format "text %.1f,%.1f '%s'" [expr {$left - 6 - 10 * [string length $name]}] $baseline $name]
+    set start [expr {$left - 6 - $length}]
   }
-  return [join [list "stroke $color" "fill none" [expr {$dashed ? "stroke-dasharray 6 4" : ""}] \
+  set text [format "text %.1f,%.1f '%s'" $start $baseline $name]
+  return [join [list "stroke none" "fill [expr {$dashed ? "none" : $color}]" $cell \
+    "stroke $color" "fill none" [expr {$dashed ? "stroke-dasharray 6 4" : ""}] \
     [format "rectangle %.1f,%.1f %.1f,%.1f" $left $top $right $bottom] "stroke-dasharray none" \
     "stroke #000000" "stroke-width 4" "fill $color" $text "stroke none" $text "stroke-width 3"] \n]
 }
@@ -533,6 +577,9 @@ if {$close_view} {
 set region_view [info exists ::env(PICTURE_REGION_IMAGE)]
 if {$region_view} {
   file delete $::env(PICTURE_REGION_IMAGE)
+  if {[info exists ::env(PICTURE_REGION_SAVE)]} {
+    file delete $::env(PICTURE_REGION_SAVE)
+  }
 }
 if {$region_view && [info exists ::env(PICTURE_REGION_FROM)]} {
   set channel [open $::env(PICTURE_REGION_FROM)]
@@ -549,12 +596,17 @@ if {$region_view && [info exists ::env(PICTURE_REGION_FROM)]} {
   }
   set marked {}
   set net_names {}
+  lassign {Inf Inf -Inf -Inf} low_x low_y high_x high_y
   foreach inst [$block getInsts] {
     if {![string match $region_pattern [plain_name $inst]]} {
       continue
     }
     set box [$inst getBBox]
     lappend marked [list [plain_name $inst] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    set low_x [expr {min($low_x, [$box xMin])}]
+    set low_y [expr {min($low_y, [$box yMin])}]
+    set high_x [expr {max($high_x, [$box xMax])}]
+    set high_y [expr {max($high_y, [$box yMax])}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $net_names} {
@@ -568,12 +620,11 @@ if {$region_view && [info exists ::env(PICTURE_REGION_FROM)]} {
 
   # Window around the marked cells, kept inside the die
   set die [$block getDieArea]
-  set boxes [lmap mark $marked {lindex $mark 1}]
   set grow [expr {round($region_margin * $dbu)}]
-  set low_x [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $grow)}]
-  set low_y [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $grow)}]
-  set high_x [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $grow)}]
-  set high_y [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $grow)}]
+  set low_x [expr {max([$die xMin], $low_x - $grow)}]
+  set low_y [expr {max([$die yMin], $low_y - $grow)}]
+  set high_x [expr {min([$die xMax], $high_x + $grow)}]
+  set high_y [expr {min([$die yMax], $high_y + $grow)}]
   set window [lmap value [list $low_x $low_y $high_x $high_y] {expr {double($value) / $dbu}}]
   set logic_names {}
   foreach inst [window_insts [list $low_x $low_y $high_x $high_y]] {
@@ -581,8 +632,8 @@ if {$region_view && [info exists ::env(PICTURE_REGION_FROM)]} {
       lappend logic_names [plain_name $inst]
     }
   }
-  set region [dict create pattern $region_pattern margin $region_margin def $::env(PICTURE_DEF) window $window \
-    marked $marked nets $net_names cells $logic_names]
+  set region [dict create pattern $region_pattern margin $region_margin def $::env(PICTURE_DEF) \
+    window $window marked $marked nets $net_names cells $logic_names]
   puts "region: [llength $marked] cells match $region_pattern, [llength $net_names] signal nets,\
     window [join [lmap value $window {format %.2f $value}]] um"
   if {[info exists ::env(PICTURE_REGION_SAVE)]} {

@@ -44,13 +44,15 @@ pictures-top:
 ECO_CELLS ?= eco11_*
 ECO_MARGIN ?= 15
 ECO_BEFORE_DEF ?= build/mpls_lookup/final.def
-ECO_PICTURE_RUN = PICTURE_LEFS="$(PICTURE_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BANK_LEF)" \
+ECO_PICTURE_RUN = \
+  PICTURE_LEFS="$(PICTURE_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BANK_LEF)" \
   PICTURE_WORK=$(PICTURE_BUILD)/eco_region $(PICTURE_RUN) scripts/layout_pictures.tcl
 
-picture-eco: TOP_DEF := $(if $(filter file,$(origin TOP_DEF)),build/mpls_lookup_eco/final.def,$(TOP_DEF))
+ECO_PICTURE_DEF = $(if $(filter file,$(origin TOP_DEF)),build/mpls_lookup_eco/final.def,$(TOP_DEF))
+
 picture-eco:
 	@mkdir -p $(PICTURE_BUILD)/eco_region
-	PICTURE_DEF=$(TOP_DEF) PICTURE_REGION_CELLS='$(ECO_CELLS)' PICTURE_REGION_MARGIN=$(ECO_MARGIN) \
+	PICTURE_DEF=$(ECO_PICTURE_DEF) PICTURE_REGION_CELLS='$(ECO_CELLS)' PICTURE_REGION_MARGIN=$(ECO_MARGIN) \
 	PICTURE_REGION_SAVE=$(PICTURE_BUILD)/eco_region/region.tcl \
 	PICTURE_REGION_IMAGE=$(TOP_PICTURE)_eco_region.png \
 	$(ECO_PICTURE_RUN) > $(PICTURE_BUILD)/eco_region.log 2>&1 \
