@@ -100,7 +100,7 @@ $(ECO_PATCH): $(ECO_BUILD)/patch.sum
 	python3 scripts/eco_patch.py --old $(ECO_START_DIR)/netlist.v --new $(ECO_NETLIST) \
 	  --lib $(call cell_libs,SS) --box fakeram7_256x32:rd_out \
 	  mpls_bank:rsp_valid,rsp_hit,rsp_way,rsp_err,rsp_data,scan_out \
-	  --never '^scan_en' 'clk' --prefix $(ECO_PREFIX) --expect $< --tcl $@ --json $(@:.tcl=.json)
+	  --never '^scan_en' 'clk' --prefix $(ECO_PREFIX) --expect $(ECO_BUILD)/difference/difference.json --tcl $@ --json $(@:.tcl=.json)
 
 # Layout: the patch on the routed database, its proof, the routing of the touched nets and fill
 # The flow's eco variant works in the ECO's own folder and reads the 1.0 top's settings.
