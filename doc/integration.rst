@@ -9,12 +9,22 @@ straps. What the ports do is specified in the interface specification
 (MPLS label lookup: interface). These notes cover what the chip needs to
 place, clock, reset, test, power and time the block.
 
-The layout of record is top-final-k6, which ``make signoff`` built at
-commit e4a4b7b (run make-signoff-3), with the bank built by the same run.
-Release 1.0 is that commit. Figures below name the layout and run they
-come from. Layout top-final-j is the top that make-signoff-2 signed off at
-commit 996314d, before the bank's response and scan budgets were
-tightened.
+Release 1.1 changes one rule of the result: a packet whose terminating
+entry's lookup reports an uncorrectable word is dropped (interface
+specification, resolution). It is made as an ECO on the routed top of
+release 1.0, layout top-final-k6, which ``make signoff`` rebuilds from the
+1.0 sources before it applies the ECO. The ECO adds five cells and removes
+two in the resolver's select logic, moves no other cell and keeps the
+ports, pins, outline and clock tree (record eco-1.1). The bank, its views
+and every figure of the bank below are those of release 1.0. The top's
+layout of record is now top-eco-1.1, and its hand-off views are written
+from it.
+
+Layout top-final-k6 is the top that ``make signoff`` built at commit
+e4a4b7b (run make-signoff-3), with the bank built by the same run; release
+1.0 is commit 21db89d, whose design files are those of e4a4b7b. Figures below name the layout and run they come from.
+Layout top-final-j is the top that make-signoff-2 signed off at commit
+996314d, before the bank's response and scan budgets were tightened.
 
 Outlines and layers
 -------------------
@@ -71,9 +81,12 @@ File                            Contents
 ``mpls_bank_MODE_CORNER.sdc``
 =============================== =============================================================
 
-The views of release 1.0 are those that ``make handoff`` wrote in run
-make-signoff-3 from layouts top-final-k6 and its bank. ``make handoff`` on
-a checkout of the release after ``make signoff`` writes them again.
+The views of release 1.1 are those that ``make eco-handoff``, a step of
+``make signoff``, writes from layout top-eco-1.1 and the bank; the top's
+views then come from the ECO's final database. The views of release 1.0
+are those that ``make handoff`` wrote in run make-signoff-3 from layout
+top-final-k6 and its bank. ``make signoff`` on a checkout of a release
+writes its views again.
 
 The SRAMs (``fakeram_256x128`` in the banks and ``fakeram7_256x32`` in the
 spine) are empty cells in both GDS files, because the kit has no layout for
