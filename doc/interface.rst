@@ -553,6 +553,10 @@ Bank interface
 ``mpls_bank`` is one table bank, hardened and placed eight times. A
 request sampled at edge t gives its response after edge t + 4, one
 response per request, in order. Requests may come in every cycle.
+At an edge at which ``rst_n`` is sampled low, ``rsp_valid``, ``rsp_hit``,
+``rsp_way`` and ``rsp_err`` become zero, and no request sampled before
+it responds. In every cycle without a response these four ports are
+zero; ``rsp_data`` keeps its last value.
 
 =============== ===== ===== ==================================================
 Port            Dir   Width Use

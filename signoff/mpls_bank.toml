@@ -80,3 +80,12 @@ modes = ["shift"]
 output_ns = [-0.065, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# A bench at the bank's own ports. The design's bench drives the bank through the top, where the
+# spine reads a response only with rsp_valid and rsp_hit only for lookups; this one checks every
+# response field and the response ports at reset and without a response, which the top's ports
+# cannot show. It counts for coverage and mutants, but not with the release bars.
+[[extra_bench]]
+top = "mpls_bank_tb"
+files = ["tb/mpls_model_pkg.sv", "tb/mpls_bank_tb.sv"]
+plusargs = ["+test=responses", "+test=errors", "+test=reset"]

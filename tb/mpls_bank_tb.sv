@@ -1,0 +1,554 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of mpls_bank at its own ports; +test=NAME selects the run.
+// It follows the bank interface of the interface specification: every response four edges
+// after its request, its fields by request kind, the clear after reset, and the response
+// ports zero at a reset edge and in every cycle without a response. The table words and the
+// SEC-DED code come from the reference model.
+module mpls_bank_tb;
+  import mpls_model_pkg::*;
+
+  localparam bit [1:0] OP_LOOKUP = 2'd0;
+  localparam bit [1:0] OP_READ = 2'd1;
+  localparam bit [1:0] OP_WRITE = 2'd2;
+  localparam bit [1:0] OP_COUNTERS = 2'd3;
+  // A request sampled at edge t responds after edge t + 4, which the bench sees at edge t + 5
+  localparam int RESPONSE_SEEN = 5;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int TRAFFIC_AFTER_RELEASE = 264;
+  localparam int SCAN_CHAINS = 5;
+  localparam int ERROR_STOP_LIMIT = 50;
+
+  // Ports
+  logic                   clk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic                   req_valid = 1'b0;
+  logic [1:0]             req_op = '0;
+  logic [7:0]             req_bucket = '0;
+  logic [2:0]             req_way = '0;
+  logic [35:0]            req_key = '0;
+  logic [119:0]           req_wdata = '0;
+  logic                   rsp_valid;
+  logic                   rsp_hit;
+  logic [2:0]             rsp_way;
+  logic [2:0]             rsp_err;
+  logic [119:0]           rsp_data;
+  logic                   scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  mpls_bank dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (req_valid),
+    .req_op     (req_op),
+    .req_bucket (req_bucket),
+    .req_way    (req_way),
+    .req_key    (req_key),
+    .req_wdata  (req_wdata),
+    .rsp_valid  (rsp_valid),
+    .rsp_hit    (rsp_hit),
+    .rsp_way    (rsp_way),
+    .rsp_err    (rsp_err),
+    .rsp_data   (rsp_data),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Clock
+  real period_ns = 0.741;
+  real high_ns = 0.370;
+  real low_ns = 0.371;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // Expected response, due at the edge at which the bench sees it
+  typedef struct packed {
+    int unsigned due;
+    bit [1:0] op;
+    bit hit;
+    bit [2:0] way;
+    bit [2:0] err;
+    bit [2:0] err_mask;
+    bit [119:0] data;
+    bit [119:0] data_mask;
+  } expected_t;
+
+  string test_name = "responses";
+  int unsigned edge_count = 0;
+  int unsigned cycle_limit = 60000;
+  int unsigned errors = 0;
+  int unsigned debug_edges = 0;
+  int unsigned responses_checked = 0;
+  int unsigned hits_seen = 0;
+  int unsigned flags_seen [3];
+  int unsigned op_count [4];
+  int unsigned resets_mid_traffic = 0;
+
+  // The bank's table as the specification describes it
+  bit [127:0] words [256][8];
+  // A word with a single-bit error that the scrubber may have repaired since it was written
+  bit may_repair [256][8];
+  // A word with a single-bit error, as stored
+  bit single_error [256][8];
+  bit errors_planted = 1'b0;
+
+  expected_t expected [$];
+
+  // Reset and clear, as the bench drives them
+  bit in_reset = 1'b1;
+  bit in_reset_seen = 1'b1;
+  int unsigned release_edge = 0;
+  bit released = 1'b0;
+
+  // Request policy, changed by the runs
+  int request_percent = 70;
+  int hit_percent = 60;
+  int error_percent = 0;
+  int key_pool_size = 12;
+  bit [35:0] key_pool [$];
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR edge %0d: %s", edge_count, message);
+    if (errors >= ERROR_STOP_LIMIT) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic bit accepting();
+    return released && !in_reset && (edge_count >= release_edge + CLEAR_CYCLES);
+  endfunction
+
+  function automatic void table_reset();
+    for (int bucket = 0; bucket < 256; bucket++) begin
+      for (int w = 0; w < 8; w++) begin
+        words[bucket][w] = '0;
+        may_repair[bucket][w] = 1'b0;
+        single_error[bucket][w] = 1'b0;
+      end
+    end
+  endfunction
+
+  // The response that a request sampled now gets, from the table before a write takes effect
+  function automatic expected_t predict(bit [1:0] op, bit [7:0] bucket, bit [2:0] way,
+                                        bit [35:0] key, bit [119:0] wdata);
+    expected_t result;
+    decoded_word_t decoded;
+    int match_count;
+    bit uncertain;
+    result = '0;
+    result.due = edge_count + RESPONSE_SEEN;
+    result.op = op;
+    result.err_mask = 3'b111;
+    result.data_mask = '1;
+    case (op)
+      OP_LOOKUP: begin
+        match_count = 0;
+        uncertain = 1'b0;
+        for (int w = 0; w < 8; w++) begin
+          decoded = decode_word(words[bucket][w]);
+          if (decoded.corrected) begin
+            result.err[FLAG_CORRECTED] = 1'b1;
+            uncertain |= may_repair[bucket][w];
+          end
+          if (decoded.uncorrectable) begin
+            result.err[FLAG_UNCORRECTABLE] = 1'b1;
+          end else if (decoded.payload[119] && decoded.payload[118:83] == key) begin
+            match_count++;
+            if (!result.hit) begin
+              result.hit = 1'b1;
+              result.way = 3'(w);
+              result.data = decoded.payload;
+            end
+          end
+        end
+        result.err[FLAG_DUPLICATE] = (match_count > 1);
+        if (uncertain) begin
+          // Specification, where requests meet: only the corrected flag depends on the order
+          result.err_mask[FLAG_CORRECTED] = 1'b0;
+        end
+      end
+      OP_READ: begin
+        decoded = decode_word(words[bucket][way]);
+        result.data = decoded.payload;
+        result.err[FLAG_CORRECTED] = decoded.corrected;
+        result.err[FLAG_UNCORRECTABLE] = decoded.uncorrectable;
+        if (decoded.corrected && may_repair[bucket][way]) begin
+          result.err_mask[FLAG_CORRECTED] = 1'b0;
+        end
+      end
+      OP_WRITE: begin
+        result.data = '0;
+      end
+      OP_COUNTERS: begin
+        // The counts depend on the scrubber's timing; with no error ever stored they are zero
+        result.data = '0;
+        if (errors_planted) begin
+          result.data_mask = {56'hFF_FFFF_FFFF_FFFF, 64'h0};
+        end
+      end
+    endcase
+    return result;
+  endfunction
+
+  function automatic void check_response(expected_t want);
+    string kind;
+    kind = (want.op == OP_LOOKUP) ? "lookup" : (want.op == OP_READ) ? "read" :
+           (want.op == OP_WRITE) ? "write" : "read counters";
+    responses_checked++;
+    if (rsp_valid !== 1'b1) begin
+      fail($sformatf("%s response missing (rsp_valid %b)", kind, rsp_valid));
+      return;
+    end
+    if (rsp_hit !== want.hit || rsp_way !== want.way) begin
+      fail($sformatf("%s: rsp_hit %b rsp_way %0d, expected %b and %0d", kind, rsp_hit, rsp_way,
+                     want.hit, want.way));
+    end
+    if ((rsp_err & want.err_mask) !== (want.err & want.err_mask)) begin
+      fail($sformatf("%s: rsp_err %b, expected %b (mask %b)", kind, rsp_err, want.err,
+                     want.err_mask));
+    end
+    if ((rsp_data & want.data_mask) !== (want.data & want.data_mask)) begin
+      fail($sformatf("%s: rsp_data %h, expected %h", kind, rsp_data, want.data));
+    end
+    if (rsp_hit === 1'b1) begin
+      hits_seen++;
+    end
+    for (int f = 0; f < 3; f++) begin
+      if (rsp_err[f] === 1'b1) begin
+        flags_seen[f]++;
+      end
+    end
+  endfunction
+
+  // Without a response the response ports other than rsp_data are zero
+  function automatic void check_idle(string why);
+    if (rsp_valid !== 1'b0 || rsp_hit !== 1'b0 || rsp_way !== 3'd0 || rsp_err !== 3'd0) begin
+      fail($sformatf("%s: rsp_valid %b rsp_hit %b rsp_way %0d rsp_err %b, expected all zero", why,
+                     rsp_valid, rsp_hit, rsp_way, rsp_err));
+    end
+  endfunction
+
+  // A word to write: valid, with a key from the pool, and with an error where the run plants one
+  function automatic void choose_write(output bit [35:0] key, output bit [119:0] wdata);
+    bit [119:0] payload;
+    payload = {$urandom(), $urandom(), $urandom(), $urandom()};
+    key = key_pool[$urandom_range(key_pool.size() - 1)];
+    payload[119] = ($urandom_range(9) != 0);
+    payload[118:83] = key;
+    wdata = payload;
+    key = '0;
+    if ($urandom_range(99) < error_percent) begin
+      // Raw write: the check bits with one or two bits flipped, or one payload bit flipped
+      bit [7:0] check;
+      check = check_bits(payload);
+      case ($urandom_range(3))
+        0: check ^= 8'(1) << $urandom_range(7);
+        1: begin
+          int a;
+          int b;
+          a = $urandom_range(7);
+          b = (a + 1 + $urandom_range(6)) % 8;
+          check ^= (8'(1) << a) ^ (8'(1) << b);
+        end
+        default: begin
+          // One payload bit flipped after the check bits were computed
+          wdata[$urandom_range(119)] ^= 1'b1;
+          if ($urandom_range(1) == 1) begin
+            int c;
+            c = $urandom_range(119);
+            wdata[c] ^= 1'b1;
+          end
+        end
+      endcase
+      key[8] = 1'b1;
+      key[7:0] = check;
+    end
+  endfunction
+
+  // Lookup or read key: half the time a key stored in the bucket, else one from the pool
+  function automatic bit [35:0] choose_key(bit [7:0] bucket);
+    if ($urandom_range(99) < hit_percent) begin
+      int w;
+      w = $urandom_range(7);
+      return words[bucket][w][118:83];
+    end
+    return key_pool[$urandom_range(key_pool.size() - 1)];
+  endfunction
+
+  // Buckets drawn from a few, so that words meet
+  function automatic bit [7:0] choose_bucket();
+    return ($urandom_range(3) == 0) ? 8'($urandom()) : 8'($urandom_range(7));
+  endfunction
+
+  task automatic drive_idle();
+    req_valid <= 1'b0;
+    req_op <= 2'($urandom());
+    req_bucket <= 8'($urandom());
+    req_way <= 3'($urandom());
+    req_key <= {$urandom(), 4'($urandom())};
+    req_wdata <= {$urandom(), $urandom(), $urandom(), $urandom()};
+  endtask
+
+  task automatic drive_request(bit [1:0] op);
+    bit [7:0] bucket;
+    bit [35:0] key;
+    bit [119:0] wdata;
+    bucket = choose_bucket();
+    wdata = {$urandom(), $urandom(), $urandom(), $urandom()};
+    key = choose_key(bucket);
+    if (op == OP_WRITE) begin
+      choose_write(key, wdata);
+    end else if (op == OP_COUNTERS) begin
+      // Clear bit set now and then
+      key[0] = ($urandom_range(3) == 0);
+    end
+    req_valid <= 1'b1;
+    req_op <= op;
+    req_bucket <= bucket;
+    req_way <= 3'($urandom());
+    req_key <= key;
+    req_wdata <= wdata;
+  endtask
+
+  function automatic bit [1:0] choose_op();
+    int draw;
+    draw = $urandom_range(99);
+    if (draw < 40) return OP_LOOKUP;
+    if (draw < 65) return OP_READ;
+    if (draw < 95) return OP_WRITE;
+    return OP_COUNTERS;
+  endfunction
+
+  // Bench step at every rising edge: outputs are seen as they were before the edge, and the
+  // inputs as the bank samples them
+  bit traffic = 1'b0;
+
+  always @(posedge clk) begin
+    edge_count++;
+
+    if (debug_edges > 0 && edge_count < debug_edges) begin
+      $display("edge %0d rst_n %b req_valid %b op %0d | rsp_valid %b hit %b way %0d err %b", edge_count, rst_n,
+               req_valid, req_op, rsp_valid, rsp_hit, rsp_way, rsp_err);
+    end
+    // Outputs after the previous edge
+    if (edge_count > 1) begin
+      if (expected.size() > 0 && expected[0].due == edge_count) begin
+        check_response(expected.pop_front());
+      end else if (in_reset_seen) begin
+        check_idle("reset");
+      end else begin
+        check_idle("no response due");
+      end
+      if (expected.size() > 0 && expected[0].due < edge_count) begin
+        fail("response schedule out of order");
+        void'(expected.pop_front());
+      end
+    end
+
+    // Inputs as sampled at this edge
+    if (!rst_n) begin
+      // Synchronous reset: nothing in flight responds, and the response ports are zero from
+      // this edge on
+      expected.delete();
+      in_reset_seen = 1'b1;
+      in_reset = 1'b1;
+      released = 1'b0;
+      table_reset();
+      errors_planted = 1'b0;
+    end else begin
+      in_reset_seen = 1'b0;
+      if (in_reset) begin
+        in_reset = 1'b0;
+        released = 1'b1;
+        release_edge = edge_count;
+      end
+      if (req_valid && accepting()) begin
+        expected_t want;
+        want = predict(req_op, req_bucket, req_way, req_key, req_wdata);
+        expected.push_back(want);
+        op_count[req_op]++;
+        if (req_op == OP_WRITE) begin
+          bit [127:0] word;
+          decoded_word_t stored;
+          word = req_key[8] ? {req_key[7:0], req_wdata} : encode_word(req_wdata);
+          words[req_bucket][req_way] = word;
+          may_repair[req_bucket][req_way] = 1'b0;
+          stored = decode_word(word);
+          single_error[req_bucket][req_way] = stored.corrected;
+          if (req_key[8]) begin
+            errors_planted = 1'b1;
+          end
+        end
+      end else if (accepting()) begin
+        // An idle cycle is the scrubber's: any word with a single-bit error may be repaired
+        for (int bucket = 0; bucket < 256; bucket++) begin
+          for (int w = 0; w < 8; w++) begin
+            if (single_error[bucket][w]) begin
+              may_repair[bucket][w] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    if (edge_count >= cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d edges", cycle_limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Inputs change at the falling edge, away from the gated clocks' rising edges
+  task automatic next_edge();
+    @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  task automatic reset_bank(int edges);
+    rst_n <= 1'b0;
+    repeat (edges) begin
+      // Requests during reset are ignored
+      if ($urandom_range(1) == 1) begin
+        drive_request(choose_op());
+      end else begin
+        drive_idle();
+      end
+      next_edge();
+    end
+    rst_n <= 1'b1;
+  endtask
+
+  // The clear: requests are ignored until it is over, then every word reads zero
+  task automatic clear_phase(bit offer_requests);
+    for (int i = 0; i < CLEAR_CYCLES - 6; i++) begin
+      if (offer_requests && $urandom_range(1) == 1) begin
+        drive_request(choose_op());
+      end else begin
+        drive_idle();
+      end
+      next_edge();
+    end
+    drive_idle();
+    repeat (TRAFFIC_AFTER_RELEASE - CLEAR_CYCLES + 6) begin
+      next_edge();
+    end
+  endtask
+
+  task automatic traffic_phase(int edges);
+    repeat (edges) begin
+      if ($urandom_range(99) < request_percent) begin
+        drive_request(choose_op());
+      end else begin
+        drive_idle();
+      end
+      next_edge();
+    end
+  endtask
+
+  task automatic drain();
+    drive_idle();
+    repeat (RESPONSE_SEEN + 2) begin
+      next_edge();
+    end
+  endtask
+
+  task automatic read_all_zero();
+    // A read of every way of a few buckets after the clear
+    for (int i = 0; i < 64; i++) begin
+      req_valid <= 1'b1;
+      req_op <= OP_READ;
+      req_bucket <= 8'($urandom());
+      req_way <= 3'($urandom());
+      req_key <= {$urandom(), 4'($urandom())};
+      req_wdata <= {$urandom(), $urandom(), $urandom(), $urandom()};
+      next_edge();
+    end
+    drain();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("debug_edges=%d", debug_edges));
+    for (int i = 0; i < key_pool_size; i++) begin
+      key_pool.push_back({$urandom(), 4'($urandom())});
+    end
+    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+
+    drive_idle();
+    reset_bank(4);
+    clear_phase(1'b1);
+    read_all_zero();
+
+    case (test_name)
+      "responses": begin
+        // Every request kind, back to back and with gaps, no errors stored
+        request_percent = 100;
+        traffic_phase(3000);
+        request_percent = 60;
+        traffic_phase(3000);
+        drain();
+      end
+      "errors": begin
+        // Single and double-bit errors planted by raw writes; duplicates from the key pool
+        error_percent = 30;
+        request_percent = 100;
+        traffic_phase(3000);
+        request_percent = 70;
+        traffic_phase(3000);
+        drain();
+      end
+      "reset": begin
+        // Reset in the middle of traffic with error flags in flight, then the clear again
+        error_percent = 30;
+        key_pool_size = 4;
+        for (int round = 0; round < 8; round++) begin
+          request_percent = 100;
+          traffic_phase(200 + $urandom_range(40));
+          resets_mid_traffic++;
+          reset_bank(1 + $urandom_range(3));
+          clear_phase(round % 2 == 0);
+          read_all_zero();
+        end
+        traffic_phase(500);
+        drain();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d responses never came", expected.size()));
+    end
+    $display("responses %0d: lookups %0d, reads %0d, writes %0d, counter reads %0d; hits %0d; flags corrected %0d, uncorrectable %0d, duplicate %0d; resets in traffic %0d",
+             responses_checked, op_count[OP_LOOKUP], op_count[OP_READ], op_count[OP_WRITE],
+             op_count[OP_COUNTERS], hits_seen, flags_seen[FLAG_CORRECTED],
+             flags_seen[FLAG_UNCORRECTABLE], flags_seen[FLAG_DUPLICATE], resets_mid_traffic);
+    if (test_name != "responses" && (flags_seen[FLAG_CORRECTED] == 0 || flags_seen[FLAG_UNCORRECTABLE] == 0
+        || flags_seen[FLAG_DUPLICATE] == 0)) begin
+      fail("a run with planted errors saw some error flag never set");
+    end
+    if (hits_seen == 0) begin
+      fail("no lookup hit");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
