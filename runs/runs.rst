@@ -372,3 +372,36 @@ that decided something has a record in this folder.
      - 0 (DRC deck, 675 windows)
      - 7,266
      - make-signoff-3
+   * - top-eco-1.1
+     - 5d6b031
+     - mpls_lookup
+     - release 1.1 ECO on routed top-final-k6: 5 cells added, 2 removed, 12 nets rerouted, filled, GDS
+     - +20.9 (SS, flow report; changed endpoints +60.8)
+     - 0
+     - +8.8 (FF, flow report; changed endpoints +28.6)
+     - not recorded
+     - 0 (router, touched nets)
+     - not recorded
+     - eco-1.1
+   * - eco-record
+     - 5d6b031
+     - mpls_lookup
+     - sign-off of the ECO configuration with --record: SIGNOFF PASS, 30 checks passed
+     - +40.0 (top, SS)
+     - 0
+     - +9.3 (top, FF)
+     - not recorded
+     - 0 (DRC deck, 675 windows)
+     - 7,266
+     - eco-1.1
+   * - bank-mutants-xb
+     - 3cfff80
+     - mpls_bank
+     - ``signoff run signoff/mpls_bank.toml --only mutants`` with the bank bench as extra bench: 100% and 100% (30 of 30, 20 of 20); mutants 23 and 100 caught by ``mpls_bank_tb`` run ``reset``; bench and coverage pass, 15 bench items
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tb/README.rst, Bank bench
