@@ -18,7 +18,8 @@ two in the resolver's select logic, moves no other cell and keeps the
 ports, pins, outline and clock tree (record eco-1.1). The bank, its views
 and every figure of the bank below are those of release 1.0. The top's
 layout of record is now top-eco-1.1, and its hand-off views are written
-from it.
+from it. Release 1.1 is commit e3b46e8, signed off by run make-signoff-4
+(``make signoff`` with the release bars on a clean checkout).
 
 Layout top-final-k6 is the top that ``make signoff`` built at commit
 e4a4b7b (run make-signoff-3), with the bank built by the same run; release
@@ -82,8 +83,9 @@ File                            Contents
 =============================== =============================================================
 
 The views of release 1.1 are those that ``make eco-handoff``, a step of
-``make signoff``, writes from layout top-eco-1.1 and the bank; the top's
-views then come from the ECO's final database. The views of release 1.0
+``make signoff``, wrote in run make-signoff-4 from layout top-eco-1.1 and
+the bank; the top's views come from the ECO's final database, and the
+manifest names commit e3b46e8. The views of release 1.0
 are those that ``make handoff`` wrote in run make-signoff-3 from layout
 top-final-k6 and its bank. ``make signoff`` on a checkout of a release
 writes its views again.
@@ -279,7 +281,9 @@ top, top-final-i     1.16% VDD, 0.96% VSS      sign-off's partial run on layout 
                                                commit 8896b68
 top, top-final-j     1.133% VDD, 1.119% VSS    make-signoff-2
 top, top-final-k6    1.187% VDD, 1.148% VSS    make-signoff-3
-bank                 0.187%, worst rail        make-signoff-2 and make-signoff-3
+top, top-eco-1.1     1.187% VDD, 1.148% VSS    make-signoff-4
+bank                 0.187%, worst rail        make-signoff-2, make-signoff-3 and
+                                               make-signoff-4
 ==================== ========================= ==========================================
 
 On layout k6 the two levels add up to 1.37% on VDD, within the 2%. The
@@ -375,6 +379,7 @@ top-final-h      +43.7 ps     +3.5 ps      make-signoff-1
 top-final-i      +19.8 ps     -1.5 ps      flat timing of commit 8896b68, fails
 top-final-j      +18.4 ps     +9.1 ps      make-signoff-2
 top-final-k6     +19.9 ps     +4.2 ps      make-signoff-3
+top-eco-1.1      +21.8 ps     +5.0 ps      make-signoff-4
 ================ ============ ============ =========================================
 
 On layout i the hold miss was ``hdr_valid`` into

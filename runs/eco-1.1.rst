@@ -199,8 +199,10 @@ data; the integration notes give the reason. Also run in that build:
 ``TOP=mpls_lookup check-floorplan``, ``TOP=mpls_bank scan-shift`` and
 ``eco-reset-xcheck``: all passed.
 
-Not run
--------
+Later runs
+----------
 
-``make signoff`` on a clean checkout with the release bars at both levels
-(the run that signs off 1.1) has not run; ``make eco-handoff`` has not run.
+Nothing beyond the runs named above ran in that build. ``make signoff``
+with the release bars on a clean checkout of e3b46e8, the run that signs
+off 1.1 and writes its hand-off views, ran later as make-signoff-4 and
+gave the same figures (``runs/make-signoff-4.rst``).

@@ -405,3 +405,14 @@ that decided something has a record in this folder.
      - n/a
      - n/a
      - tb/README.rst, Bank bench
+   * - make-signoff-4
+     - e3b46e8
+     - both
+     - make signoff with the release bars, clean checkout: 1.0 rebuilt, 1.1 ECO applied, SIGNOFF PASS at the bank and the ECO top with the record check, 18 of 18 steps passed; release 1.1
+     - +40.0 (top, SS)
+     - 0
+     - +9.3 (top, FF)
+     - not recorded
+     - 0 (DRC deck, 675 windows)
+     - 7,266
+     - make-signoff-4
