@@ -24,45 +24,20 @@
     "sync": true
   },
   "bench": {
-    "top": "mpls_lookup_tb",
+    "top": "mpls_bank_tb",
     "files": [
-      "rtl/spine_pkg.sv",
-      "rtl/sram_256x32.sv",
-      "rtl/spine_reset.sv",
-      "rtl/spine_header.sv",
-      "rtl/spine_classify.sv",
-      "rtl/spine_command.sv",
-      "rtl/spine_context_map.sv",
-      "rtl/spine_hash.sv",
-      "rtl/spine_issue.sv",
-      "rtl/spine_bank_port.sv",
-      "rtl/spine_gather.sv",
-      "rtl/spine_resolver.sv",
-      "rtl/spine_output_queue.sv",
-      "rtl/spine_admission.sv",
-      "rtl/spine_bus_stage.sv",
-      "rtl/mpls_lookup.sv",
       "tb/mpls_model_pkg.sv",
-      "tb/mpls_bench_pkg.sv",
-      "tb/mpls_lookup_tb.sv"
+      "tb/mpls_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.bank[0].u_bank",
     "plusargs": [
       "+test=workload",
-      "+test=conflicts",
-      "+test=backpressure",
-      "+test=config",
+      "+test=responses",
       "+test=errors",
-      "+test=saturation",
-      "+test=classes",
-      "+test=throughbus",
       "+test=reset",
-      "+test=mixed",
-      "+test=sweep",
-      "+test=counters"
+      "+test=scrub"
     ]
   },
   "spec": "doc/interface.rst",

@@ -9,6 +9,9 @@ straps. What the ports do is specified in the interface specification
 (MPLS label lookup: interface). These notes cover what the chip needs to
 place, clock, reset, test, power and time the block.
 
+Releases
+--------
+
 Release 1.1 changes one rule of the result: a packet whose terminating
 entry's lookup reports an uncorrectable word is dropped (interface
 specification, resolution). It is made as an ECO on the routed top of
@@ -19,13 +22,28 @@ ports, pins, outline and clock tree (record eco-1.1). The bank, its views
 and every figure of the bank below are those of release 1.0. The top's
 layout of record is now top-eco-1.1, and its hand-off views are written
 from it. Release 1.1 is commit e3b46e8, signed off by run make-signoff-4
-(``make signoff`` with the release bars on a clean checkout).
+(``make signoff`` with the release bars on a clean checkout). In that run
+sign-off's frozen check found no change in ports, pins, pin order,
+outline, clock tree or placement against the rebuilt 1.0 top, with five
+cells added, two removed, none resized and twelve nets rerouted.
+
+From release 1.1 on, ``make signoff`` rebuilds both levels of 1.0 from the
+unpatched sources, applies the ECO to the routed 1.0 top, signs off the
+bank and the ECO top with the release bars (``signoff run ... --release``)
+and runs the project's own checks on what 1.1 releases. Later commits add
+records and tests only.
 
 Layout top-final-k6 is the top that ``make signoff`` built at commit
 e4a4b7b (run make-signoff-3), with the bank built by the same run; release
 1.0 is commit 21db89d, whose design files are those of e4a4b7b. Figures below name the layout and run they come from.
 Layout top-final-j is the top that make-signoff-2 signed off at commit
 996314d, before the bank's response and scan budgets were tightened.
+
+RTL freeze was declared at commit 8b2f544, and the RTL as it stands there
+is frozen. The outlines below follow from it (the plan derives them), and
+the locked limits hold both as goals on the die area. Since then an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 Outlines and layers
 -------------------
@@ -109,7 +127,9 @@ budget against the edge at ``clk``, with the reference register's clock
 latency at that corner as a number, and source nothing.
 ``make handoff-sdc-check`` found the same worst slack with both, within
 0.001 ps, at both levels in every mode and corner: 156 comparisons on
-layout top-final-k6 and its bank. A
+layout top-final-k6 and its bank. ``make TOP=mpls_lookup
+handoff-sdc-check-fault`` shows the check failing on a budget moved by
+20 ps. A
 chip that times with its own constraints can take the budgets below
 instead.
 
@@ -465,6 +485,34 @@ that mode are negative in five placements (down to -64.5 ps at
 the north edge to the chain heads of the southern banks are long, and
 the top's own scan ports keep only a token 10 ps in that mode.
 
+Mutants left by the benches
+---------------------------
+
+In releases 1.0 and 1.1 the bank's sign-off configuration had the top's
+bench as its own bench, which drives and checks the bank only through the
+spine. The spine takes a bank's response only with ``rsp_valid`` and reads
+``rsp_hit`` only for lookups, so two bank mutants never reach the top's
+ports: ``rsp_err`` left out of reset, and ``rsp_hit`` set on a response
+that is not a lookup. With the release bars only a configuration's own
+bench counts, so the bank's figures stayed at 96.7% and 95% (29 of 30 and
+19 of 20, make-signoff-4), although the bench at the bank's ports, then an
+extra bench, catches both (run bank-mutants-xb).
+
+The bench at the bank's ports is now the bank's own bench, and the top's
+bench is its extra bench (record bank-bench-1.2). With the release bars
+the bank then gives 96.7% and 100% (29 of 30 and 20 of 20, run
+bank-release-1.2). The one survivor is caught by the top's bench alone: a flipped bit
+in the bucket compare that cancels the scrubber's write-back when a
+request meets it (``data_cancel`` in the bank's RTL). To reach it, a write
+must land in the three cycles between a scrub read of a corrected word and
+its write-back, and the scrub pointer is not seen at the bank's ports.
+The bank bench also leaves the two counts short of 0xFFFF, so its
+branches reach 95.5% in that run, against the bar of 90%.
+
+In the top's bench the corrected count is driven to saturation on banks 7
+and 0 only (run ``counters``), so that mutant survives where a draw puts
+it in banks 1 to 6.
+
 What was not analysed
 ---------------------
 
@@ -484,8 +532,9 @@ What was not analysed
 - Glitch power. The workload's activity comes from a run without cell
   delays.
 - Builds with fewer than eight banks. The bench runs at four and six banks
-  on the RTL (``make bank-count``), but only eight banks are built and
-  timed. The design review's fix for five to seven banks (register the
+  on the RTL (``make bank-count``, part of ``make ci``), where every run
+  passes and commands to a missing bank reply NO_BANK, but only eight
+  banks are built and timed. The design review's fix for five to seven banks (register the
   hash before the multiply) is not in the RTL.
 
 Open items

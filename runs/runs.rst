@@ -416,3 +416,113 @@ that decided something has a record in this folder.
      - 0 (DRC deck, 675 windows)
      - 7,266
      - make-signoff-4
+   * - bank-power-1.2a
+     - 33f9744 and working tree
+     - mpls_bank
+     - ``signoff run signoff/mpls_bank.toml --only power`` with the top's bench as the bank's bench: 85.103 mW at TT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bank-bench-1.2
+   * - bank-power-1.2b
+     - 33f9744 and working tree
+     - mpls_bank
+     - the same with the bank bench as the bank's bench and a first workload run (2,000 back-to-back lookups): 89.064 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bank-bench-1.2
+   * - bank-power-1.2c
+     - 33f9744 and working tree
+     - mpls_bank
+     - the same with the workload run giving the traffic of bank 0 in the top's workload: 85.218 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bank-bench-1.2
+   * - bank-function-1.2a
+     - 33f9744 and working tree
+     - mpls_bank
+     - ``--only lock,design,bench,coverage,mutants`` with the bank bench as the bank's bench (runs workload, responses, errors, reset): 5 passed; with both benches lines and branches 100%, mutants 100% and 100%; own bench alone branches 95.5%, mutants 93.3% and 85%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bank-bench-1.2
+   * - bank-gatesim-1.2a
+     - 33f9744 and working tree
+     - mpls_bank
+     - ``--only gatesim`` with the same bench: 8 of 8 runs pass on the synthesized and final netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bank-bench-1.2
+   * - bank-function-1.2b
+     - 33f9744 and working tree
+     - mpls_bank
+     - as bank-function-1.2a with the ``scrub`` run added: 5 passed; own bench alone mutants 96.7% and 100%, mutant 8 caught by the top's bench alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bank-bench-1.2
+   * - bank-gatesim-1.2b
+     - 33f9744 and working tree
+     - mpls_bank
+     - as bank-gatesim-1.2a with the ``scrub`` run: 10 of 10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bank-bench-1.2
+   * - bank-signoff-record-1.2a
+     - 33f9744 and working tree
+     - mpls_bank
+     - ``signoff run signoff/mpls_bank.toml --record``: SIGNOFF PASS, 28 passed; own bench alone mutants 96.7% and 95%; bank row of ``runs/signoff.csv`` rewritten
+     - +35.5 (SS)
+     - 0
+     - +6.1 (FF)
+     - n/a
+     - 0 (DRC deck, 47 windows)
+     - 2,202.7
+     - bank-bench-1.2
+   * - bank-signoff-record-1.2
+     - 33f9744 and working tree
+     - mpls_bank
+     - the same with the record check of the ``scrub`` run: SIGNOFF PASS, 28 passed; own bench alone 96.7% and 100%; the same bank row, 85.218 mW, drop 0.187%
+     - +35.5 (SS)
+     - 0
+     - +6.1 (FF)
+     - n/a
+     - 0 (DRC deck, 47 windows)
+     - 2,202.7
+     - bank-bench-1.2
+   * - bank-release-1.2
+     - 33f9744 and working tree
+     - mpls_bank
+     - ``signoff run signoff/mpls_bank.toml --release``: SIGNOFF PASS, 29 passed; mutants 96.7% and 100% (29 of 30, 20 of 20, survivor 8), lines 100% and branches 95.5%, record check 15 of 15 within 2%
+     - +35.5 (SS)
+     - 0
+     - +6.1 (FF)
+     - n/a
+     - 0 (DRC deck, 47 windows)
+     - 2,202.7
+     - bank-bench-1.2

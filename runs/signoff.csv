@@ -1,9 +1,5 @@
 name,figure,value
-mpls_bank,bench_cycles_per_packet,2.059
-mpls_bank,bench_latency_cycles,14
-mpls_bank,bench_latency_spread_cycles,0
-mpls_bank,bench_workload_end_ns,6214.4
-mpls_bank,bench_workload_start_ns,3164.44
+mpls_bank,bench_lookups_per_cycle,1
 mpls_bank,cell_area_um2,2202.67
 mpls_bank,core_area_um2,21606.2
 mpls_bank,die_area_um2,21606.2
@@ -11,7 +7,7 @@ mpls_bank,excepted_endpoints,0
 mpls_bank,exceptions,1
 mpls_bank,hold_slack_ns,0.006115
 mpls_bank,period_ns,0.741
-mpls_bank,power_mw,85.1029
+mpls_bank,power_mw,85.2184
 mpls_bank,setup_slack_ns,0.035476
 mpls_bank,synth_cells,11727
 mpls_bank,timed_endpoints,15470

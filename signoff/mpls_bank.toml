@@ -18,7 +18,7 @@ sdc = ["constraints/mpls_bank_shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# The context maps are in the top's RTL, which the bench around the bank needs
+# The context maps are in the top's RTL, which the top's bench needs
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
@@ -81,11 +81,42 @@ output_ns = [-0.065, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# A bench at the bank's own ports. The design's bench drives the bank through the top, where the
-# spine reads a response only with rsp_valid and rsp_hit only for lookups; this one checks every
-# response field and the response ports at reset and without a response, which the top's ports
-# cannot show. It counts for coverage and mutants, but not with the release bars.
+# The top's bench, with the bank where it stands inside the top. It gives the bank the traffic
+# of the whole block, and counts for coverage and mutants, but not with the release bars.
 [[extra_bench]]
-top = "mpls_bank_tb"
-files = ["tb/mpls_model_pkg.sv", "tb/mpls_bank_tb.sv"]
-plusargs = ["+test=responses", "+test=errors", "+test=reset"]
+top = "mpls_lookup_tb"
+files = [
+  "rtl/spine_pkg.sv",
+  "rtl/sram_256x32.sv",
+  "rtl/spine_reset.sv",
+  "rtl/spine_header.sv",
+  "rtl/spine_classify.sv",
+  "rtl/spine_command.sv",
+  "rtl/spine_context_map.sv",
+  "rtl/spine_hash.sv",
+  "rtl/spine_issue.sv",
+  "rtl/spine_bank_port.sv",
+  "rtl/spine_gather.sv",
+  "rtl/spine_resolver.sv",
+  "rtl/spine_output_queue.sv",
+  "rtl/spine_admission.sv",
+  "rtl/spine_bus_stage.sv",
+  "rtl/mpls_lookup.sv",
+  "tb/mpls_model_pkg.sv",
+  "tb/mpls_bench_pkg.sv",
+  "tb/mpls_lookup_tb.sv",
+]
+plusargs = [
+  "+test=workload",
+  "+test=conflicts",
+  "+test=backpressure",
+  "+test=config",
+  "+test=errors",
+  "+test=saturation",
+  "+test=classes",
+  "+test=throughbus",
+  "+test=reset",
+  "+test=mixed",
+  "+test=sweep",
+  "+test=counters",
+]

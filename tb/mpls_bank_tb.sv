@@ -81,6 +81,9 @@ module mpls_bank_tb;
     bit [2:0] err_mask;
     bit [119:0] data;
     bit [119:0] data_mask;
+    bit count_range;
+    bit [15:0] count_low;
+    bit [15:0] count_high;
   } expected_t;
 
   string test_name = "responses";
@@ -94,6 +97,12 @@ module mpls_bank_tb;
   int unsigned op_count [4];
   int unsigned resets_mid_traffic = 0;
 
+  // Response rate, counted while the workload measures it
+  bit measuring = 1'b0;
+  int unsigned measured_responses = 0;
+  int unsigned first_measured_edge = 0;
+  int unsigned last_measured_edge = 0;
+
   // The bank's table as the specification describes it
   bit [127:0] words [256][8];
   // A word with a single-bit error that the scrubber may have repaired since it was written
@@ -101,6 +110,14 @@ module mpls_bank_tb;
   // A word with a single-bit error, as stored
   bit single_error [256][8];
   bit errors_planted = 1'b0;
+  // Counters that the scrub run knows exactly
+  bit counters_known = 1'b0;
+  bit [63:0] counters_value = '0;
+  bit [63:0] counters_mask = '1;
+  // Uncorrectable count between bounds, where the scrub passes are not counted exactly
+  bit uncorrectable_range = 1'b0;
+  bit [15:0] uncorrectable_low = '0;
+  bit [15:0] uncorrectable_high = '0;
 
   expected_t expected [$];
 
@@ -194,7 +211,13 @@ module mpls_bank_tb;
       OP_COUNTERS: begin
         // The counts depend on the scrubber's timing; with no error ever stored they are zero
         result.data = '0;
-        if (errors_planted) begin
+        if (counters_known) begin
+          result.data[63:0] = counters_value & counters_mask;
+          result.data_mask[63:0] = counters_mask;
+          result.count_range = uncorrectable_range;
+          result.count_low = uncorrectable_low;
+          result.count_high = uncorrectable_high;
+        end else if (errors_planted) begin
           result.data_mask = {56'hFF_FFFF_FFFF_FFFF, 64'h0};
         end
       end
@@ -222,8 +245,20 @@ module mpls_bank_tb;
     if ((rsp_data & want.data_mask) !== (want.data & want.data_mask)) begin
       fail($sformatf("%s: rsp_data %h, expected %h", kind, rsp_data, want.data));
     end
+    if (want.count_range && (rsp_data[31:16] < want.count_low || rsp_data[31:16] > want.count_high
+        || rsp_data[16] !== 1'b0)) begin
+      fail($sformatf("read counters: uncorrectable count %0d, expected an even count from %0d to %0d",
+                     rsp_data[31:16], want.count_low, want.count_high));
+    end
     if (rsp_hit === 1'b1) begin
       hits_seen++;
+    end
+    if (measuring) begin
+      if (measured_responses == 0) begin
+        first_measured_edge = edge_count;
+      end
+      last_measured_edge = edge_count;
+      measured_responses++;
     end
     for (int f = 0; f < 3; f++) begin
       if (rsp_err[f] === 1'b1) begin
@@ -464,6 +499,212 @@ module mpls_bank_tb;
     end
   endtask
 
+  // Workload: the traffic of bank 0 in the top's workload run, about 1,300 lookups and 24 writes
+  // in 8,400 cycles. The top counts each bank at the power of this run, so its activity must
+  // stand for a bank inside the top.
+  localparam int WORKLOAD_WORDS = 24;
+  localparam int STREAM_LOOKUPS = 64;
+  localparam int BURST_LOOKUPS = 256;
+  localparam int LOAD_CYCLES = 4100;
+  // The bank's share of the top's random four-label stacks, about one lookup in four cycles
+  localparam int LOAD_PERCENT = 24;
+
+  bit [7:0] stored_bucket [$];
+  bit [2:0] stored_way [$];
+
+  // Request fields hold between requests and the write data between writes, as the spine's
+  // request registers do
+  task automatic drive_lookup();
+    int pick;
+    bit [7:0] bucket;
+    bit [35:0] key;
+    if ($urandom_range(99) < 85) begin
+      pick = $urandom_range(stored_bucket.size() - 1);
+      bucket = stored_bucket[pick];
+      key = words[bucket][stored_way[pick]][118:83];
+    end else begin
+      bucket = 8'($urandom());
+      key = {$urandom(), 4'($urandom())};
+    end
+    req_valid <= 1'b1;
+    req_op <= OP_LOOKUP;
+    req_bucket <= bucket;
+    req_way <= 3'($urandom());
+    req_key <= key;
+  endtask
+
+  task automatic hold_idle(int edges);
+    req_valid <= 1'b0;
+    repeat (edges) begin
+      next_edge();
+    end
+  endtask
+
+  task automatic run_workload();
+    bit [119:0] payload;
+    real lookups_per_cycle;
+
+    // Table fill
+    for (int i = 0; i < WORKLOAD_WORDS; i++) begin
+      payload = {$urandom(), $urandom(), $urandom(), $urandom()};
+      payload[119] = 1'b1;
+      stored_bucket.push_back(8'($urandom()));
+      stored_way.push_back(3'($urandom()));
+      req_valid <= 1'b1;
+      req_op <= OP_WRITE;
+      req_bucket <= stored_bucket[i];
+      req_way <= stored_way[i];
+      req_key <= '0;
+      req_wdata <= payload;
+      next_edge();
+    end
+    hold_idle(1000);
+
+    // A lookup every other cycle, then one in every cycle, the rate that the bank interface allows
+    repeat (STREAM_LOOKUPS) begin
+      drive_lookup();
+      next_edge();
+      req_valid <= 1'b0;
+      next_edge();
+    end
+    hold_idle(RESPONSE_SEEN + 2);
+    measuring = 1'b1;
+    repeat (BURST_LOOKUPS) begin
+      drive_lookup();
+      next_edge();
+    end
+    hold_idle(RESPONSE_SEEN + 2);
+    measuring = 1'b0;
+    if (measured_responses != BURST_LOOKUPS || last_measured_edge == first_measured_edge) begin
+      fail($sformatf("%0d responses to %0d back-to-back lookups", measured_responses, BURST_LOOKUPS));
+      lookups_per_cycle = 0.0;
+    end else begin
+      lookups_per_cycle = real'(measured_responses - 1) / real'(last_measured_edge - first_measured_edge);
+    end
+    $display("workload: %0d back-to-back lookups answered at %0.3f a cycle", BURST_LOOKUPS, lookups_per_cycle);
+    if (lookups_per_cycle < 1.0) begin
+      fail($sformatf("back-to-back lookups answered at %0.3f a cycle, not one a cycle", lookups_per_cycle));
+    end
+    $display("FIGURE lookups_per_cycle %0.3f", lookups_per_cycle);
+    hold_idle(2500);
+
+    // Lookups at random, as the top's 2,000 random stacks bring them
+    repeat (LOAD_CYCLES) begin
+      if ($urandom_range(99) < LOAD_PERCENT) begin
+        drive_lookup();
+      end else begin
+        req_valid <= 1'b0;
+      end
+      next_edge();
+    end
+    hold_idle(RESPONSE_SEEN + 2);
+  endtask
+
+  // Scrub run: a single-bit error at each of the 128 bit positions in every way, in buckets 0 to 127
+  localparam int SCRUB_BUCKETS = 128;
+  // Every bucket is scrubbed within 4,096 cycles without traffic
+  localparam int SCRUB_IDLE = 4096 + 64;
+  // Two uncorrectable ways in one bucket, counted at every pass and never repaired
+  localparam bit [7:0] UNCORRECTABLE_BUCKET = 8'd200;
+  localparam bit [2:0] UNCORRECTABLE_LOW_WAY = 3'd2;
+  localparam bit [2:0] UNCORRECTABLE_HIGH_WAY = 3'd5;
+
+  bit [119:0] sweep_payload [SCRUB_BUCKETS][8];
+
+  task automatic drive(bit [1:0] op, bit [7:0] bucket, bit [2:0] way, bit [35:0] key,
+                       bit [119:0] wdata);
+    req_valid <= 1'b1;
+    req_op <= op;
+    req_bucket <= bucket;
+    req_way <= way;
+    req_key <= key;
+    req_wdata <= wdata;
+    next_edge();
+  endtask
+
+  task automatic read_sweep_words();
+    for (int w = 0; w < 8; w++) begin
+      for (int bucket = 0; bucket < SCRUB_BUCKETS; bucket++) begin
+        drive(OP_READ, 8'(bucket), 3'(w), '0, '0);
+        drive(OP_LOOKUP, 8'(bucket), 3'($urandom()), sweep_payload[bucket][w][118:83], '0);
+      end
+    end
+  endtask
+
+  function automatic void expect_counters_zero();
+    counters_value = '0;
+    counters_mask = '1;
+    uncorrectable_range = 1'b0;
+  endfunction
+
+  task automatic run_scrub();
+    bit [119:0] payload;
+    bit [119:0] wdata;
+    bit [7:0] check;
+
+    // Raw writes, each read and looked up at once, back to back so that no scrub read comes between
+    for (int w = 0; w < 8; w++) begin
+      for (int position = 0; position < 128; position++) begin
+        payload = {$urandom(), $urandom(), $urandom(), $urandom()};
+        payload[119] = 1'b1;
+        sweep_payload[position][w] = payload;
+        check = check_bits(payload);
+        wdata = payload;
+        if (position < 120) begin
+          wdata[position] ^= 1'b1;
+        end else begin
+          check ^= 8'(1) << (position - 120);
+        end
+        drive(OP_WRITE, 8'(position), 3'(w), {27'd0, 1'b1, check}, wdata);
+        drive(OP_READ, 8'(position), 3'(w), '0, '0);
+        drive(OP_LOOKUP, 8'(position), 3'($urandom()), payload[118:83], '0);
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      bit [2:0] way;
+      way = (i == 0) ? UNCORRECTABLE_LOW_WAY : UNCORRECTABLE_HIGH_WAY;
+      payload = {$urandom(), $urandom(), $urandom(), $urandom()};
+      check = check_bits(payload) ^ 8'b0000_0101;
+      drive(OP_WRITE, UNCORRECTABLE_BUCKET, way, {27'd0, 1'b1, check}, payload);
+      drive(OP_READ, UNCORRECTABLE_BUCKET, way, '0, '0);
+    end
+    drive(OP_COUNTERS, '0, '0, 36'd1, '0);
+
+    // One scrub pass repairs every word and counts each once. The uncorrectable bucket is
+    // counted at every pass, and a pass takes at least 256 cycles.
+    hold_idle(SCRUB_IDLE);
+    for (int bucket = 0; bucket < 256; bucket++) begin
+      for (int w = 0; w < 8; w++) begin
+        if (single_error[bucket][w]) begin
+          words[bucket][w] = encode_word(decode_word(words[bucket][w]).payload);
+          single_error[bucket][w] = 1'b0;
+          may_repair[bucket][w] = 1'b0;
+        end
+      end
+    end
+    counters_known = 1'b1;
+    counters_value = '0;
+    counters_value[15:0] = 16'(SCRUB_BUCKETS * 8);
+    counters_value[39:32] = UNCORRECTABLE_BUCKET;
+    counters_value[42:40] = UNCORRECTABLE_HIGH_WAY;
+    counters_value[43] = 1'b1;
+    counters_mask = '1;
+    counters_mask[31:16] = '0;
+    uncorrectable_range = 1'b1;
+    uncorrectable_low = 16'd2;
+    uncorrectable_high = 16'(2 * (SCRUB_IDLE / 256 + 1));
+    drive(OP_COUNTERS, '0, '0, '0, '0);
+    read_sweep_words();
+
+    // Requests alone leave the counts as they were, and a clearing read zeroes them
+    drive(OP_COUNTERS, '0, '0, 36'd1, '0);
+    expect_counters_zero();
+    drive(OP_COUNTERS, '0, '0, '0, '0);
+    hold_idle(RESPONSE_SEEN + 2);
+    counters_known = 1'b0;
+    uncorrectable_range = 1'b0;
+  endtask
+
   task automatic read_all_zero();
     // A read of every way of a few buckets after the clear
     for (int i = 0; i < 64; i++) begin
@@ -509,6 +750,12 @@ module mpls_bank_tb;
         traffic_phase(3000);
         drain();
       end
+      "workload": begin
+        run_workload();
+      end
+      "scrub": begin
+        run_scrub();
+      end
       "reset": begin
         // Reset in the middle of traffic with error flags in flight, then the clear again
         error_percent = 30;
@@ -536,8 +783,8 @@ module mpls_bank_tb;
              responses_checked, op_count[OP_LOOKUP], op_count[OP_READ], op_count[OP_WRITE],
              op_count[OP_COUNTERS], hits_seen, flags_seen[FLAG_CORRECTED],
              flags_seen[FLAG_UNCORRECTABLE], flags_seen[FLAG_DUPLICATE], resets_mid_traffic);
-    if (test_name != "responses" && (flags_seen[FLAG_CORRECTED] == 0 || flags_seen[FLAG_UNCORRECTABLE] == 0
-        || flags_seen[FLAG_DUPLICATE] == 0)) begin
+    if ((test_name == "errors" || test_name == "reset") && (flags_seen[FLAG_CORRECTED] == 0
+        || flags_seen[FLAG_UNCORRECTABLE] == 0 || flags_seen[FLAG_DUPLICATE] == 0)) begin
       fail("a run with planted errors saw some error flag never set");
     end
     if (hits_seen == 0) begin
