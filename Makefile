@@ -2,16 +2,18 @@
 
 LEVEL ?= bank
 TOP ?= $(if $(filter top,$(LEVEL)),mpls_lookup,mpls_bank)
-LEVEL_FLOW := flow/$(if $(filter mpls_bank,$(TOP)),bank,top)
+# VARIANT=4banks builds the four-bank derivative of the top (scripts/derivative.mk)
+VARIANT ?=
+LEVEL_FLOW := flow/$(if $(filter mpls_bank,$(TOP)),bank,top$(if $(VARIANT),_$(VARIANT)))
 THREADS := 8
 
 ROOT := $(abspath .)
-BUILD := $(ROOT)/build/$(TOP)
+BUILD := $(ROOT)/build/$(TOP)$(if $(VARIANT),_$(VARIANT))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place timing image cts route final abstract check-floorplan check-unrouted check-unrouted-fault signoff ci ci-lookup-function ci-bank-function ci-flow FORCE
+.PHONY: synth floorplan place timing image cts route final abstract check-floorplan check-unrouted check-unrouted-fault signoff ci ci-lookup-function ci-bank-function ci-flow ci-derivative-function ci-lookup-flow ci-derivative-flow FORCE
 
 # Stage inputs by content
 # A stage is redone when the sum over its inputs changes, whatever their dates.
@@ -22,6 +24,11 @@ define record_sum
 endef
 
 # Synthesis
+# The derivative is built from its patched copy of the sources.
+ifeq ($(VARIANT),4banks)
+RTL_FILES ?= $(addprefix $(ROOT)/build/derivative/src/,$(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("designs/mpls_lookup.json"))["files"]))'))
+endif
 RTL_FILES ?= rtl/mpls_pkg.sv $(filter-out rtl/mpls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/$(TOP)_func.sdc
 # The bank keeps each way's module, so that its cells carry the way's name and the floorplan
@@ -240,6 +247,9 @@ include tools/equivalence.mk
 # Release 1.1, made as an ECO on the 1.0 top
 include scripts/eco.mk
 
+# Release 1.2, the four-bank derivative of the 1.1 top
+include scripts/derivative.mk
+
 # Layout pictures for the records
 include scripts/pictures.mk
 
@@ -253,14 +263,15 @@ check-unrouted-fault:
 
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 43
+CI_STEPS := 61
 STEP = scripts/ci_step.sh
 
 # The patched copy of release 1.1's sources is written first, since two lanes read it.
 ci:
 	rm -rf build/ci
 	$(STEP) eco_sources $(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory -j3 ci-lookup-function ci-bank-function ci-flow
+	$(STEP) derivative_sources $(MAKE) --no-print-directory derivative-sources
+	$(MAKE) --no-print-directory -j4 ci-lookup-function ci-bank-function ci-derivative-function ci-flow
 	scripts/ci_report.sh build/ci/outcomes $(CI_STEPS)
 
 ci-lookup-function:
@@ -274,6 +285,11 @@ ci-lookup-function:
 
 ci-bank-function:
 	$(STEP) bank_function signoff run signoff/mpls_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/bank_function
+
+ci-derivative-function:
+	$(STEP) derivative_function signoff run signoff/mpls_lookup_4banks.toml -j 4 \
+	  --only lock,design,bench,coverage,mutants --out build/ci/derivative_function
+	$(STEP) derivative_reset_xcheck $(MAKE) --no-print-directory derivative-reset-xcheck
 
 ci-flow:
 	$(STEP) bank_place $(MAKE) --no-print-directory TOP=mpls_bank place timing
@@ -290,6 +306,13 @@ ci-flow:
 	$(STEP) bank_equivalence $(MAKE) --no-print-directory TOP=mpls_bank equivalence
 	$(STEP) bank_equivalence_fault $(MAKE) --no-print-directory TOP=mpls_bank equivalence-fault
 	$(STEP) bank_layout signoff run signoff/mpls_bank.toml -j 4 --only placement,macros,grid,routing,slack,electrical --out build/ci/bank_layout
+	$(MAKE) --no-print-directory -j2 ci-lookup-flow ci-derivative-flow
+	$(STEP) derivative_pins $(MAKE) --no-print-directory check-derivative-pins
+	$(STEP) derivative_pins_fault $(MAKE) --no-print-directory check-derivative-pins-fault
+	$(STEP) bank_early signoff run signoff/mpls_bank.toml -j 4 --early build/mpls_bank/placed.def --out build/ci/bank_early
+
+# The eight-bank top and its ECO, and the four-bank derivative, side by side once the bank is built
+ci-lookup-flow:
 	$(STEP) lookup_place $(MAKE) --no-print-directory TOP=mpls_lookup place top-timing
 	$(STEP) lookup_slack scripts/check_slack.sh build/mpls_lookup/reports/top_timing.txt -37
 	$(STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
@@ -309,15 +332,35 @@ ci-flow:
 	$(STEP) lookup_layout signoff run signoff/mpls_lookup.toml -j 4 --only placement,macros,grid,slack,electrical --out build/ci/lookup_layout
 	$(STEP) lookup_equivalence $(MAKE) --no-print-directory TOP=mpls_lookup equivalence
 	$(STEP) lookup_equivalence_fault $(MAKE) --no-print-directory TOP=mpls_lookup equivalence-fault
-	$(STEP) bank_early signoff run signoff/mpls_bank.toml -j 4 --early build/mpls_bank/placed.def --out build/ci/bank_early
 	$(STEP) lookup_early signoff run signoff/mpls_lookup.toml -j 4 --early build/mpls_lookup/placed.def --out build/ci/lookup_early
 
-# Sign-off of release 1.1 from a clean checkout
+DERIVATIVE_ROUTE_LOG := build/mpls_lookup_4banks/flow/logs/asap7/mpls_lookup/base/5_2_route.log
+
+ci-derivative-flow:
+	$(STEP) derivative_place $(DERIVATIVE_MAKE) place top-timing
+	$(STEP) derivative_slack scripts/check_slack.sh build/mpls_lookup_4banks/reports/top_timing.txt -37
+	$(STEP) derivative_floorplan $(MAKE) --no-print-directory derivative-floorplan
+	$(STEP) derivative_floorplan_fault $(MAKE) --no-print-directory derivative-floorplan-fault
+	$(STEP) derivative_early signoff run signoff/mpls_lookup_4banks.toml -j 4 --early build/mpls_lookup_4banks/placed.def \
+	  --out build/ci/derivative_early
+	$(STEP) derivative_route $(DERIVATIVE_MAKE) top-final
+	$(STEP) derivative_routed scripts/check_routed.sh build/mpls_lookup_4banks \
+	  build/mpls_lookup_4banks/reports/top_final_timing.txt $(DERIVATIVE_ROUTE_LOG)
+	$(STEP) derivative_unrouted $(DERIVATIVE_MAKE) check-unrouted
+	$(STEP) derivative_scan_shift $(MAKE) --no-print-directory derivative-scan-shift
+	$(STEP) derivative_bumps $(MAKE) --no-print-directory check-derivative-bump-sources
+	$(STEP) derivative_bumps_fault $(MAKE) --no-print-directory check-derivative-bump-sources-fault
+	$(STEP) derivative_layout signoff run signoff/mpls_lookup_4banks.toml -j 4 --only placement,macros,grid,slack,electrical \
+	  --out build/ci/derivative_layout
+	$(STEP) derivative_equivalence $(MAKE) --no-print-directory derivative-equivalence
+
+# Sign-off of releases 1.1 and 1.2 from a clean checkout
 # Both levels of 1.0 are rebuilt, the ECO is made on the 1.0 top, and sign-off judges what 1.1
 # releases: the bank and the top after the ECO, with the release bars, whose record check compares
 # the figures with runs/signoff.csv. With RECORD=1 each run writes its figures there instead
-# (sign-off's --record). The project's own checks follow.
-SIGNOFF_STEPS := 18
+# (sign-off's --record). The project's own checks follow. Then the four-bank derivative of
+# release 1.2 is built around the same bank and signed off, with its own checks.
+SIGNOFF_STEPS := 30
 SIGNOFF_STEP = STEP_DIR=build/signoff_steps scripts/ci_step.sh
 SIGNOFF_MODE = $(if $(filter 1,$(RECORD)),--record,--release)
 
@@ -342,6 +385,19 @@ signoff:
 	$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory eco-handoff SIGNOFF_REPORTS=build/signoff
 	$(SIGNOFF_STEP) pictures $(MAKE) --no-print-directory pictures TOP_DEF=build/mpls_lookup_eco/final.def
 	$(SIGNOFF_STEP) eco_picture $(MAKE) --no-print-directory picture-eco
+	$(SIGNOFF_STEP) derivative_final $(MAKE) --no-print-directory derivative-final
+	$(SIGNOFF_STEP) derivative_bumps $(MAKE) --no-print-directory check-derivative-bump-sources
+	$(SIGNOFF_STEP) derivative_pins $(MAKE) --no-print-directory check-derivative-pins
+	$(SIGNOFF_STEP) derivative_signoff signoff run signoff/mpls_lookup_4banks.toml -j 6 $(SIGNOFF_MODE) \
+	  --out build/signoff/mpls_lookup_4banks
+	$(SIGNOFF_STEP) derivative_reset_xcheck $(MAKE) --no-print-directory derivative-reset-xcheck
+	$(SIGNOFF_STEP) derivative_bank_count $(MAKE) --no-print-directory derivative-bank-count
+	$(SIGNOFF_STEP) derivative_scan_shift $(MAKE) --no-print-directory derivative-scan-shift
+	$(SIGNOFF_STEP) derivative_floorplan $(MAKE) --no-print-directory derivative-floorplan
+	$(SIGNOFF_STEP) derivative_equivalence $(MAKE) --no-print-directory derivative-equivalence
+	$(SIGNOFF_STEP) derivative_flat_timing $(MAKE) --no-print-directory derivative-flat-timing
+	$(SIGNOFF_STEP) derivative_handoff $(MAKE) --no-print-directory derivative-handoff SIGNOFF_REPORTS=build/signoff
+	$(SIGNOFF_STEP) derivative_pictures $(MAKE) --no-print-directory derivative-pictures
 	scripts/ci_report.sh build/signoff_steps/outcomes $(SIGNOFF_STEPS)
 
 FORCE:

@@ -1,6 +1,6 @@
 # Floorplan, pin, Vt and scan rules on a placed DEF
 #
-# Environment: LEVEL (mpls_bank or mpls_lookup), DEF, LEFS (technology LEF
+# Environment: LEVEL (mpls_bank, mpls_lookup or mpls_lookup_4banks), DEF, LEFS (technology LEF
 # first), MAX_ROUTING_LAYER, HALO_UM.
 
 set level $::env(LEVEL)
@@ -182,8 +182,16 @@ if {$level eq "mpls_bank"} {
   }
   verdict [expr {$worst <= 12.0}] channels [format "widest channel between banks %.2f um (limit 12)" $worst]
 
-  set aspect [expr {$die_h / $die_w}]
-  verdict [expr {$aspect >= 1.6 && $aspect <= 1.8}] aspect [format "%.2f (%.1f x %.1f um, about 1.7)" $aspect $die_w $die_h]
+  # Outline: eight banks 1.7 times taller than wide, the derivative as wide
+  # with two pairs of banks
+  if {$level eq "mpls_lookup"} {
+    set aspect [expr {$die_h / $die_w}]
+    verdict [expr {[llength $banks] == 8 && $aspect >= 1.6 && $aspect <= 1.8}] aspect \
+      [format "%.2f (%.1f x %.1f um, about 1.7), %d banks" $aspect $die_w $die_h [llength $banks]]
+  } else {
+    verdict [expr {[llength $banks] == 4 && abs($die_w - 440.64) < 0.001 && abs($die_h - 374.76) < 0.001}] outline \
+      [format "%.3f x %.3f um (want 440.640 x 374.760), %d banks (want 4)" $die_w $die_h [llength $banks]]
+  }
 }
 
 # Pin sides and layers
@@ -238,7 +246,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $misplaced] == 0}] pin_sides "$pins pins, misplaced [llength $misplaced]: [lrange $misplaced 0 9]"
 
-if {$level eq "mpls_lookup"} {
+if {$level ne "mpls_bank"} {
   set spine_min [expr {[$die xMax]}]
   set spine_max [expr {[$die xMin]}]
   foreach bank $banks {

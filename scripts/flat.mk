@@ -149,7 +149,7 @@ HANDOFF_FILES := mpls_lookup.gds mpls_lookup.v mpls_lookup.lef \
   mpls_bank_func.sdc mpls_bank_shift.sdc \
   $(HANDOFF_SDC_SETS:=.sdc)
 
-about_mpls_lookup.gds := top layout with the eight banks merged, SRAMs as empty cells
+about_mpls_lookup.gds := top layout with its banks merged, SRAMs as empty cells
 about_mpls_lookup.v := logical netlist of the final top, without taps, fill and decap
 about_mpls_lookup.lef := abstract of the top, supplies on the M9 straps
 about_mpls_lookup_func.sdc := functional constraints of the top, 741 ps

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of the lookup's RTL: reset_xcheck.sh OUT_DIR [DESIGN_ROOT]
-# SIMULATE names the simulator's bench runner. DESIGN_ROOT holds the designs/ and rtl/ folders
+# SIMULATE names the simulator's bench runner. DESIGN_ROOT holds the designs/, rtl/ and tests/ folders
 # to simulate, the checkout by default.
 set -euo pipefail
 out=$1
@@ -19,7 +19,7 @@ for path in json.load(open(root + "/designs/mpls_lookup.json"))["files"]:
     print(root + "/" + path)
 ' "$design_root" > "$sources"
 ls tb/models/*.v >> "$sources"
-echo tests/reset_xcheck_tb.sv >> "$sources"
+echo "$design_root/tests/reset_xcheck_tb.sv" >> "$sources"
 while read -r source; do
   if [ ! -f "$source" ]; then
     echo "FAIL reset_xcheck: missing source $source"

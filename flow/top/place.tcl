@@ -23,13 +23,16 @@ proc guide { name cells x1 y1 x2 y2 } {
 # Through-bus stages
 # The bus is equally long wherever its two register stages stand, so the
 # placer has nothing that pulls them to where the port budgets and the
-# middle cycle balance. Regions in the middle band hold each stage at about
-# 70% (first) and 30% (second) of the height.
+# middle cycle balance. Regions in the middle band hold each stage at a
+# share of the height: 70% (first) and 30% (second) at eight banks, and
+# what the derivative's settings give.
 set first [get_cells -of_objects \
   [get_fanout -flat -endpoints_only -from [get_ports {pkt_in_valid pkt_in_data[*]}]]]
 set second [get_cells -of_objects \
   [get_fanin -flat -startpoints_only -to [get_ports {pkt_out_valid pkt_out_data[*]}]]]
-foreach {name cells height} [list through_bus_first $first 0.7 through_bus_second $second 0.3] {
+set first_height [expr {[info exists ::env(THROUGH_BUS_FIRST)] ? $::env(THROUGH_BUS_FIRST) : 0.7}]
+set second_height [expr {[info exists ::env(THROUGH_BUS_SECOND)] ? $::env(THROUGH_BUS_SECOND) : 0.3}]
+foreach {name cells height} [list through_bus_first $first $first_height through_bus_second $second $second_height] {
   set y [expr {$height * $die_height}]
   guide $name $cells $band_west [expr {$y - 6}] $band_east [expr {$y + 6}]
 }

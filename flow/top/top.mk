@@ -7,11 +7,14 @@ BANK_SOURCE ?= $(BANK_BUILD)/final.odb
 BANK_SDC := constraints/mpls_bank_func.sdc
 BANK_ABSTRACT := $(BANK_BUILD)/abstract
 BANK_VIEWS := $(addprefix $(BANK_ABSTRACT)/,mpls_bank.lef mpls_bank_slow.lib mpls_bank_fast.lib mpls_bank_typical.lib)
+# The derivative's settings include the top's.
+TOP_CONFIGS := $(sort flow/top/config.mk $(LEVEL_FLOW)/config.mk)
 FLOW_SETTINGS += BANK_ABSTRACT_DIR=$(BANK_ABSTRACT) "ECO_EXTRACT_RUN=$(EXTRACT_RUN)"
 
-FLOORPLAN_SCRIPTS = $(addprefix flow/top/,config.mk geometry.tcl die.tcl macros.tcl pins.tcl pdn.tcl layer_rc.tcl) \
+FLOORPLAN_SCRIPTS = $(TOP_CONFIGS) $(addprefix flow/top/,geometry.tcl die.tcl macros.tcl pins.tcl pdn.tcl layer_rc.tcl) \
+  $(if $(VARIANT),$(wildcard $(LEVEL_FLOW)/*.tcl)) \
   flow/common/scan_swap.tcl $(BANK_VIEWS)
-PLACE_SCRIPTS = $(addprefix flow/top/,config.mk place.tcl) flow/common/scan_stitch.tcl flow/common/placed_repair.tcl \
+PLACE_SCRIPTS = $(TOP_CONFIGS) flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/placed_repair.tcl \
   tools/top_place.tcl
 
 .PHONY: bank-abstract top-timing top-image
@@ -63,7 +66,7 @@ $(BUILD)/mpls_lookup_placed.png: $(BUILD)/placed.odb flow/top/image.tcl
 # Clock tree, routing and final stages
 # The Makefile's stages build each database from flow/top/config.mk; the top times them here,
 # since each corner needs its own bank view.
-CTS_SCRIPTS = $(addprefix flow/top/,config.mk tree_prepare.tcl tree_finish.tcl) flow/common/tree_repair.tcl
+CTS_SCRIPTS = $(TOP_CONFIGS) $(addprefix flow/top/,tree_prepare.tcl tree_finish.tcl) flow/common/tree_repair.tcl
 top_stage_libs = $(call corner_libs,$(1)) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
   $(BANK_ABSTRACT)/mpls_bank_$(2).lib
 TOP_STAGE_TIMING_INPUTS = $(SDC_FUNC) flow/common/stage_timing.tcl flow/top/clock_report.tcl \
@@ -90,9 +93,9 @@ $(BUILD)/reports/top_cts_timing.txt: $(BUILD)/top_cts_timing.sum
 
 # Routing and the final layout
 # The final stage merges the bank's GDS, so it is redone when the bank's GDS changes.
-ROUTE_SCRIPTS = flow/top/config.mk flow/top/route_thresholds.tcl flow/top/route_decap.tcl \
+ROUTE_SCRIPTS = $(TOP_CONFIGS) flow/top/route_thresholds.tcl flow/top/route_decap.tcl \
   flow/top/route_eco.tcl scripts/flat_timing_spef.tcl
-FINAL_SCRIPTS = flow/top/config.mk $(wildcard $(BANK_BUILD)/final.gds)
+FINAL_SCRIPTS = $(TOP_CONFIGS) $(wildcard $(BANK_BUILD)/final.gds)
 
 .PHONY: top-route top-final
 top-route: $(BUILD)/routed.odb $(BUILD)/reports/top_global_route.txt $(BUILD)/reports/top_routed_timing.txt

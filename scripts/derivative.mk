@@ -1,0 +1,135 @@
+# Release 1.2: the four-bank derivative of the 1.1 top
+# The sources are copied once more, with the patches of release 1.1 in eco/ and then
+# derivative/four_banks.patch, which sets the bank count of the top, of its bench and of the
+# four-state reset bench to four.
+# The derivative's layout is built in build/mpls_lookup_4banks from flow/top_4banks, around the
+# released bank's views (make TOP=mpls_lookup VARIANT=4banks STAGE).
+
+.PHONY: derivative-sources derivative-final derivative-reset-xcheck derivative-bank-count \
+  derivative-scan-shift derivative-scan-shift-fault derivative-equivalence derivative-equivalence-fault \
+  derivative-floorplan derivative-floorplan-fault derivative-flat-timing derivative-handoff \
+  derivative-bump-sources check-derivative-bump-sources check-derivative-bump-sources-fault \
+  derivative-pins check-derivative-pins check-derivative-pins-fault derivative-pictures \
+  derivative-budget-table
+
+DERIVATIVE_COPY := $(ROOT)/build/derivative
+DERIVATIVE_SOURCE := $(DERIVATIVE_COPY)/src
+DERIVATIVE_DESIGN := $(DERIVATIVE_COPY)/mpls_lookup.json
+DERIVATIVE_BUILD := $(ROOT)/build/mpls_lookup_4banks
+DERIVATIVE_PATCHES := $(ECO_PATCHES) derivative/four_banks.patch
+DERIVATIVE_RTL_FILES = $(addprefix $(DERIVATIVE_SOURCE)/,$(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("designs/mpls_lookup.json"))["files"]))'))
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory TOP=mpls_lookup VARIANT=4banks EQUIVALENCE_GOLDEN_X=dont_care
+
+# Patched copy of the sources
+# The design's file list points into the copy, and its flow into the derivative's settings.
+derivative-sources: $(DERIVATIVE_DESIGN)
+
+$(DERIVATIVE_COPY)/sources.sum: FORCE
+	$(call record_sum,$(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.v tests/*.sv)) \
+	  designs/mpls_lookup.json $(DERIVATIVE_PATCHES) scripts/derivative.mk)
+
+$(DERIVATIVE_DESIGN): $(DERIVATIVE_COPY)/sources.sum
+	rm -rf $(DERIVATIVE_SOURCE)
+	mkdir -p $(DERIVATIVE_SOURCE)
+	cp -r rtl tb tests designs $(DERIVATIVE_SOURCE)/
+	for patch in $(DERIVATIVE_PATCHES); do patch -s -p1 -d $(DERIVATIVE_SOURCE) < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); \
+	  design["files"] = [sys.argv[2] + "/" + path for path in design["files"]]; \
+	  design["bench"]["files"] = [sys.argv[2] + "/" + path for path in design["bench"]["files"]]; \
+	  design["flow"]["config"] = "flow/top_4banks/config.mk"; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(DERIVATIVE_SOURCE)/designs/mpls_lookup.json build/derivative/src $@.new
+	mv $@.new $@
+
+# Layout to GDS, with the timing reports and picture of each stage
+derivative-final: $(DERIVATIVE_DESIGN)
+	$(DERIVATIVE_MAKE) top-final
+
+# Four-state reset and the bench at four banks, from the copy
+derivative-reset-xcheck: $(DERIVATIVE_DESIGN)
+	SIMULATE="$(SIMULATE)" scripts/reset_xcheck.sh $(ROOT)/build/reset_xcheck/derivative $(DERIVATIVE_SOURCE)
+
+derivative-bank-count: $(DERIVATIVE_DESIGN)
+	DESIGN_ROOT=$(DERIVATIVE_SOURCE) SIMULATE="$(SIMULATE)" scripts/bank_count.sh $(ROOT)/build/bank_count/derivative 4
+
+# Scan shift through every chain, with the bank's own netlist
+derivative-scan-shift:
+	PNR_RUN="$(PNR_RUN)" SIMULATE="$(SIMULATE)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift.sh \
+	  $(ROOT)/build/scan_shift/mpls_lookup_4banks mpls_lookup $(DERIVATIVE_BUILD)/final.odb $(ROOT)/build/mpls_bank/placed.odb
+
+derivative-scan-shift-fault:
+	PNR_RUN="$(PNR_RUN)" SIMULATE="$(SIMULATE)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift_fault.sh \
+	  $(ROOT)/build/scan_shift/mpls_lookup_4banks_fault mpls_lookup $(DERIVATIVE_BUILD)/final.odb \
+	  $(ROOT)/build/mpls_bank/placed.odb
+
+# The derivative's last netlist against its RTL, and the fault case
+derivative-equivalence:
+	$(DERIVATIVE_MAKE) equivalence
+
+derivative-equivalence-fault:
+	$(DERIVATIVE_MAKE) equivalence-fault
+
+# Floorplan, pin, Vt and scan rules on the derivative's placed layout, and the fault case
+DERIVATIVE_CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(ROOT)/build/mpls_bank/abstract/mpls_bank.lef
+DERIVATIVE_CHECK_ENV = LEVEL=mpls_lookup_4banks LEFS="$(DERIVATIVE_CHECK_LEFS)" HALO_UM=$(HALO_UM) \
+  MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/top/config.mk)
+
+derivative-floorplan:
+	$(DERIVATIVE_CHECK_ENV) DEF=$(DERIVATIVE_BUILD)/placed.def $(CHECKER)
+
+derivative-floorplan-fault:
+	$(DERIVATIVE_CHECK_ENV) scripts/check_floorplan_fault.sh $(DERIVATIVE_BUILD)/placed.def \
+	  $(DERIVATIVE_BUILD)/turned.def $(CHECKER)
+
+# Flat timing and hand-off views with the derivative in place of the top
+derivative-flat-timing:
+	$(MAKE) --no-print-directory TOP=mpls_lookup LOOKUP_BUILD=mpls_lookup_4banks \
+	  FLAT_BUILD=$(ROOT)/build/flat_4banks flat-timing
+
+derivative-handoff:
+	$(MAKE) --no-print-directory TOP=mpls_lookup LOOKUP_BUILD=mpls_lookup_4banks \
+	  HANDOFF=$(ROOT)/build/handoff_4banks HANDOFF_WORK=$(ROOT)/build/handoff_4banks_work handoff
+
+# Bump feed points of the derivative's drop analysis, and the fault case
+derivative-bump-sources:
+	python3 scripts/bump_sources.py $(DERIVATIVE_BUILD)/final.def signoff/mpls_lookup_4banks.toml
+
+check-derivative-bump-sources:
+	python3 scripts/bump_sources.py $(DERIVATIVE_BUILD)/final.def signoff/mpls_lookup_4banks.toml --check
+
+check-derivative-bump-sources-fault:
+	mkdir -p $(ROOT)/build/bump_fault_4banks
+	sed '0,/\["M9", /s/\["M9", \([0-9.]*\), /["M9", 1\1, /' signoff/mpls_lookup_4banks.toml \
+	  > $(ROOT)/build/bump_fault_4banks/moved.toml
+	! cmp -s signoff/mpls_lookup_4banks.toml $(ROOT)/build/bump_fault_4banks/moved.toml
+	! python3 scripts/bump_sources.py $(DERIVATIVE_BUILD)/final.def $(ROOT)/build/bump_fault_4banks/moved.toml --check
+
+# Pins at the eight-bank top's places: the list from the top's final DEF, its check against that
+# DEF and the derivative's placed pins, and the fault case with one pin moved
+derivative-pins:
+	python3 scripts/pin_places.py $(ROOT)/build/mpls_lookup/final.def flow/top_4banks/pin_places.tcl
+
+check-derivative-pins:
+	python3 scripts/pin_places.py $(ROOT)/build/mpls_lookup/final.def flow/top_4banks/pin_places.tcl --check
+	python3 scripts/pin_places.py --compare $(ROOT)/build/mpls_lookup/final.def $(DERIVATIVE_BUILD)/placed.def
+
+check-derivative-pins-fault:
+	mkdir -p $(ROOT)/build/pins_fault_4banks
+	awk '/^    - clk / { clock = 1 } clock && /\+ (PLACED|FIXED) \( / { sub(/ \( /, " ( 1"); clock = 0 } { print }' \
+	  $(DERIVATIVE_BUILD)/placed.def > $(ROOT)/build/pins_fault_4banks/moved.def
+	! cmp -s $(DERIVATIVE_BUILD)/placed.def $(ROOT)/build/pins_fault_4banks/moved.def
+	! python3 scripts/pin_places.py --compare $(ROOT)/build/mpls_lookup/final.def $(ROOT)/build/pins_fault_4banks/moved.def
+
+# Layout picture of the derivative and the close view of its north bank pair beside the spine
+derivative-pictures:
+	$(MAKE) --no-print-directory pictures-top TOP_DEF=build/mpls_lookup_4banks/final.def \
+	  TOP_PICTURE=runs/mpls_lookup_4banks PICTURE_BUILD=build/pictures_4banks
+
+# Bank port budgets of the derivative's integration notes, from its last flat timing run
+derivative-budget-table:
+	python3 scripts/budget_table.py $(ROOT)/build/flat_4banks/flat_timing.txt doc/bank_port_budgets_4banks.inc \
+	  derivative-flat-timing derivative-budget-table
