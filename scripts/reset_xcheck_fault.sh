@@ -7,7 +7,7 @@ copy=$out/design
 
 rm -rf "$copy"
 mkdir -p "$copy"
-cp -r "$source_root/rtl" "$source_root/designs" "$copy"
+cp -r "$source_root/rtl" "$source_root/designs" "$source_root/tests" "$copy"
 sed -i -E "/^\s*count <= '0;\s*$/d" "$copy/rtl/spine_output_queue.sv"
 if cmp -s "$source_root/rtl/spine_output_queue.sv" "$copy/rtl/spine_output_queue.sv"; then
   echo "FAIL reset_xcheck_fault: no count reset found to remove in spine_output_queue.sv"
