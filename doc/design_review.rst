@@ -247,3 +247,162 @@ and a random simulation of both netlists.
        the result's hit is 0.
      - ``classes`` (invalid map entries) and ``uncorrectable``
 
+
+Four-bank derivative
+--------------------
+
+Release 1.2 adds the top at ``NUM_BANKS`` = 4 around four released banks,
+on an outline of 440.64 by 374.76 um, and before its floorplan script was
+written the plan's section on it was read against the requirements, the
+interface specification, the integration notes, the top's RTL and layout
+scripts, the floorplan check, the bank's abstract and the derivative's
+limits. Nothing was built, simulated or timed at four banks for this
+reading, so the figures below are computed from those files and from the
+eight-bank runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The top's geometry (``flow/top/geometry.tcl``) fixes four pairs and
+       takes the die's width from the aspect of 1.7. With two pairs the
+       height is 374.76 um and the width 221.184 um (128 steps of
+       1.728 um), less than the two bank columns (2 x 121.986 =
+       243.972 um), so the spine comes out 22.8 um negative and the core
+       inverted. Left at four pairs, the four banks stand at the two
+       northern pair heights (y = 566.784 and 379.584 um) of a die of
+       330,268 um2, outside the goal of 163,000 to 167,500 um2.
+     - serious
+     - The derivative's geometry counts the pairs from the ``mpls_bank``
+       instances, keeps the width at 440.64 um (255 steps of 1.728 um)
+       and derives only the height: 2 x 5.184 + 187.2 + 177.12 =
+       374.688 um, or 374.76 um in 347 rows of 1.08 um. The spine stays
+       between x = 121.986 and 318.654 um, and the pairs stand at
+       y = 192.384 and 5.184 um. With eight banks the same rules give
+       440.64 by 749.52 um, as before.
+     - sign-off's ``die_area_um2`` goal of the four-bank configuration
+       (165,134 um2); ``make derivative-floorplan``
+       (outline 440.640 x 374.760 um); the eight-bank floorplan and
+       placed DEFs equal by checksum to a build of 33f9744
+   * - 24
+     - The floorplan check passes the top's aspect only between 1.6 and
+       1.8. The derivative's outline is 374.76 / 440.64 = 0.85 times as
+       tall as wide, so ``make check-floorplan`` fails on the correct
+       floorplan.
+     - moderate
+     - The check takes the expected outline from each level, 440.64 by
+       374.76 um with four banks for the derivative
+       (``LEVEL=mpls_lookup_4banks``), and its fault case runs on the
+       derivative's placed DEF.
+     - ``make derivative-floorplan`` and ``derivative-floorplan-fault``
+       (a turned bank fails ``macro_orientation``)
+   * - 25
+     - The plan keeps the parser and the header editor at the eight-bank
+       top's pin positions, but the pin script gives only regions (spine
+       x = 122.986 to 317.654 um, band 195.32 to 245.32 um, centre 218.32
+       to 222.32 um) and the pin placer sets each pin after placement.
+       Between layouts top-final-j and top-final-k6 the pins moved by up
+       to 17 um on the same floorplan, so a new placement puts
+       ``hdr_data``, ``res_data`` and ``stat_data`` bits elsewhere. The
+       regions do hold the pins. The north edge has 794 (``hdr_*`` 178,
+       ``pkt_in_*`` 577, ``clk``, ``rst_n``, ``scan_en`` and 36
+       ``scan_in``) and the south edge 841, against 814 and 861 at eight
+       banks, and the band has 1,041 M5 and 781 M7 tracks for the 577
+       bus pins.
+     - moderate
+     - The derivative places every signal pin on the layer and at the x
+       of the released top's abstract (layout top-eco-1.1). Scan chains 0
+       to 35 keep the pins of chains 0 to 35, and the places of chains 36
+       to 55 stay empty.
+     - ``make check-derivative-pins`` (1,635 pins at the top's places,
+       the list checked against the top's final DEF) and its fault case,
+       ``check-derivative-pins-fault`` (``clk`` moved)
+   * - 26
+     - At eight banks the mean clock arrival at the top's registers is
+       591.7 ps at SS (make-signoff-3), set by a trunk that reaches the
+       south pair's bank clock pins (y = 93.75 um, about 752 um of route
+       from ``clk``) 220.3 ps ahead of that mean. At four banks the
+       farthest bank clock pin is about 378 um away, and at the same
+       0.49 ps a micron the mean falls to about 407 ps at SS, an
+       estimate. A chip that keeps the eight-bank block's early edge in
+       the same column then clocks our registers about 185 ps ahead of
+       the parser's, which takes that much from the 389 ps that the input
+       ports have inside (``hdr_data`` had +0.8 ps on layout
+       top-final-e), and the same from the header editor's hold at our
+       outputs.
+     - moderate
+     - The derivative's integration notes give its own mean arrival at
+       SS, TT and FF from sign-off's clock check, its timing views carry
+       their own insertion delays, and the notes state that the chip's
+       tree must be balanced again for the derivative.
+     - sign-off's clock check of the four-bank configuration, its
+       hand-off views, and the derivative's section of the integration
+       notes (MPLS label lookup: integration notes, Four-bank
+       derivative)
+   * - 27
+     - The bump feed points are written and checked only in the
+       eight-bank sign-off configuration (``make bump-sources``, ``make
+       check-bump-sources``). At the requested grid the derivative's die
+       holds 63 VDD bumps (9 by 7, rows at y = 25 to 325 um) and 56 VSS
+       bumps (8 by 7, rows at y = 50 to 350 um). VDD's last row stands
+       49.76 um from the north edge, against 24.52 um at eight banks,
+       below the north end of the northern banks and the upper context
+       maps (y = 324.24 to 366.24 um), so the eight-bank drop of 1.187%
+       on VDD does not carry over.
+     - minor
+     - Feed points of the four-bank layout go into the derivative's
+       sign-off configuration, with their own check and its fault case,
+       and the drop is read there against 1.7%.
+     - ``make check-derivative-bump-sources`` and its fault case;
+       sign-off's ``ir`` of the four-bank configuration, which read 1.89%
+       on layout top4-a and 1.41% on layout top4-b
+   * - 28
+     - The interface specification says the bank is placed eight times,
+       that ``NUM_BANKS`` is 8 as built, and that NO_BANK comes only from
+       a block built with fewer banks. The four-bank product answers
+       every WORD_WRITE, WORD_WRITE_RAW, WORD_READ and COUNTER_READ with
+       a bank field of 4 to 7 (address bit 14 set) with NO_BANK, its INFO
+       reads 4, and bit 13 of each bank field in its statistics records is
+       0. The integration notes give 56 scan chains, the outline of
+       440.64 by 749.52 um, 135 and 112 bumps and the eight-bank clock
+       figures.
+     - minor
+     - The specification names both builds, eight banks and four in the
+       derivative. The derivative gets integration notes of its own with
+       36 chains (0 to 15 the spine's, 16 + 5b to 20 + 5b those of bank
+       b), its outline, pins and clock figures.
+     - ``config`` at four banks on the 1.1 sources (``make
+       eco-bank-count ECO_BANK_COUNTS=4``) and the derivative's own bench
+       in sign-off; the interface specification (Ports, Commands, Bank
+       interface) and the integration notes name both builds
+
+The rest of the derivative held in this reading. The spine's rows cover
+196.668 x 372.6 = 73,278 um2, and even the eight-bank top's 7,266 um2 of
+cells (make-signoff-3) would fill under a tenth of them, far below the
+placement density of 0.60. Placed by the eight-bank rules, the context
+maps stand in two columns against the middle band (x = 186.96 to 195.32
+and 245.32 to 253.68 um) from y = 281.088 to 366.24 um, with their 2 um
+halos 5.44 um below the core's top edge and clear of the header admission
+region (x = 205.32 to 235.32 um, y = 360.76 to 372.76 um). The power
+script stops unless the maps stand in exactly two such columns. The
+middle of the spine falls in the channel between the pairs (y = 182.304
+to 192.384 um), the lower maps' south edges stand 94 um above it, and no
+bank's port registers stand more than about 137 um from it vertically,
+against about 324 um at eight banks. The through-bus stages at 70% and 30% of the
+height come to y = 262.3 and 112.4 um, each 112.4 um from its pins and
+149.9 um apart, so the bus keeps its two cycles on shorter wires. Its
+inputs had the eight-bank top's least hold margin (+4.2 ps flat on
+layout top-final-k6, with 225 um of wire), and the shorter wire takes
+part of it, which the first four-bank flat timing will show. The pins
+of ``rst_n`` and ``hdr_ready`` and the admission region keep their places
+at the north edge's centre, so the path between them is unchanged. In
+function, the hash gives ``h[31:30]`` as the bank (key ``{0x0001,
+1000}``, bank 2), the latency is 14 cycles on every bank, and random
+stacks ran at 2.218 cycles a packet against 2.25 (``make bank-count`` at
+commit 9fb80f4).

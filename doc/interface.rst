@@ -50,9 +50,10 @@ scan_in        in    16 + 5 x NUM_BANKS             scan chain inputs
 scan_out       out   16 + 5 x NUM_BANKS             scan chain outputs
 ============== ===== ============================== =========================================
 
-The parameter ``NUM_BANKS`` (4 to 8, 8 as built) sets the number of table
-banks. Scan chains 0 to 15 are the top's own; chains 16 + 5b to 20 + 5b
-belong to bank b.
+The parameter ``NUM_BANKS`` (4 to 8) sets the number of table banks. Two
+products are built: the top with eight banks (56 scan chains) and the
+four-bank derivative (36 scan chains). Scan chains 0 to 15 are the top's
+own, and chains 16 + 5b to 20 + 5b belong to bank b.
 
 Header
 ------
@@ -438,8 +439,9 @@ A command whose bank field names a bank at or above ``NUM_BANKS``
 (WORD_WRITE, WORD_WRITE_RAW, WORD_READ or COUNTER_READ) replies with status
 NO_BANK, zero data and zero flags. No word is written, no count or record
 is cleared, and the command keeps its place in the order of replies. With
-the eight banks as built every bank field names a bank, so NO_BANK is
-returned only by a block built with fewer.
+eight banks every bank field names a bank, so NO_BANK is returned only by
+a block built with fewer, such as the four-bank derivative for bank fields
+4 to 7.
 
 Order and timing
 ----------------
@@ -550,7 +552,8 @@ state undefined: a reset, with its clear, must follow before traffic.
 Bank interface
 --------------
 
-``mpls_bank`` is one table bank, hardened and placed eight times. A
+``mpls_bank`` is one table bank, hardened once and placed eight times in
+the top and four times in the four-bank derivative. A
 request sampled at edge t gives its response after edge t + 4, one
 response per request, in order. Requests may come in every cycle.
 At an edge at which ``rst_n`` is sampled low, ``rsp_valid``, ``rsp_hit``,

@@ -313,3 +313,97 @@ The design is neither padded towards the first estimate nor cut. The
 locked cell limits, 70,000 for the bank and 76,000 for the top, stay at
 twice the first estimate. Sign-off's size check in make-signoff-1 read
 11,721 and 21,452 cells against them, buffers and ties aside.
+
+Four-bank derivative
+--------------------
+
+Release 1.2 adds a second product from the same sources, the top at
+``NUM_BANKS`` = 4 for a line card with half the label table (8,192
+entries). Its function is that of release 1.1. The RTL stays as frozen
+for 1.0, and ``derivative/four_banks.patch`` sets the default bank count
+of the top, its testbench and the four-state reset bench to four in a
+copy of the 1.1 sources, which make writes to ``build/derivative/src``.
+The rate falls to one packet per 2.25 cycles (Rate), which still covers
+400 Gb/s of minimum frames. Latency stays at 14 cycles, since the request
+and response registers sit beside each bank as before.
+
+The bank is not laid out again. The derivative is built around the four
+instances of the released bank, with its GDS, abstract and timing views,
+and the bank's own sign-off stands for the levels check.
+
+**Outline.** The derivative takes the same column of the chip as the
+eight-bank top, so that the parser above it and the header editor below
+it keep their pin positions. It is therefore 440.64 um wide, the width
+that the eight-bank outline gives, and two bank pairs high with the same
+channels and margins:
+
+=============================== =================================================
+Figure                          Derivation
+=============================== =================================================
+pair pitch                      177.12 + 10 rounded up to the 0.192 um grid, 187.2 um
+channel                         187.2 - 177.12 = 10.08 um
+margin                          5 um rounded up to the grid, 5.184 um
+height                          2 x 5.184 + 187.2 + 177.12 = 374.688 um,
+                                347 rows of 1.08 um, 374.76 um
+width                           as at eight banks, 749.52 / 1.7 on the 1.728 um
+                                grid, 440.64 um
+area                            165,134 um2
+=============================== =================================================
+
+The outline is 0.85 times as tall as wide. The two pairs stand at 192.384
+um (banks 0 and 1) and 5.184 um (banks 2 and 3), west bank MY and east
+bank R0, ports facing the spine. The spine is 196.67 um wide, as before,
+and 372.6 um tall. The top's floorplan scripts serve both products. They
+count the bank instances in the netlist and derive the pairs and the
+height from them, and take the heights of the through-bus stages from
+the derivative's settings (Spine), so that the
+eight-bank databases come out bit for bit as before. Every signal pin keeps the x, edge and layer that it has at eight
+banks (``flow/top_4banks/pin_places.tcl``, written from the eight-bank
+top's final DEF). The pins of scan chains 36 to 55 are left out.
+
+**Spine.** The data flow runs from the header pins at the north edge to
+the result and statistics pins at the south edge, as at eight banks, and
+most places follow from it as there. Only the through-bus stages move.
+
+- The header admission registers and the spine's reset register stay at
+  the north edge beside ``hdr_valid``, ``hdr_ready`` and ``rst_n``, since
+  the header port has part of the cycle inside and the reset gates
+  ``hdr_ready`` in the same cycle.
+- The context maps stay at the south edge of the north quarter, beside
+  the through-bus band, from 281.1 to 366.2 um. The header register has a
+  whole cycle to bring the address down to them, and their read data and
+  the hash reach the issue queue in the cycle after the 218 ps read. The
+  issue queue settles beside and below them, and no bank's port strip
+  lies more than about 137 um above or below the spine's middle, against
+  324 um at eight banks.
+- Each bank's request and response registers stay in a strip along its
+  port pins, and each pair's reset register in the band at the height of
+  the pair's ``rst_n`` pins.
+- The first through-bus stage stands at 40% of the height (149.9 um),
+  225 um from the north pins as at eight banks, since hold at FF on the
+  bus inputs needs about the delay of that wire between the pins and the
+  stage. At 70%, 112 um from the pins, the hold repair filled the north
+  band with buffers beside those of the issue queue, and sign-off read a
+  static drop of 1.89% on VDD there (layout top4-a). The second stage
+  stands at 20% (75.0 um), so the middle and output segments have 75 um
+  each for a whole cycle and for the 441 ps that the 300 ps budget
+  leaves. The bus still takes exactly two cycles from edge to edge.
+- The queues and the output registers stay along the south edge.
+
+With the maps moved to the middle of the height as well, the hold
+buffers fell by half, but a clock buffer between the two map columns read
+a drop of 1.78% (layout top4-c), so the maps keep their eight-bank place.
+
+**Clock and power.** The clock still enters at the north edge beside the
+header pins, and its trunk runs half the distance. The spine's registers
+see about 435 ps at SS on layout top4-b, against 564 ps at eight banks,
+so a chip that swaps one product for the other must balance its clock
+again (Integration notes). The power grid is the
+top's. The M8 and M9 mesh covers the smaller die, the bank grids the four
+banks, and the bump feed points are written for the derivative's own
+outline.
+
+**Size.** Synthesis gives 18,301 cells at four banks, against 21,470 at
+eight. The routed layout top4-b holds 34,569 cells, taps included,
+against 45,196 in the eight-bank top, and its cells and taps fill 8.2%
+of the spine's rows.
