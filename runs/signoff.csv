@@ -46,3 +46,20 @@ mpls_lookup-eco,setup_slack_ns,0.039956
 mpls_lookup-eco,synth_cells,21420
 mpls_lookup-eco,timed_endpoints,57216
 mpls_lookup-eco,wire_length_um,1.2583e+06
+mpls_lookup_4banks,bench_cycles_per_packet,2.189
+mpls_lookup_4banks,bench_latency_cycles,14
+mpls_lookup_4banks,bench_latency_spread_cycles,0
+mpls_lookup_4banks,bench_workload_end_ns,4966.55
+mpls_lookup_4banks,bench_workload_start_ns,1723.94
+mpls_lookup_4banks,cell_area_um2,5739.21
+mpls_lookup_4banks,core_area_um2,73278.5
+mpls_lookup_4banks,die_area_um2,165134
+mpls_lookup_4banks,excepted_endpoints,0
+mpls_lookup_4banks,exceptions,1
+mpls_lookup_4banks,hold_slack_ns,0.012983
+mpls_lookup_4banks,period_ns,0.741
+mpls_lookup_4banks,power_mw,381.309
+mpls_lookup_4banks,setup_slack_ns,0.035783
+mpls_lookup_4banks,synth_cells,18301
+mpls_lookup_4banks,timed_endpoints,49294
+mpls_lookup_4banks,wire_length_um,641988
