@@ -7,7 +7,9 @@ to M7 and carries its own power mesh on M8 and M9, so the chip reaches it
 only at the pins on its north and south edges and at the M9 supply
 straps. What the ports do is specified in the interface specification
 (MPLS label lookup: interface). These notes cover what the chip needs to
-place, clock, reset, test, power and time the block.
+place, clock, reset, test, power and time the block. Release 1.2 adds a
+four-bank derivative in an outline of its own, 440.64 by 374.76 um, with
+the same pins (Four-bank derivative).
 
 Releases
 --------
@@ -38,6 +40,14 @@ e4a4b7b (run make-signoff-3), with the bank built by the same run; release
 1.0 is commit 21db89d, whose design files are those of e4a4b7b. Figures below name the layout and run they come from.
 Layout top-final-j is the top that make-signoff-2 signed off at commit
 996314d, before the bank's response and scan budgets were tightened.
+
+Release 1.2 adds the four-bank derivative as a second product (Four-bank
+derivative). Its function is that of 1.1, and the bank, the 1.0 top and
+the 1.1 ECO top are built as before: the floorplan scripts that the
+derivative shares with the top give the eight-bank databases bit for bit
+as before (record top4-floorplan). From release 1.2 on, ``make signoff``
+also builds the derivative around the same bank, signs it off with the
+release bars and runs its own checks.
 
 RTL freeze was declared at commit 8b2f544, and the RTL as it stands there
 is frozen. The outlines below follow from it (the plan derives them), and
@@ -485,6 +495,87 @@ that mode are negative in five placements (down to -64.5 ps at
 the north edge to the chain heads of the southern banks are long, and
 the top's own scan ports keep only a token 10 ps in that mode.
 
+Four-bank derivative
+--------------------
+
+Release 1.2 adds a second product, ``mpls_lookup`` built with four banks
+(``NUM_BANKS`` = 4, 8,192 entries) for a line card with half the label
+table. Its function is that of release 1.1, and its ports are those of
+the top with 36 scan chains instead of 56. It is laid out anew around
+four instances of the released bank, whose layout and views are those of
+the sections above, and is delivered as a hard macro of its own.
+
+================================ ===================================================
+Item                             Four-bank derivative, layout top4-b
+================================ ===================================================
+Outline                          440.64 x 374.76 um, two mirrored bank pairs
+                                 (``bank[0]`` and ``bank[1]`` north, MY and R0)
+Pins                             the eight-bank top's x, edge and layer for every
+                                 pin, ``scan_in`` and ``scan_out`` 0 to 35 only
+Layers                           as the top: signals on M2 to M7, supply mesh on M8
+                                 and M9
+Scan chains                      36: 0 to 15 the spine's, 16 + 5b to 20 + 5b bank b's
+Through-bus stages               at 40% and 20% of the height
+Rate, random stacks (bench)      2.189 cycles a packet, limit 2.25 (sign-off's bench)
+Latency and spread (bench)       14 cycles on every bank, spread 0
+Mean clock arrival at registers  443.2 ps at SS, 344.4 ps at TT, 288.1 ps at FF
+Static drop at the bump grid     1.422% on VDD, 1.326% on VSS (estimate)
+Flat timing across both levels   +31.5 ps setup at SS, +9.6 ps hold at FF
+================================ ===================================================
+
+The figures come from the derivative's sign-off run top4-record (``signoff run signoff/mpls_lookup_4banks.toml --record``, SIGNOFF
+PASS with 29 checks) and, for flat
+timing, from ``make derivative-flat-timing`` on the same layout.
+
+Because the derivative stands in the eight-bank top's column of the chip,
+the parser's drivers and the header editor's receivers meet the same pins
+at the same places. The clock, however, reaches the derivative's registers
+about 150 ps earlier at SS than the eight-bank top's (591.7 ps on layout
+top-final-k6), since its trunk is
+half as long. A chip that takes the derivative in place of the top must
+therefore balance its clock tree again against the arrivals above, which
+the derivative's timing views give as its insertion delay.
+
+The drop was analysed at the requested bump grid laid over the
+derivative's own outline: VDD bumps at x, y = 25 + 50i, 25 + 50j um and
+VSS bumps at 50 + 50i, 50 + 50j um, 63 and 56 bumps that lie wholly on the
+die, with 378 VDD and 330 VSS feed points on the M9 straps
+(``make derivative-bump-sources``). The top row of VDD bumps stands about
+50 um below the north edge, against 25 um at eight banks.
+
+``make derivative-handoff`` writes the derivative's views into
+``build/handoff_4banks``, with the files and manifest of the eight-bank
+hand-off above and the bank's views beside them.
+
+Every bank gives the same latency and rate in the derivative. From ``make
+derivative-bank-count`` (the four-state simulator, the bench's default
+seed):
+
+====== ========= ================= ================== ==================
+Bank   Latency   One-lookup        Lookups a cycle,   Workload lookups
+       (cycles)  packets (cycles   four a packet      a cycle
+                 a packet)
+====== ========= ================= ================== ==================
+0      14        2.000             1.000              0.429
+1      14        2.000             1.000              0.461
+2      14        2.000             1.000              0.457
+3      14        2.000             1.000              0.457
+====== ========= ================= ================== ==================
+
+That run took the 2,000 random stacks at 2.218 cycles a packet. The
+bank port budgets hold in all four placements:
+
+.. include:: bank_port_budgets_4banks.inc
+
+The derivative's equivalence check (``make derivative-equivalence``)
+lets an x of the RTL stand for any value. At four banks the gather stage
+reads the bank responses by a three-bit bank number, so the RTL reads
+past the end of its four responses where that number is 4 to 7, and
+gives x there. The read is taken only for a lookup, whose bank number
+comes from the hash and is always below four, so the x is never reached.
+With x held to every value the checker stopped undecided after its 600 s
+budget.
+
 Mutants left by the benches
 ---------------------------
 
@@ -531,11 +622,12 @@ What was not analysed
   pins. The kit has no antenna rules.
 - Glitch power. The workload's activity comes from a run without cell
   delays.
-- Builds with fewer than eight banks. The bench runs at four and six banks
+- Builds with five to seven banks. The bench runs at four and six banks
   on the RTL (``make bank-count``, part of ``make ci``), where every run
   passes and commands to a missing bank reply NO_BANK, but only eight
-  banks are built and timed. The design review's fix for five to seven banks (register the
-  hash before the multiply) is not in the RTL.
+  banks and the four-bank derivative are built and timed. The design
+  review's fix for five to seven banks (register the hash before the
+  multiply) is not in the RTL.
 
 Open items
 ----------
@@ -549,4 +641,13 @@ Open items
 - Hold margins are thin at the bank's scan inputs (+6.1 ps at FF in the
   bank's own sign-off, against the new 10 ps budget) and at the through-bus
   inputs of the top (+4.2 ps in flat timing, +9.2 ps in sign-off's check
-  of the top alone). Both are met.
+  of the top alone). Both are met. The four-bank derivative has +9.6 ps
+  of hold at FF in flat timing and +13.0 ps in sign-off's check of it
+  alone, with +8.8 ps of margin at the least response port of its banks
+  (``bank[1]``).
+- A chip that takes the four-bank derivative in place of the top must
+  balance its clock tree again, about 150 ps earlier at SS (Four-bank
+  derivative).
+- The derivative's equivalence holds with the RTL's x left free to take
+  any value, at the gather stage's read past its four responses, which no
+  lookup reaches.

@@ -526,3 +526,58 @@ that decided something has a record in this folder.
      - 0 (DRC deck, 47 windows)
      - 2,202.7
      - bank-bench-1.2
+   * - top4-a
+     - working tree on 023f57d, stages at 70% and 30%
+     - mpls_lookup_4banks
+     - routed; whole sign-off: SIGNOFF FAIL, 27 passed, failed ir (1.891% on VDD), levels (no bank run beside it) and record (no row yet)
+     - +29.0 (flow, SS); +47.1 (sign-off)
+     - 0
+     - +12.9 (flow, FF); +14.0 (sign-off)
+     - not recorded
+     - 0 (router); 0 (DRC deck, sign-off's windows)
+     - 5,719
+     - top4-floorplan
+   * - top4-b
+     - 28e25c7
+     - mpls_lookup_4banks
+     - routed, stages at 40% and 20%; ``signoff run --only ir``: 1.412% on VDD; flat timing +31.5 ps and +9.6 ps
+     - +30.9 (flow, SS)
+     - 0
+     - +13.9 (flow, FF)
+     - 2 gcell edges at global routing
+     - 0 (router)
+     - 5,739
+     - top4-floorplan
+   * - top4-c
+     - scratch copy of 28e25c7's files, maps at 50%
+     - mpls_lookup_4banks
+     - routed; ``signoff run --only ir``: 1.785% on VDD at a clock leaf buffer between the maps, fails
+     - +48.8 (flow, SS)
+     - 0
+     - +13.4 (flow, FF)
+     - not recorded
+     - 0 (router)
+     - 5,396
+     - top4-floorplan
+   * - top4-record
+     - 28e25c7 (layout top4-b)
+     - mpls_lookup_4banks
+     - ``signoff run signoff/mpls_lookup_4banks.toml --record``: SIGNOFF PASS, 29 checks, row written to ``runs/signoff.csv``; drop 1.422% VDD and 1.326% VSS, mutants 100% and 100%
+     - +35.8 (sign-off, SS)
+     - 0
+     - +13.0 (sign-off, FF)
+     - 2 gcell edges at global routing
+     - 0 (DRC deck, sign-off's windows)
+     - 5,739
+     - top4-floorplan
+   * - ci-1.2a
+     - 28e25c7
+     - all
+     - ``.ci/run`` on a clean clone with an empty HOME: 60 of 61 steps passed in 27 minutes; reset_xcheck_fault failed (its copy lacked tests/), fixed in 3f6c084
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
