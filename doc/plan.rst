@@ -355,11 +355,12 @@ um (banks 0 and 1) and 5.184 um (banks 2 and 3), west bank MY and east
 bank R0, ports facing the spine. The spine is 196.67 um wide, as before,
 and 372.6 um tall. The top's floorplan scripts serve both products. They
 count the bank instances in the netlist and derive the pairs and the
-height from them, and take the heights of the through-bus stages from
-the derivative's settings (Spine), so that the
-eight-bank databases come out bit for bit as before. Every signal pin keeps the x, edge and layer that it has at eight
-banks (``flow/top_4banks/pin_places.tcl``, written from the eight-bank
-top's final DEF). The pins of scan chains 36 to 55 are left out.
+height from them, and take the heights of the through-bus stages from the
+derivative's settings (Spine), so that the eight-bank databases come out
+bit for bit as before. Every signal pin keeps the x, edge and layer that
+it has at eight banks (``flow/top_4banks/pin_places.tcl``, written from
+the eight-bank top's final DEF). The pins of scan chains 36 to 55 are left
+out.
 
 **Spine.** The data flow runs from the header pins at the north edge to
 the result and statistics pins at the south edge, as at eight banks, and
