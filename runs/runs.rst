@@ -581,3 +581,14 @@ that decided something has a record in this folder.
      - n/a
      - n/a
      - n/a
+   * - ci-1.2b
+     - 3f6c084
+     - all
+     - ``.ci/run`` on a clean clone with an empty HOME: 61 of 61 steps passed in 28 minutes, with make-signoff-5 running beside it for its last 10 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
