@@ -592,3 +592,14 @@ that decided something has a record in this folder.
      - n/a
      - n/a
      - n/a
+   * - make-signoff-5
+     - 062f4c8
+     - all
+     - make signoff with the release bars, clean checkout: 1.0 rebuilt, 1.1 ECO applied, derivative built; SIGNOFF PASS at the bank, the ECO top and the derivative with the record check, 30 of 30 steps passed; release 1.2
+     - +35.8 (derivative, SS)
+     - 0
+     - +13.0 (derivative, FF)
+     - 2 gcell edges at global routing (derivative)
+     - 0 (DRC deck, sign-off's windows)
+     - 5,739 (derivative)
+     - make-signoff-5
