@@ -244,10 +244,7 @@ include scripts/flat.mk
 # Equivalence of the last netlist with the RTL
 include tools/equivalence.mk
 
-# Release 1.1, made as an ECO on the 1.0 top
-include scripts/eco.mk
-
-# Release 1.2, the four-bank derivative of the 1.1 top
+# The four-bank derivative of the top
 include scripts/derivative.mk
 
 # Layout pictures for the records
@@ -263,21 +260,18 @@ check-unrouted-fault:
 
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 61
+CI_STEPS := 54
 STEP = scripts/ci_step.sh
 
-# The patched copy of release 1.1's sources is written first, since two lanes read it.
+# The derivative's patched copy of the sources is written first, since two lanes read it.
 ci:
 	rm -rf build/ci
-	$(STEP) eco_sources $(MAKE) --no-print-directory eco-sources
 	$(STEP) derivative_sources $(MAKE) --no-print-directory derivative-sources
 	$(MAKE) --no-print-directory -j4 ci-lookup-function ci-bank-function ci-derivative-function ci-flow
 	scripts/ci_report.sh build/ci/outcomes $(CI_STEPS)
 
 ci-lookup-function:
 	$(STEP) lookup_function signoff run signoff/mpls_lookup.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/lookup_function
-	$(STEP) eco_function signoff run signoff/mpls_lookup_eco.toml -j 4 --only lock,design,bench --out build/ci/eco_function
-	$(STEP) eco_bank_count $(MAKE) --no-print-directory eco-bank-count ECO_BANK_COUNTS=4
 	$(STEP) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
 	$(STEP) reset_xcheck_fault $(MAKE) --no-print-directory reset-xcheck-fault
 	$(STEP) bank_count $(MAKE) --no-print-directory bank-count
@@ -311,7 +305,7 @@ ci-flow:
 	$(STEP) derivative_pins_fault $(MAKE) --no-print-directory check-derivative-pins-fault
 	$(STEP) bank_early signoff run signoff/mpls_bank.toml -j 4 --early build/mpls_bank/placed.def --out build/ci/bank_early
 
-# The eight-bank top and its ECO, and the four-bank derivative, side by side once the bank is built
+# The eight-bank top and the four-bank derivative, side by side once the bank is built
 ci-lookup-flow:
 	$(STEP) lookup_place $(MAKE) --no-print-directory TOP=mpls_lookup place top-timing
 	$(STEP) lookup_slack scripts/check_slack.sh build/mpls_lookup/reports/top_timing.txt -37
@@ -322,11 +316,6 @@ ci-lookup-flow:
 	$(STEP) lookup_route $(MAKE) --no-print-directory TOP=mpls_lookup top-final
 	$(STEP) lookup_routed scripts/check_routed.sh build/mpls_lookup build/mpls_lookup/reports/top_final_timing.txt
 	$(STEP) lookup_unrouted $(MAKE) --no-print-directory TOP=mpls_lookup check-unrouted
-	$(STEP) eco_layout $(MAKE) --no-print-directory eco
-	$(STEP) eco_routed scripts/check_routed.sh build/mpls_lookup_eco build/mpls_lookup_eco/reports/top_final_timing.txt \
-	  build/mpls_lookup_eco/flow/logs/asap7/mpls_lookup/eco/eco_apply.log
-	$(STEP) eco_frozen_fault $(MAKE) --no-print-directory check-eco-frozen-fault
-	$(STEP) eco_equivalence $(MAKE) --no-print-directory eco-equivalence
 	$(STEP) lookup_bumps $(MAKE) --no-print-directory check-bump-sources
 	$(STEP) bump_sources_fault $(MAKE) --no-print-directory check-bump-sources-fault
 	$(STEP) lookup_layout signoff run signoff/mpls_lookup.toml -j 4 --only placement,macros,grid,slack,electrical --out build/ci/lookup_layout
@@ -354,13 +343,12 @@ ci-derivative-flow:
 	  --out build/ci/derivative_layout
 	$(STEP) derivative_equivalence $(MAKE) --no-print-directory derivative-equivalence
 
-# Sign-off of releases 1.1 and 1.2 from a clean checkout
-# Both levels of 1.0 are rebuilt, the ECO is made on the 1.0 top, and sign-off judges what 1.1
-# releases: the bank and the top after the ECO, with the release bars, whose record check compares
-# the figures with runs/signoff.csv. With RECORD=1 each run writes its figures there instead
-# (sign-off's --record). The project's own checks follow. Then the four-bank derivative of
-# release 1.2 is built around the same bank and signed off, with its own checks.
-SIGNOFF_STEPS := 30
+# Sign-off from a clean checkout
+# The bank and the eight-bank top are built from the sources, and sign-off judges both with the
+# release bars, whose record check compares the figures with runs/signoff.csv. With RECORD=1 each
+# run writes its figures there instead (sign-off's --record). The project's own checks follow.
+# Then the four-bank derivative is built around the same bank and signed off, with its own checks.
+SIGNOFF_STEPS := 28
 SIGNOFF_STEP = STEP_DIR=build/signoff_steps scripts/ci_step.sh
 SIGNOFF_MODE = $(if $(filter 1,$(RECORD)),--record,--release)
 
@@ -369,22 +357,20 @@ signoff:
 	$(SIGNOFF_STEP) bank_final $(MAKE) --no-print-directory TOP=mpls_bank final
 	$(SIGNOFF_STEP) bank_signoff signoff run signoff/mpls_bank.toml -j 6 $(SIGNOFF_MODE) --out build/signoff/mpls_bank
 	$(SIGNOFF_STEP) lookup_final $(MAKE) --no-print-directory TOP=mpls_lookup top-final
-	$(SIGNOFF_STEP) eco $(MAKE) --no-print-directory eco
-	$(SIGNOFF_STEP) eco_bumps $(MAKE) --no-print-directory check-eco-bump-sources
-	$(SIGNOFF_STEP) eco_signoff signoff run signoff/mpls_lookup_eco.toml -j 6 $(SIGNOFF_MODE) \
-	  --out build/signoff/mpls_lookup_eco
-	$(SIGNOFF_STEP) reset_xcheck $(MAKE) --no-print-directory eco-reset-xcheck
-	$(SIGNOFF_STEP) eco_bank_count $(MAKE) --no-print-directory eco-bank-count
+	$(SIGNOFF_STEP) lookup_bumps $(MAKE) --no-print-directory check-bump-sources
+	$(SIGNOFF_STEP) lookup_signoff signoff run signoff/mpls_lookup.toml -j 6 $(SIGNOFF_MODE) \
+	  --out build/signoff/mpls_lookup
+	$(SIGNOFF_STEP) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
+	$(SIGNOFF_STEP) bank_count $(MAKE) --no-print-directory bank-count
 	$(SIGNOFF_STEP) bank_scan_shift $(MAKE) --no-print-directory TOP=mpls_bank scan-shift
-	$(SIGNOFF_STEP) eco_scan_shift $(MAKE) --no-print-directory eco-scan-shift
+	$(SIGNOFF_STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift SCAN_SHIFT_STAGE=final
 	$(SIGNOFF_STEP) bank_floorplan $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan
 	$(SIGNOFF_STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
 	$(SIGNOFF_STEP) bank_equivalence $(MAKE) --no-print-directory TOP=mpls_bank equivalence
-	$(SIGNOFF_STEP) eco_equivalence $(MAKE) --no-print-directory eco-equivalence
-	$(SIGNOFF_STEP) flat_timing $(MAKE) --no-print-directory eco-flat-timing
-	$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory eco-handoff SIGNOFF_REPORTS=build/signoff
-	$(SIGNOFF_STEP) pictures $(MAKE) --no-print-directory pictures TOP_DEF=build/mpls_lookup_eco/final.def
-	$(SIGNOFF_STEP) eco_picture $(MAKE) --no-print-directory picture-eco
+	$(SIGNOFF_STEP) lookup_equivalence $(MAKE) --no-print-directory TOP=mpls_lookup equivalence
+	$(SIGNOFF_STEP) flat_timing $(MAKE) --no-print-directory flat-timing
+	$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff SIGNOFF_REPORTS=build/signoff
+	$(SIGNOFF_STEP) pictures $(MAKE) --no-print-directory pictures
 	$(SIGNOFF_STEP) derivative_final $(MAKE) --no-print-directory derivative-final
 	$(SIGNOFF_STEP) derivative_bumps $(MAKE) --no-print-directory check-derivative-bump-sources
 	$(SIGNOFF_STEP) derivative_pins $(MAKE) --no-print-directory check-derivative-pins

@@ -20,9 +20,12 @@ bank-count:
 bank-count-fault:
 	SIMULATE="$(SIMULATE)" scripts/bank_count_fault.sh $(CHECK_BUILD)/bank_count/fault
 
-# Shift through every chain of the placed level, the top with its banks' own netlist
-# The databases are taken as they stand: run the level's place first.
-SCAN_SHIFT_DATABASES = $(BUILD)/placed.odb $(if $(filter mpls_lookup,$(TOP)),$(CHECK_BUILD)/mpls_bank/placed.odb)
+# Shift through every chain of the level, the top with its banks' own netlist
+# The databases are taken as they stand: run the level's place first, or its final stage for
+# SCAN_SHIFT_STAGE=final.
+SCAN_SHIFT_STAGE ?= placed
+SCAN_SHIFT_DATABASES = $(BUILD)/$(SCAN_SHIFT_STAGE).odb \
+  $(if $(filter mpls_lookup,$(TOP)),$(CHECK_BUILD)/mpls_bank/placed.odb)
 SCAN_SHIFT_ENV = PNR_RUN="$(PNR_RUN)" SIMULATE="$(SIMULATE)" PLATFORM_DIR=$(PLATFORM_DIR)
 
 scan-shift:

@@ -1,7 +1,6 @@
-# Release 1.2: the four-bank derivative of the 1.1 top
-# The sources are copied once more, with the patches of release 1.1 in eco/ and then
-# derivative/four_banks.patch, which sets the bank count of the top, of its bench and of the
-# four-state reset bench to four.
+# The four-bank derivative of the top
+# The sources are copied once more, with derivative/four_banks.patch, which sets the bank count
+# of the top, of its bench and of the four-state reset bench to four.
 # The derivative's layout is built in build/mpls_lookup_4banks from flow/top_4banks, around the
 # released bank's views (make TOP=mpls_lookup VARIANT=4banks STAGE).
 
@@ -16,7 +15,7 @@ DERIVATIVE_COPY := $(ROOT)/build/derivative
 DERIVATIVE_SOURCE := $(DERIVATIVE_COPY)/src
 DERIVATIVE_DESIGN := $(DERIVATIVE_COPY)/mpls_lookup.json
 DERIVATIVE_BUILD := $(ROOT)/build/mpls_lookup_4banks
-DERIVATIVE_PATCHES := $(ECO_PATCHES) derivative/four_banks.patch
+DERIVATIVE_PATCHES := derivative/four_banks.patch
 DERIVATIVE_RTL_FILES = $(addprefix $(DERIVATIVE_SOURCE)/,$(shell python3 -c 'import json; \
   print(" ".join(json.load(open("designs/mpls_lookup.json"))["files"]))'))
 DERIVATIVE_MAKE = $(MAKE) --no-print-directory TOP=mpls_lookup VARIANT=4banks EQUIVALENCE_GOLDEN_X=dont_care

@@ -4,7 +4,7 @@
 
 # Both levels' final databases are taken as they stand: neither is rebuilt
 # here, so that a run never races a level's own flow. LOOKUP_BUILD names the
-# top's folder under build/ (mpls_lookup_eco for release 1.1), and
+# top's folder under build/ (mpls_lookup_4banks for the derivative), and
 # SIGNOFF_REPORTS the folder of each level's sign-off report.
 LOOKUP_BUILD ?= mpls_lookup
 SIGNOFF_REPORTS ?= build/signoff

@@ -2,7 +2,7 @@
 # The pictures are always redrawn, so that TOP_DEF=... (and TOP_PICTURE=... for other names)
 # can point them at another top layout.
 
-.PHONY: pictures pictures-bank pictures-top picture-eco
+.PHONY: pictures pictures-bank pictures-top
 
 BANK_DEF ?= build/mpls_bank/final.def
 TOP_DEF ?= build/mpls_lookup/final.def
@@ -37,28 +37,3 @@ pictures-top:
 	PICTURE_CLOSE_BLOCKS="$(PICTURE_PAIR)" PICTURE_CLOSE_MARGIN=$(PICTURE_MARGIN) \
 	$(PICTURE_RUN) scripts/layout_pictures.tcl > $(PICTURE_BUILD)/mpls_lookup.log 2>&1 \
 	  || { tail -20 $(PICTURE_BUILD)/mpls_lookup.log; exit 1; }
-
-# Close view of the ECO's changed region on the 1.1 top, and the same window on the 1.0 top
-# The window is found around the cells that match ECO_CELLS in TOP_DEF, which here defaults
-# to the ECO's layout. ECO_BEFORE_DEF= leaves out the second picture.
-ECO_CELLS ?= eco11_*
-ECO_MARGIN ?= 15
-ECO_BEFORE_DEF ?= build/mpls_lookup/final.def
-ECO_PICTURE_RUN = \
-  PICTURE_LEFS="$(PICTURE_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BANK_LEF)" \
-  PICTURE_WORK=$(PICTURE_BUILD)/eco_region $(PICTURE_RUN) scripts/layout_pictures.tcl
-
-ECO_PICTURE_DEF = $(if $(filter file,$(origin TOP_DEF)),build/mpls_lookup_eco/final.def,$(TOP_DEF))
-
-picture-eco:
-	@mkdir -p $(PICTURE_BUILD)/eco_region
-	PICTURE_DEF=$(ECO_PICTURE_DEF) PICTURE_REGION_CELLS='$(ECO_CELLS)' PICTURE_REGION_MARGIN=$(ECO_MARGIN) \
-	PICTURE_REGION_SAVE=$(PICTURE_BUILD)/eco_region/region.tcl \
-	PICTURE_REGION_IMAGE=$(TOP_PICTURE)_eco_region.png \
-	$(ECO_PICTURE_RUN) > $(PICTURE_BUILD)/eco_region.log 2>&1 \
-	  || { tail -20 $(PICTURE_BUILD)/eco_region.log; exit 1; }
-	$(if $(ECO_BEFORE_DEF),PICTURE_DEF=$(ECO_BEFORE_DEF) \
-	PICTURE_REGION_FROM=$(PICTURE_BUILD)/eco_region/region.tcl \
-	PICTURE_REGION_IMAGE=$(TOP_PICTURE)_eco_region_before.png \
-	$(ECO_PICTURE_RUN) > $(PICTURE_BUILD)/eco_region_before.log 2>&1 \
-	  || { tail -20 $(PICTURE_BUILD)/eco_region_before.log; exit 1; })

@@ -42,6 +42,13 @@ package mpls_bench_pkg;
     bit hit;
   } field_check_t;
 
+  typedef struct {
+    int id;
+    bit [127:0] result;
+    bit [95:0] statistics;
+    string what;
+  } record_check_t;
+
   class mpls_bench;
 
     mpls_model model;
@@ -64,8 +71,11 @@ package mpls_bench_pkg;
     int avoid_prefix;
     table_key_t pool [$];
 
+    bit [95:0] statistics [int];
+
     // Deferred field checks of directed cases
     field_check_t field_checks [$];
+    record_check_t record_checks [$];
 
     function new(mpls_model shared_model);
       model = shared_model;
@@ -383,6 +393,69 @@ package mpls_bench_pkg;
         end
       end
       field_checks.delete();
+    endfunction
+
+    // Directed cases given in full: the result and the statistics record
+    function bit [127:0] packet_result(bit [175:0] header, bit [3:0] action, int pop_count, bit hit, bit [2:0] flags,
+                                       bit [119:0] payload);
+      bit [127:0] result;
+      bit [7:0] ttl;
+      ttl = header[7:0];
+      result = '0;
+      result[15:0] = header[167:152];
+      result[RESULT_TC +: 3] = header[11:9];
+      result[RESULT_TTL +: 8] = (ttl == 8'd0) ? 8'd0 : ttl - 8'd1;
+      result[RESULT_FLAGS +: 3] = flags;
+      result[RESULT_HIT] = hit;
+      result[RESULT_POP_COUNT +: 3] = 3'(pop_count);
+      result[RESULT_ACTION +: 4] = action;
+      if (hit) begin
+        result[RESULT_NEXT_HOP +: 16] = payload[15:0];
+        result[RESULT_PUSH1 +: 20] = payload[35:16];
+        result[RESULT_PUSH0 +: 20] = payload[55:36];
+        result[RESULT_SWAP +: 20] = payload[75:56];
+      end
+      return result;
+    endfunction
+
+    function bit [15:0] statistics_entry(bit [15:0] table_id, bit [19:0] label, bit hit, int way);
+      bit [35:0] key;
+      key = {table_id, label};
+      return {1'b1, hit, 3'(key_bank(key)), 8'(key_bucket(key)), hit ? 3'(way) : 3'd0};
+    endfunction
+
+    function int send_expected(bit [175:0] header, bit [3:0] action, int pop_count, bit hit, bit [2:0] flags,
+                               bit [119:0] payload, bit [3:0][15:0] entries, string what);
+      record_check_t check;
+      check.id = push_header(header);
+      check.result = packet_result(header, action, pop_count, hit, flags, payload);
+      check.statistics = {header[167:152], header[151:136], entries};
+      check.what = what;
+      record_checks.push_back(check);
+      return check.id;
+    endfunction
+
+    function void check_records();
+      int id;
+      foreach (record_checks[i]) begin
+        id = record_checks[i].id;
+        if (!replies.exists(id) || !statistics.exists(id)) begin
+          fail($sformatf("%s: no result or statistics record for header %0d", record_checks[i].what, id));
+          continue;
+        end
+        if (replies[id] != record_checks[i].result) begin
+          fail($sformatf("%s, header %0d:\n  the case gives %s\n  got            %s", record_checks[i].what, id,
+                         describe_result(record_checks[i].result), describe_result(replies[id])));
+        end
+        if (statistics[id] != record_checks[i].statistics) begin
+          fail($sformatf("%s, header %0d:\n  the case gives %s\n  got            %s", record_checks[i].what, id,
+                         describe_statistics(record_checks[i].statistics), describe_statistics(statistics[id])));
+        end
+      end
+      if (record_checks.size() > 0) begin
+        $display("%0d directed cases checked in full", record_checks.size());
+      end
+      record_checks.delete();
     endfunction
 
     function bit [175:0] stack_header(bit [3:0][19:0] labels, int bottom, bit [7:0] interface_index);

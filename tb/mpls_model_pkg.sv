@@ -457,7 +457,7 @@ package mpls_model_pkg;
         if (outcome[pop_count].corrected_uncertain) begin
           result_mask[RESULT_FLAGS + FLAG_CORRECTED] = 1'b0;
         end
-        if (!outcome[pop_count].hit) begin
+        if (!outcome[pop_count].hit || outcome[pop_count].flags[FLAG_UNCORRECTABLE]) begin
           action = ACTION_DROP;
         end else begin
           action = outcome[pop_count].payload[79:76];
