@@ -33,14 +33,9 @@ mkdir -p "$out/in"
 # Latest database of the level
 # Later stages count only while each is at least as new as the one before, so a database left
 # from an earlier placement is never taken.
-# EQUIVALENCE_DATABASE names another database, such as an ECO's.
 database=$build/placed.odb
-if [ -n "${EQUIVALENCE_DATABASE:-}" ]; then
-  database=$EQUIVALENCE_DATABASE
-fi
 [ -f "$database" ] || fail "missing database $database"
 for stage in cts routed final; do
-  [ -z "${EQUIVALENCE_DATABASE:-}" ] || break
   if [ -f "$build/$stage.odb" ] && ! [ "$build/$stage.odb" -ot "$database" ]; then
     database=$build/$stage.odb
   else
