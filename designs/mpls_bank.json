@@ -37,7 +37,8 @@
       "+test=responses",
       "+test=errors",
       "+test=reset",
-      "+test=scrub"
+      "+test=scrub",
+      "+test=writeback"
     ]
   },
   "spec": "doc/interface.rst",
