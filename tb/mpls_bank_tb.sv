@@ -126,6 +126,9 @@ module mpls_bank_tb;
   bit in_reset_seen = 1'b1;
   int unsigned release_edge = 0;
   bit released = 1'b0;
+  // Idle cycles since the clear, from the cycle after the last edge that ignores requests. While
+  // no stored word has an error, no write-back is due and each of them is one scrub read.
+  int unsigned scrub_slots = 0;
 
   // Request policy, changed by the runs
   int request_percent = 70;
@@ -402,6 +405,7 @@ module mpls_bank_tb;
       released = 1'b0;
       table_reset();
       errors_planted = 1'b0;
+      scrub_slots = 0;
     end else begin
       in_reset_seen = 1'b0;
       if (in_reset) begin
@@ -435,6 +439,9 @@ module mpls_bank_tb;
             end
           end
         end
+      end
+      if (edge_count >= release_edge + CLEAR_CYCLES - 1 && !(req_valid && accepting())) begin
+        scrub_slots++;
       end
     end
 
@@ -705,6 +712,92 @@ module mpls_bank_tb;
     uncorrectable_range = 1'b0;
   endtask
 
+  // Write-back window run. A corrected word is planted where the next idle cycle scrubs, and
+  // a write to its bucket and way comes in each of the two cycles before the write-back slot,
+  // which then stays idle. The write must win, so a write-back that is not cancelled shows as
+  // the old word on a later read.
+  localparam int WINDOW_TRIALS = 64;
+  localparam int WINDOW_SETTLE = 4;
+
+  int unsigned window_trials = 0;
+
+  function automatic bit [119:0] valid_payload();
+    bit [119:0] payload;
+    payload = {$urandom(), $urandom(), $urandom(), $urandom()};
+    payload[119] = 1'b1;
+    return payload;
+  endfunction
+
+  task automatic run_writeback_window();
+    bit [7:0] bucket [2];
+    bit [2:0] way [2];
+    bit [119:0] old_payload [2];
+    bit [119:0] new_payload [2];
+    bit [119:0] wdata;
+    bit [7:0] check;
+    int position;
+
+    for (int b = 0; b < 256; b++) begin
+      for (int w = 0; w < 8; w++) begin
+        if (decode_word(words[b][w]).corrected || decode_word(words[b][w]).uncorrectable) begin
+          fail($sformatf("bucket %0d way %0d holds an error before the window run", b, w));
+        end
+      end
+    end
+    drive(OP_COUNTERS, '0, '0, 36'd1, '0);
+
+    for (int trial = 0; trial < WINDOW_TRIALS; trial++) begin
+      // The specification leaves open whether a request sampled at an edge takes the cycle
+      // before or after it, which moves the first scrub read after the clear by one. The two
+      // buckets cover both, and the one not scrubbed is overwritten before it is read.
+      bucket[trial % 2] = 8'(scrub_slots);
+      bucket[1 - trial % 2] = 8'(scrub_slots - 1);
+
+      // Corrected words, planted back to back so that no scrub read comes first
+      for (int i = 0; i < 2; i++) begin
+        way[i] = 3'($urandom());
+        old_payload[i] = valid_payload();
+        new_payload[i] = valid_payload();
+        check = check_bits(old_payload[i]);
+        wdata = old_payload[i];
+        position = $urandom_range(127);
+        if (position < 120) begin
+          wdata[position] ^= 1'b1;
+        end else begin
+          check ^= 8'(1) << (position - 120);
+        end
+        drive(OP_WRITE, bucket[i], way[i], {27'd0, 1'b1, check}, wdata);
+      end
+
+      // Scrub read, the two writes, then the write-back slot left idle
+      hold_idle(1);
+      for (int i = 0; i < 2; i++) begin
+        drive(OP_WRITE, bucket[i], way[i], '0, new_payload[i]);
+      end
+      hold_idle(WINDOW_SETTLE);
+
+      for (int i = 0; i < 2; i++) begin
+        drive(OP_READ, bucket[i], way[i], '0, '0);
+        drive(OP_LOOKUP, bucket[i], 3'($urandom()), new_payload[i][118:83], '0);
+        drive(OP_LOOKUP, bucket[i], 3'($urandom()), old_payload[i][118:83], '0);
+      end
+      hold_idle($urandom_range(3));
+      window_trials++;
+    end
+
+    // Exactly one scrub read in each trial found the planted word, so the count shows that
+    // every trial met the window
+    hold_idle(RESPONSE_SEEN + 2);
+    counters_known = 1'b1;
+    counters_value = '0;
+    counters_value[15:0] = 16'(WINDOW_TRIALS);
+    counters_mask = '1;
+    uncorrectable_range = 1'b0;
+    drive(OP_COUNTERS, '0, '0, '0, '0);
+    hold_idle(RESPONSE_SEEN + 2);
+    counters_known = 1'b0;
+  endtask
+
   task automatic read_all_zero();
     // A read of every way of a few buckets after the clear
     for (int i = 0; i < 64; i++) begin
@@ -756,6 +849,9 @@ module mpls_bank_tb;
       "scrub": begin
         run_scrub();
       end
+      "writeback": begin
+        run_writeback_window();
+      end
       "reset": begin
         // Reset in the middle of traffic with error flags in flight, then the clear again
         error_percent = 30;
@@ -786,6 +882,9 @@ module mpls_bank_tb;
     if ((test_name == "errors" || test_name == "reset") && (flags_seen[FLAG_CORRECTED] == 0
         || flags_seen[FLAG_UNCORRECTABLE] == 0 || flags_seen[FLAG_DUPLICATE] == 0)) begin
       fail("a run with planted errors saw some error flag never set");
+    end
+    if (test_name == "writeback") begin
+      $display("write-back window trials %0d", window_trials);
     end
     if (hits_seen == 0) begin
       fail("no lookup hit");
