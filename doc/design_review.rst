@@ -381,6 +381,30 @@ eight-bank runs.
        eco-bank-count ECO_BANK_COUNTS=4``) and the derivative's own bench
        in sign-off; the interface specification (Ports, Commands, Bank
        interface) and the integration notes name both builds
+   * - 29
+     - Found after release 1.2. The gather stage read the bank responses
+       by the descriptor's three-bit bank number, so at four banks
+       ``response[arriving.bank]`` could read past the end of the four
+       responses, and past the fifth to seventh at five to seven banks.
+       No lookup or command reaches it, because a captured bank number is
+       always below the bank count, but the RTL left the value there
+       undefined. The reference written from the RTL for equivalence held
+       an x there, and the derivative's equivalence with x held to every
+       value stayed undecided after 600 s, so it was proved only with x
+       taken as don't-care.
+     - minor
+     - The bank number is read only as wide as the bank count needs (two
+       bits at four banks, three from five to eight), over the responses
+       padded to a power of two, whose slots above the last bank hold
+       zero. At eight banks the stage is unchanged, and a formal
+       comparison of the old and new stage at eight banks proved them
+       equal.
+     - The reference written from the RTL at 4, 5, 6, 7 and 8 banks has no
+       undefined read (it named the gather stage at 4 and 6 banks before
+       the fix); the derivative's equivalence with x held to every value
+       (``make derivative-equivalence``); the bench at four and six banks
+       (``make bank-count``), and sign-off's bench at eight banks and in
+       the derivative
 
 The rest of the derivative held in this reading. The spine's rows cover
 196.668 x 372.6 = 73,278 um2, and even the eight-bank top's 7,266 um2 of

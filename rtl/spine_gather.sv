@@ -2,7 +2,10 @@
 // The descriptor of each issue cycle is delayed by the round trip to the
 // response registers, so it meets that cycle's responses. It names the one
 // bank whose response the packet needs (the terminating entry's lookup or
-// the command's request), and its last flag marks the packet complete.
+// the command's request), and its last flag marks the packet complete. The
+// bank number is read only as wide as the bank count needs, over the
+// responses padded to a power of two, so that no bank count reads past the
+// last response.
 module spine_gather
   import spine_pkg::*;
 #(
@@ -24,9 +27,14 @@ module spine_gather
   // response register
   localparam int ROUND_TRIP = BANK_LATENCY + 3;
 
+  localparam int SELECT_W = $clog2(NUM_BANKS);
+  localparam int SLOTS = 1 << SELECT_W;
+
   descriptor_t [ROUND_TRIP-1:0] descriptor_pipe;
   descriptor_t                  arriving;
   logic                         gather_clock;
+  logic [SELECT_W-1:0]          select;
+  response_t [SLOTS-1:0]        slot;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -36,6 +44,19 @@ module spine_gather
 
   assign arriving = descriptor_pipe[ROUND_TRIP-1];
 
+  // Responses by bank number
+  // With five to seven banks the slots above the last bank hold zero. A
+  // captured number is always below the bank count.
+  assign select = arriving.bank[SELECT_W-1:0];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : response_slot
+    if (s < NUM_BANKS) begin : bank_response
+      assign slot[s] = response[s];
+    end else begin : no_bank
+      assign slot[s] = '0;
+    end
+  end
+
   clock_gate u_gather_gate (
     .clk         (clk),
     .enable      (arriving.capture),
@@ -44,7 +65,7 @@ module spine_gather
   );
 
   always_ff @(posedge gather_clock)
-    gathered <= response[arriving.bank];
+    gathered <= slot[select];
 
   always_ff @(posedge clk)
     if (!rst_n)
