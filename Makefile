@@ -24,11 +24,14 @@ define record_sum
 endef
 
 # Synthesis
-# The derivative is built from its patched copy of the sources.
-ifeq ($(VARIANT),4banks)
-RTL_FILES ?= $(addprefix $(ROOT)/build/derivative/src/,$(shell python3 -c 'import json; \
-  print(" ".join(json.load(open("designs/mpls_lookup.json"))["files"]))'))
+# The macros that the build's design description defines reach every reader of the RTL, so
+# the derivative's description sets its bank count (MPLS_NUM_BANKS=4).
+DESIGN_FILE := designs/$(TOP)$(if $(VARIANT),_$(VARIANT)).json
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error there is no design description $(DESIGN_FILE))
 endif
+RTL_DEFINES := $(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_FILE))
 RTL_FILES ?= rtl/mpls_pkg.sv $(filter-out rtl/mpls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/$(TOP)_func.sdc
 # The bank keeps each way's module, so that its cells carry the way's name and the floorplan
@@ -48,13 +51,14 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 synth: $(NETLIST)
 
 $(BUILD)/synth.sum: FORCE
-	$(call record_sum,$(SYNTH_INPUTS),$(TOP) $(RTL_FILES) $(SYNTH_MACROS) $(SYNTH_BLACKBOXES) $(SYNTH_KEEP_MODULES))
+	$(call record_sum,$(SYNTH_INPUTS),$(TOP) $(RTL_FILES) $(SYNTH_MACROS) $(SYNTH_BLACKBOXES) $(SYNTH_KEEP_MODULES) \
+	  $(RTL_DEFINES))
 
 $(NETLIST): $(BUILD)/synth.sum
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	SYNTH_TOP=$(TOP) SYNTH_OUTPUT=$(@D) SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_MACRO_LIBS="$(foreach macro,$(SYNTH_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
 	SYNTH_MACRO_LEFS="$(foreach macro,$(SYNTH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
@@ -260,13 +264,11 @@ check-unrouted-fault:
 
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 54
+CI_STEPS := 53
 STEP = scripts/ci_step.sh
 
-# The derivative's patched copy of the sources is written first, since two lanes read it.
 ci:
 	rm -rf build/ci
-	$(STEP) derivative_sources $(MAKE) --no-print-directory derivative-sources
 	$(MAKE) --no-print-directory -j4 ci-lookup-function ci-bank-function ci-derivative-function ci-flow
 	scripts/ci_report.sh build/ci/outcomes $(CI_STEPS)
 

@@ -8,7 +8,7 @@
 module mpls_lookup
   import mpls_pkg::*;
 #(
-  parameter int NUM_BANKS = 8,
+  parameter int NUM_BANKS = BUILT_BANKS,
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + NUM_BANKS * BANK_SCAN_CHAINS
 ) (
   input  logic                   clk,

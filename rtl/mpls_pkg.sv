@@ -7,6 +7,14 @@ package mpls_pkg;
   localparam int STAT_W = 96;
   localparam int PKT_W = 576;
 
+  // Bank count as built
+  // The design description of a build with another count defines MPLS_NUM_BANKS.
+`ifdef MPLS_NUM_BANKS
+  localparam int BUILT_BANKS = `MPLS_NUM_BANKS;
+`else
+  localparam int BUILT_BANKS = 8;
+`endif
+
   // Scan chains per level
   localparam int BANK_SCAN_CHAINS = 5;
   localparam int TOP_SCAN_CHAINS = 16;

@@ -1,57 +1,40 @@
 # The four-bank derivative of the top
-# The sources are copied once more, with derivative/four_banks.patch, which sets the bank count
-# of the top, of its bench and of the four-state reset bench to four.
-# The derivative's layout is built in build/mpls_lookup_4banks from flow/top_4banks, around the
-# released bank's views (make TOP=mpls_lookup VARIANT=4banks STAGE).
+# The derivative is built from the same sources. Its design description,
+# designs/mpls_lookup_4banks.json, defines MPLS_NUM_BANKS=4 for the RTL and the bench, and
+# synthesis, equivalence, the reset check and sign-off read the macro from there. The layout is
+# built in build/mpls_lookup_4banks from flow/top_4banks, around the released bank's views
+# (make TOP=mpls_lookup VARIANT=4banks STAGE).
 
-.PHONY: derivative-sources derivative-final derivative-reset-xcheck derivative-bank-count \
-  derivative-scan-shift derivative-scan-shift-fault derivative-equivalence derivative-equivalence-fault \
-  derivative-floorplan derivative-floorplan-fault derivative-flat-timing derivative-handoff \
-  derivative-bump-sources check-derivative-bump-sources check-derivative-bump-sources-fault \
-  derivative-pins check-derivative-pins check-derivative-pins-fault derivative-pictures \
-  derivative-budget-table
+.PHONY: derivative-final derivative-reset-xcheck derivative-reset-xcheck-fault derivative-bank-count \
+  derivative-bank-count-fault derivative-scan-shift derivative-scan-shift-fault derivative-equivalence \
+  derivative-equivalence-fault derivative-floorplan derivative-floorplan-fault derivative-flat-timing \
+  derivative-handoff derivative-bump-sources check-derivative-bump-sources \
+  check-derivative-bump-sources-fault derivative-pins check-derivative-pins check-derivative-pins-fault \
+  derivative-pictures derivative-budget-table
 
-DERIVATIVE_COPY := $(ROOT)/build/derivative
-DERIVATIVE_SOURCE := $(DERIVATIVE_COPY)/src
-DERIVATIVE_DESIGN := $(DERIVATIVE_COPY)/mpls_lookup.json
+DERIVATIVE_DESCRIPTION := designs/mpls_lookup_4banks.json
 DERIVATIVE_BUILD := $(ROOT)/build/mpls_lookup_4banks
-DERIVATIVE_PATCHES := derivative/four_banks.patch
-DERIVATIVE_RTL_FILES = $(addprefix $(DERIVATIVE_SOURCE)/,$(shell python3 -c 'import json; \
-  print(" ".join(json.load(open("designs/mpls_lookup.json"))["files"]))'))
-DERIVATIVE_MAKE = $(MAKE) --no-print-directory TOP=mpls_lookup VARIANT=4banks EQUIVALENCE_GOLDEN_X=dont_care
-
-# Patched copy of the sources
-# The design's file list points into the copy, and its flow into the derivative's settings.
-derivative-sources: $(DERIVATIVE_DESIGN)
-
-$(DERIVATIVE_COPY)/sources.sum: FORCE
-	$(call record_sum,$(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.v tests/*.sv)) \
-	  designs/mpls_lookup.json $(DERIVATIVE_PATCHES) scripts/derivative.mk)
-
-$(DERIVATIVE_DESIGN): $(DERIVATIVE_COPY)/sources.sum
-	rm -rf $(DERIVATIVE_SOURCE)
-	mkdir -p $(DERIVATIVE_SOURCE)
-	cp -r rtl tb tests designs $(DERIVATIVE_SOURCE)/
-	for patch in $(DERIVATIVE_PATCHES); do patch -s -p1 -d $(DERIVATIVE_SOURCE) < $$patch || exit 1; done
-	python3 -c 'import json, sys; \
-	  design = json.load(open(sys.argv[1])); \
-	  design["files"] = [sys.argv[2] + "/" + path for path in design["files"]]; \
-	  design["bench"]["files"] = [sys.argv[2] + "/" + path for path in design["bench"]["files"]]; \
-	  design["flow"]["config"] = "flow/top_4banks/config.mk"; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
-	  $(DERIVATIVE_SOURCE)/designs/mpls_lookup.json build/derivative/src $@.new
-	mv $@.new $@
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory TOP=mpls_lookup VARIANT=4banks
 
 # Layout to GDS, with the timing reports and picture of each stage
-derivative-final: $(DERIVATIVE_DESIGN)
+derivative-final:
 	$(DERIVATIVE_MAKE) top-final
 
-# Four-state reset and the bench at four banks, from the copy
-derivative-reset-xcheck: $(DERIVATIVE_DESIGN)
-	SIMULATE="$(SIMULATE)" scripts/reset_xcheck.sh $(ROOT)/build/reset_xcheck/derivative $(DERIVATIVE_SOURCE)
+# Four-state reset and the bench at four banks, with the derivative's description, and the
+# fault cases of both checks
+DERIVATIVE_SIMULATION_ENV = DESIGN=$(DERIVATIVE_DESCRIPTION) SIMULATE="$(SIMULATE)"
 
-derivative-bank-count: $(DERIVATIVE_DESIGN)
-	DESIGN_ROOT=$(DERIVATIVE_SOURCE) SIMULATE="$(SIMULATE)" scripts/bank_count.sh $(ROOT)/build/bank_count/derivative 4
+derivative-reset-xcheck:
+	$(DERIVATIVE_SIMULATION_ENV) scripts/reset_xcheck.sh $(ROOT)/build/reset_xcheck/derivative
+
+derivative-reset-xcheck-fault:
+	$(DERIVATIVE_SIMULATION_ENV) scripts/reset_xcheck_fault.sh $(ROOT)/build/reset_xcheck/derivative_fault
+
+derivative-bank-count:
+	$(DERIVATIVE_SIMULATION_ENV) scripts/bank_count.sh $(ROOT)/build/bank_count/derivative 4
+
+derivative-bank-count-fault:
+	$(DERIVATIVE_SIMULATION_ENV) scripts/bank_count_fault.sh $(ROOT)/build/bank_count/derivative_fault
 
 # Scan shift through every chain, with the bank's own netlist
 derivative-scan-shift:

@@ -1,11 +1,17 @@
 `timescale 1ns/1ps
 
 // Self-checking testbench of mpls_lookup; +test=NAME selects the run
-module mpls_lookup_tb #(
-  parameter int NUM_BANKS = 8
-);
+module mpls_lookup_tb;
   import mpls_model_pkg::*;
   import mpls_bench_pkg::*;
+
+  // Bank count of the design as built
+  // A build with another count defines MPLS_NUM_BANKS for the design and the bench alike.
+`ifdef MPLS_NUM_BANKS
+  localparam int NUM_BANKS = `MPLS_NUM_BANKS;
+`else
+  localparam int NUM_BANKS = 8;
+`endif
 
   localparam int SCAN_CHAINS = 16 + 5 * NUM_BANKS;
   localparam int LATENCY = 14;
@@ -35,15 +41,7 @@ module mpls_lookup_tb #(
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  // Sign-off runs the design as built, with the bench's default of eight banks. The bench at other
-  // counts defines BANK_COUNT_OVERRIDE, so that NUM_BANKS reaches the design.
-`ifdef BANK_COUNT_OVERRIDE
-  mpls_lookup #(
-    .NUM_BANKS (NUM_BANKS)
-  ) dut (
-`else
   mpls_lookup dut (
-`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hdr_valid     (hdr_valid),

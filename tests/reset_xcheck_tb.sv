@@ -3,7 +3,7 @@
 // Four-state reset check of mpls_lookup: no unknown control output after reset, known results after the clear
 module reset_xcheck_tb;
 
-  localparam int CHAINS = 56;
+  localparam int CHAINS = mpls_pkg::TOP_SCAN_CHAINS + mpls_pkg::BUILT_BANKS * mpls_pkg::BANK_SCAN_CHAINS;
   localparam int RESET_EDGES = 4;
   localparam int READY_LIMIT = 264;
   localparam int DRAIN_LIMIT = 400;
@@ -206,6 +206,8 @@ module reset_xcheck_tb;
     int drain_wait;
     logic [15:0] tag;
 
+    $display("%0d banks, %0d scan chains", mpls_pkg::BUILT_BANKS, CHAINS);
+
     // Reset with every input known
     repeat (RESET_EDGES) @(posedge clk);
     @(negedge clk);
@@ -234,7 +236,7 @@ module reset_xcheck_tb;
     send_packet(tag++, 20'h12345, 20'h54321, 20'h0ABCD, 20'hFEDCB);
 
     // Words, counters, an unwritten map entry and CONTEXT
-    for (int bank = 0; bank < 8; bank++) begin
+    for (int bank = 0; bank < mpls_pkg::BUILT_BANKS; bank++) begin
       send_command(tag++, 4'd5, 24'(bank * 4096 + bank * 256 + bank * 31), '0);
       send_command(tag++, 4'd5, 24'(65536 + bank * 4096 + ((bank + 3) % 8) * 256 + 255 - bank), '0);
       send_command(tag++, 4'd8, 24'(bank * 4096), '0);
