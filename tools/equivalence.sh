@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of a level's last netlist with its RTL: equivalence.sh [--fault] OUT_DIR TOP LEVEL_BUILD
-# RTL_FILES, LIBERTY_FILES, BLACKBOXES, PNR_RUN, THREADS, BUDGET_S and GOLDEN_X come from tools/equivalence.mk.
+# RTL_FILES, DEFINES, LIBERTY_FILES, BLACKBOXES, PNR_RUN, THREADS and BUDGET_S come from tools/equivalence.mk.
 # With --fault one gate of the netlist copy changes its function, and only a reported difference passes.
 set -euo pipefail
 
@@ -56,6 +56,9 @@ done
 for box in ${BLACKBOXES:-}; do
   reference+=(--blackbox "$box")
 done
+for define in ${DEFINES:-}; do
+  reference+=(-D "$define")
+done
 "${reference[@]}" $RTL_FILES > "$out/reference.log" 2>&1 || { tail -5 "$out/reference.log"; fail "no reference"; }
 grep -vE '^(wire|memory|module|file|box) ' "$out/in/reference.findings" || true
 
@@ -82,7 +85,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${libraries%, }]
 mode: replace
-golden_x: ${GOLDEN_X:-free}
+golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}

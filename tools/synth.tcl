@@ -43,8 +43,12 @@ set_keep_registers
 set_reset_inputs rst_n
 set_design_rules -same_polarity
 
-# Sources
-read_slang -top $top {*}$::env(SYNTH_SOURCES)
+# Sources, with the macros of the build's design description
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -D $define
+}
+read_slang -top $top {*}$defines {*}$::env(SYNTH_SOURCES)
 foreach box $::env(SYNTH_BLACKBOXES) {
   read_rtl -blackbox $box
 }
