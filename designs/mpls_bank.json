@@ -38,7 +38,8 @@
       "+test=errors",
       "+test=reset",
       "+test=scrub",
-      "+test=writeback"
+      "+test=writeback",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",
