@@ -798,6 +798,60 @@ module mpls_bank_tb;
     counters_known = 1'b0;
   endtask
 
+  // Saturation run: both error counts driven to 0xFFFF and held there. Every way of every
+  // bucket first holds a corrected word, and each group of three scrub reads is followed by
+  // three requests, which take the three write-back slots, so no word is repaired and each
+  // read counts eight. Then every way holds an uncorrectable word and the bank stays idle.
+  localparam int SATURATION_GROUPS = 3300;
+  localparam int UNCORRECTABLE_IDLE = 9000;
+
+  task automatic plant_everywhere(bit [7:0] flip);
+    bit [119:0] payload;
+    for (int b = 0; b < 256; b++) begin
+      for (int w = 0; w < 8; w++) begin
+        payload = valid_payload();
+        drive(OP_WRITE, 8'(b), 3'(w), {27'd0, 1'b1, check_bits(payload) ^ flip}, payload);
+      end
+    end
+  endtask
+
+  task automatic run_saturation();
+    drive(OP_COUNTERS, '0, '0, 36'd1, '0);
+
+    plant_everywhere(8'b0000_0001);
+    repeat (SATURATION_GROUPS) begin
+      hold_idle(3);
+      begin
+        bit [7:0] bucket;
+        bucket = 8'($urandom());
+        drive(OP_LOOKUP, bucket, '0, words[bucket][$urandom_range(7)][118:83], '0);
+      end
+      repeat (2) begin
+        drive(OP_READ, 8'($urandom()), 3'($urandom()), '0, '0);
+      end
+    end
+    hold_idle(RESPONSE_SEEN + 2);
+    counters_known = 1'b1;
+    counters_value = '0;
+    counters_value[15:0] = 16'hFFFF;
+    counters_mask = '1;
+    uncorrectable_range = 1'b0;
+    drive(OP_COUNTERS, '0, '0, '0, '0);
+
+    plant_everywhere(8'b0000_0011);
+    hold_idle(UNCORRECTABLE_IDLE);
+    counters_value[31:16] = 16'hFFFF;
+    counters_value[42:40] = 3'd7;
+    counters_value[43] = 1'b1;
+    // The last bucket read depends on where the pointer stopped
+    counters_mask[39:32] = '0;
+    drive(OP_COUNTERS, '0, '0, 36'd1, '0);
+    expect_counters_zero();
+    drive(OP_COUNTERS, '0, '0, '0, '0);
+    hold_idle(RESPONSE_SEEN + 2);
+    counters_known = 1'b0;
+  endtask
+
   task automatic read_all_zero();
     // A read of every way of a few buckets after the clear
     for (int i = 0; i < 64; i++) begin
@@ -851,6 +905,9 @@ module mpls_bank_tb;
       end
       "writeback": begin
         run_writeback_window();
+      end
+      "saturation": begin
+        run_saturation();
       end
       "reset": begin
         // Reset in the middle of traffic with error flags in flight, then the clear again
