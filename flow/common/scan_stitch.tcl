@@ -1,8 +1,5 @@
-# Scan chains stitched by location
-# The flops are cut into as many horizontal bands as there are chains, with equal counts. Each chain
-# runs east through the upper half of its band and back west through the lower half, snaking across
-# columns of 4 um, so that it starts and ends near the ports on the west edge. SDFH has only QN,
-# so every flop inverts the shifted data.
+# Scan chains stitched by clock gate and location
+# SDFH has only QN, so every flop inverts the shifted data.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
@@ -116,25 +113,43 @@ proc buffer_output {block master port source} {
   [$inst findITerm Y] connect $net
 }
 
-set flops {}
+# Flops by clock net
+# A chain link between registers behind different clock gates needs hold delay, since the gates'
+# branches of the tree reach their registers up to about 35 ps apart: stitched by location alone,
+# such links took about 5,400 hold buffers at each top of release 1.2. Each gate's flops therefore
+# stay together. The groups are taken in order of their centres' height, each snaked across
+# columns, and the sequence is cut into chains of equal length. Spare flops stay out.
+set groups [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list [lindex [centre $inst] 1] $inst]
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
 }
-set total [llength $flops]
+set keyed {}
+dict for {clock members} $groups {
+  set sum 0
+  foreach flop $members {
+    incr sum [lindex [centre $flop] 1]
+  }
+  lappend keyed [list [expr {$sum / [llength $members]}] $clock]
+}
+set sequence {}
+set direction 1
+foreach item [lsort -integer -index 0 $keyed] {
+  lappend sequence {*}[snake [dict get $groups [lindex $item 1]] $column $direction]
+  set direction [expr {-$direction}]
+}
+set total [llength $sequence]
 set length [expr {($total + $chains - 1) / $chains}]
 if {$length > $limit} {
   utl::error FLW 822 "$total scan flops need chains of $length, over the limit of $limit."
 }
-set flops [lmap item [lsort -integer -index 0 $flops] { lindex $item 1 }]
+puts "Scan flops: $total behind [dict size $groups] clock nets"
 
 # Chains
 set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set order [concat [snake [lrange $band $half end] $column 1] [snake [lrange $band 0 [expr {$half - 1}]] $column -1]]
+  set order [lrange $sequence [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
 
   set previous [buffer_input $block $buffer "scan_in\[$chain\]"]
   foreach flop $order {
