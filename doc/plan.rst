@@ -408,3 +408,122 @@ outline.
 eight. The routed layout top4-b holds 34,569 cells, taps included,
 against 45,196 in the eight-bank top, and its cells and taps fill 8.2%
 of the spine's rows.
+
+Spare cells
+-----------
+
+Release 1.1's fix needed five new cells (two inverters, an OR3 and two
+OR2 drivers, one of them driving a net that fans out to 77 register
+inputs), so it changed every mask. From release 1.3 every level carries
+clusters of spare cells, so that a fix of that size changes only routing
+metals and vias.
+
+**Cluster.** A cluster holds the kinds that small fixes use, a clock gate
+for its flip-flops and one tie cell that holds every other input low.
+The combinational spares are LVT, as on most of the spine's timing paths,
+and the flip-flops and the gate are the design's own RVT cells.
+
+============== ===================== ===== ===================================================
+Kind           Cell                  Count Use
+============== ===================== ===== ===================================================
+NAND2          ``NAND2x1``, LVT      2     AND and OR terms with an inverter
+NOR2           ``NOR2x1``, LVT       1     OR terms
+INV            ``INVx2``, LVT        2     polarity
+BUF            ``BUFx4``, LVT        1     drives a long route or a wide net
+AOI22          ``AOI22x1``, LVT      1     AND-OR terms
+OAI22          ``OAI22x1``, LVT      1     OR-AND terms
+XOR2           ``XOR2x1``, LVT       1     parity and compare bits
+Multiplexer    ``AO22x1``, LVT       1     a two-input select, with an INV for the select
+Flip-flop      ``SDFHx1``, RVT       2     a new register bit
+Clock gate     ``ICGx1``, RVT        1     clocks the two flip-flops, enable tied low
+Tie            ``TIELOx1``, RVT      1     holds the other 31 inputs low
+============== ===================== ===== ===================================================
+
+1.1's fix maps onto six of these spares: the select term is
+``~p | ~q | r | s``, which is ``NAND2(INV(NAND2(p, q)), NOR2(r, s))``, the
+cluster's BUFx4 drives the 77 register inputs and the AO22, with both
+inputs of each pair joined, serves as the second OR2 for the net of four
+loads. At SS with 7 fF input legs and 20 fF of load the chain has about
+59 ps of cell delay, against 68 ps for 1.1's SLVT cells, so the route to
+the cluster, not the spares' drive, sets the cost. Where one cluster lacks
+a kind, the next nearest cluster supplies it. A cluster keeps its cells
+in rows of about 6 um from its anchor.
+
+Spare instances are named ``spare_cNNN_KIND_I`` (``spare_c017_nand2_0``),
+the gate ``spare_cNNN_icg_0``, the tie ``spare_cNNN_tie``, its net
+``spare_cNNN_low`` and the gated clock ``spare_cNNN_clock``. Cells and tie
+nets are marked do-not-touch, so repair neither sizes, buffers nor removes
+them. Outputs have no net. The flip-flops take ``D``, ``SE`` and ``SI``
+from the tie net, so they are in no scan chain. The gate's ``CLK`` is on
+the clock net before the tree is built, and the tree builder takes it as
+one of its sinks. Its enables are tied low, so the flops are timed but
+never see an edge. Sign-off's constrained check needs every register to
+have a clock, and a flop whose clock pin is tied low has none.
+
+**Count.** The count is 2% of each level's logic cells after the last
+global placement, in clusters of thirteen spares, rounded down. We take
+the top end of the range the plan allows because the spine is sparse
+(about 7,200 um2 of cells in 147,000 um2), so its clusters stand further
+apart than the bank's for the same share. Each build takes the count
+from its own placement, and the layout records give the figures.
+
+**Placement.** A flow stage after the last global placement and the
+first repair, and before detailed placement, finds the places by query:
+the logic cells' centres are split into as many groups as there are
+clusters by k-means, which puts clusters where the logic is dense, and
+further rounds move each group's centre to the middle of its Manhattan
+spread, which shortens the longest route. Each cluster stands on the
+logic cell of its group nearest the group's centre, so never on a macro.
+A cluster whose anchor lies in one of the top's placement regions joins
+that region's group, since the region keeps every other cell out.
+Detailed placement then legalises the clusters with the rest. The same
+stage serves the bank, the top and the derivative. In the bank it runs
+after the global placement that releases the way channels, which would
+otherwise move the clusters away from the logic.
+
+**Allowed route.** Every logic cell must lie within 55 um (bank) or
+60 um (both tops) of a complete cluster, measured in Manhattan distance
+from the cell's centre to the middle of the cluster's cells. In the bank
+only the output buffers at the west edge's two corners lie beyond 40 um.
+A fix that takes a spare adds up to twice that distance of wire. At SS,
+wire costs 0.17 fF and 32 ohm a micron, an x1 LVT gate slows by about
+5 ps a femtofarad and the BUFx4 by 1.3. A fix at the tops' median
+distance of about 20 um adds 40 um of wire, about 7 fF: 35 ps through an
+x1 spare, or 10 ps where the BUFx4 drives the long leg. At the 60 um
+limit the 120 um of wire add about 21 fF and 40 ps of wire delay on the
+lower metals (25 ps on M4 and M5), so a fix that far out must drive with
+the BUFx4 and costs about 65 ps. A result path with less setup slack
+than that takes its spares from a nearer cluster.
+
+**Clocking a spare flip-flop.** Most registers sit behind clock gates
+(about 95% in the bank and 94% at the top), so the nearest leaf net of
+the tree would most likely give a new flop an unrelated enable. A spare
+flop therefore keeps its own gate: an ECO that takes one connects the
+gate's ``ENA`` to the enable it needs, or to logic 1 from the cluster's
+inverter with its input on the tie net, and ``D`` to its data. The
+gate's clock pin is already a balanced sink of the tree, so the new flop
+sees the clock within the tree's local skew, about as its neighbours
+do, and no leaf gains load. Hold on the new flop's paths is timed in the
+ECO at FF and SS, and a miss is repaired there with a spare buffer or
+inverter pair. ``SE`` and ``SI`` stay on the tie net, so the new flop is
+not scanned.
+
+**Area.** The bank keeps its RTL-freeze outline, so its utilisation rises
+by the spares' share. A cluster takes about 2.1 um2 (the scan flop is
+0.36 um2 and the gate 0.29 um2), so the bank's 20 clusters take about
+42 um2, 0.2% of its core, and the bank's utilisation and SLVT share are
+reported with and without them.
+
+**Metal-only ECO (release 1.4).** On ASAP7 the router also uses M1, so the
+ECO may change signal routing on M1 to M7 at the top (M1 to M6 in the
+bank) and the vias V1 to V6 (V1 to V5). Everything below M1 (wells,
+implants, active, gate, the local interconnect and V0) keeps its shapes,
+with the cells' own M1 shapes, and every cell, spare or not, keeps its
+place. M8 and M9 and their vias carry only power at the top and are named
+as frozen layers too. Sign-off's frozen check compares the cells' places
+and the base layers with the released layout, with the spares taken
+listed under its exceptions. The router cannot be held off the other
+nets, since fixed wires stall it, so other nets may be rerouted where
+the repaired nets pass; the count is held to sign-off's
+``nets_rerouted`` figure and each other net's wires are compared with the
+start in the ECO's own step.

@@ -36,6 +36,7 @@ set cell_area 0.0
 set slvt 0
 set cells 0
 set scan_flops {}
+set spare_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -63,7 +64,9 @@ foreach inst [$block getInsts] {
   if {[string match "*_ASAP7_75t_SL" $name]} {
     incr slvt
   }
-  if {[string match "SDF*" $name]} {
+  if {[string match "SDF*" $name] && [string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[string match "SDF*" $name]} {
     lappend scan_flops $inst
   } elseif {[string match "DFF*" $name] || [string match "DHL*" $name] || [string match "DLL*" $name]} {
     lappend plain_flops $inst
@@ -350,6 +353,17 @@ verdict [expr {[llength $chains] > 0 && [llength $broken] == 0 && $longest <= 80
   "[llength $chains] chains, longest $longest flops (limit 800), not reaching a scan output: [llength $broken]"
 verdict [expr {[llength $plain_flops] == 0 && $on_chain == [llength $scan_flops]}] scan_coverage \
   "$on_chain of [llength $scan_flops] scan flops on a chain, [llength $plain_flops] flops without scan"
+
+# Spare flops stay off the chains, with their scan input on their cluster's tie net
+set chained_spares {}
+foreach flop $spare_flops {
+  set net [[$flop findITerm SI] getNet]
+  if {$net eq "NULL" || ![string match spare_c*_low [$net getName]]} {
+    lappend chained_spares [$flop getName]
+  }
+}
+verdict [expr {[llength $chained_spares] == 0}] spare_flops \
+  "[llength $spare_flops] spare flops, [llength $chained_spares] with a scan input off their tie net"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

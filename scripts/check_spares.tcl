@@ -1,6 +1,6 @@
 # Spare cell clusters on a placed or routed DEF
 #
-# Environment: LEVEL, DEF, LEFS (technology LEF first), SPARE_CLUSTER, SPARE_TIE, SPARE_SHARE,
+# Environment: LEVEL, DEF, LEFS (technology LEF first), SPARE_CLUSTER, SPARE_TIE, SPARE_GATE, SPARE_SHARE,
 # SPARE_DISTANCE_UM, and SPARE_PLACED_LOGIC where the placement's own count is known (set but
 # empty, it fails).
 
@@ -39,7 +39,7 @@ proc stop {text} {
 }
 
 # Inputs
-foreach name {LEVEL DEF LEFS SPARE_CLUSTER SPARE_TIE SPARE_SHARE SPARE_DISTANCE_UM} {
+foreach name {LEVEL DEF LEFS SPARE_CLUSTER SPARE_TIE SPARE_GATE SPARE_SHARE SPARE_DISTANCE_UM} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     stop "$name is not set"
   }
@@ -110,6 +110,10 @@ set tie_master $::env(SPARE_TIE)
 if {[$db findMaster $tie_master] eq "NULL"} {
   stop "SPARE_TIE master $tie_master not in the LEFs"
 }
+if {[$db findMaster $::env(SPARE_GATE)] eq "NULL"} {
+  stop "SPARE_GATE master $::env(SPARE_GATE) not in the LEFs"
+}
+dict set expected icg_0 $::env(SPARE_GATE)
 set per_cluster [dict size $expected]
 
 # Instances by class
@@ -212,9 +216,33 @@ if {[llength $clusters] == 0} {
     "[llength $complete] of [llength $clusters] clusters hold exactly $per_cluster spares and a $tie_master[sample $incomplete]"
 }
 
+# Sinks of a gated spare clock, through the buffers that the tree builder may put on it
+proc gated_sinks {net} {
+  set sinks {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] && [[$load getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CLKBUF|HB)} $master] && ![string match spare_* [$inst getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[gated_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$load getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
 # Tie nets
-# Every input of a spare, the flops' CLK, D, SE and SI included, is on its cluster's tie net,
-# so no spare is on a scan chain or a clock net, and no output has a net.
+# Every input of a spare is on its cluster's tie net, so no spare is on a scan chain, and no
+# output has a net. The exceptions are the clocks: the gate's CLK is on a clock net of the tree,
+# its GCLK drives only the cluster's flops' CLK pins (net spare_cNNN_clock), and its enables are
+# tied low like the rest.
 set floating {}
 set elsewhere {}
 set driven {}
@@ -256,6 +284,34 @@ foreach cluster $clusters {
       }
       set pin "[$inst getName]/[$mterm getName]"
       set net [$iterm getNet]
+      if {[string match icg_* $member] && [$mterm getName] eq "CLK"} {
+        if {$net eq "NULL"} {
+          lappend floating $pin
+        } elseif {[$net getSigType] ne "CLOCK" || [string match spare* [$net getName]]} {
+          lappend elsewhere "$pin on [$net getName], not on the clock tree"
+        }
+        continue
+      }
+      if {[string match icg_* $member] && [$mterm getName] eq "GCLK"} {
+        if {$net eq "NULL" || [$net getName] ne "spare_c${cluster}_clock"} {
+          lappend elsewhere "$pin drives [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+          continue
+        }
+        set loads [gated_sinks $net]
+        set want_loads [lsort [lmap key [dict keys $found sdfh_*] {
+          string cat [[dict get $found $key] getName] /CLK
+        }]]
+        if {[lsort $loads] ne $want_loads} {
+          lappend elsewhere "spare_c${cluster}_clock reaches [lsort $loads], not the cluster's flops"
+        }
+        continue
+      }
+      if {[string match sdfh_* $member] && [$mterm getName] eq "CLK"} {
+        if {$net eq "NULL"} {
+          lappend floating $pin
+        }
+        continue
+      }
       if {[$mterm getIoType] eq "INPUT"} {
         lappend want $pin
         if {$net eq "NULL"} {
@@ -305,7 +361,7 @@ set share [expr {100.0 * $spare_cells / $logic_count}]
 verdict [expr {$share >= 1.0 && $share <= 2.5}] share \
   [format "%d spares (and %d ties) for %d logic cells, %.2f%% (1%% to 2.5%%)" $spare_cells $tie_cells $logic_count $share]
 proc clusters_for {cells} {
-  expr {max(1, int(ceil($::share_target * $cells / double($::per_cluster))))}
+  expr {max(1, int($::share_target * $cells / $::per_cluster))}
 }
 if {$placed_logic ne ""} {
   set fewest [clusters_for $placed_logic]

@@ -69,6 +69,7 @@ foreach options {cell_options wire_options} {
 set row_color #183526
 set cell_color #f0e6d0
 set wire_color #0f3040
+set spare_color #ff3cc8
 
 set region_cell_color #4a4438
 set region_cell_edge #8c8068
@@ -460,6 +461,23 @@ proc draw_window {window image} {
     }
   }
 
+  # Spare cells in a colour of their own, each at least three pixels across
+  set spares "stroke none\nfill $::spare_color\n"
+  set spare_count 0
+  foreach inst [$::block getInsts] {
+    if {![string match spare_* [plain_name $inst]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre_x [expr {(([$box xMin] + [$box xMax]) / 2.0 - $x_origin) * $to_pixel}]
+    set centre_y [expr {($y_top - ([$box yMin] + [$box yMax]) / 2.0) * $to_pixel}]
+    set half_x [expr {max(1.5, ([$box xMax] - [$box xMin]) * $to_pixel / 2)}]
+    set half_y [expr {max(1.5, ([$box yMax] - [$box yMin]) * $to_pixel / 2)}]
+    append spares [format "rectangle %.1f,%.1f %.1f,%.1f\n" [expr {$centre_x - $half_x}] \
+      [expr {$centre_y - $half_y}] [expr {$centre_x + $half_x}] [expr {$centre_y + $half_y}]]
+    incr spare_count
+  }
+
   # Legend and scale bar in a strip below the picture
   set span [expr {($x1 - $x0) / 8.0}]
   set bar 1
@@ -480,6 +498,9 @@ proc draw_window {window image} {
       #ff9a2e blocks #5fc8ff SRAMs] {
     lappend legend ( -size 14x14 xc:$color +size ) "label:  $text     "
   }
+  if {$spare_count} {
+    lappend legend ( -size 14x14 xc:$::spare_color +size ) "label:  spare cells     "
+  }
   set caption "label:[$::block getName] from $::env(PICTURE_DEF)"
 
   # Rows, then upper routing added faintly, then the cells above both
@@ -490,7 +511,7 @@ proc draw_window {window image} {
       +level-colors black,$::wire_color ) -compose plus -composite \
     ( $stem.cells.png -colorspace Gray -threshold 1% -filter Box -resize ${width}x${height}! \
       +level-colors black,$::cell_color ) -compose lighten -composite \
-    -compose over -draw $macros \
+    -compose over -draw $macros -draw $spares \
     ( {*}$legend +append -gravity west -splice 6x0 -extent ${width}x26 ) \
     ( -background black -font DejaVu-Sans -pointsize 15 -fill #d8d8d8 $caption \
       -gravity west -splice 6x0 -extent ${width}x22 ) -append \

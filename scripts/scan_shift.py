@@ -231,7 +231,7 @@ def index_pins(modules):
 def count_flops(modules, module):
     total = 0
     for cell, name, pins in module.instances:
-        if cell.startswith("SDFH"):
+        if cell.startswith("SDFH") and not name.startswith("spare_"):
             total += 1
         elif cell in modules:
             total += count_flops(modules, modules[cell])

@@ -52,6 +52,18 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/place.tcl
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
+# Spare cells, after the last global placement: clusters of thirteen for 2% of the logic cells
+# (doc/plan.rst, spare cells). Combinational spares are LVT, the flops and gate RVT like the
+# design's own.
+export POST_RESIZE_TCL = $(DESIGN_DIR)/../common/spare_cells.tcl
+export SPARE_SHARE = 0.02
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_GATE = ICGx1_ASAP7_75t_R
+export SPARE_CLOCK = clk
+# Every logic cell lies within SPARE_DISTANCE_UM of a complete cluster (the own check).
+export SPARE_DISTANCE_UM = 60
+export SPARE_CLUSTER = NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 \
+  AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_R 2
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../../tools/top_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../common/placed_repair.tcl
 export SCAN_CHAINS = 16
