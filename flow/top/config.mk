@@ -84,6 +84,10 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/tree_finish.tcl
 export TREE_SDC_FILE = $(LEVEL_BUILD)/synth/mpls_lookup.sdc
+# Each context map's own clock buffer is fed two buffers above its neighbours' leaf (tree_finish.tcl).
+# Fed one above, as in release 1.2, a map saw the clock 21 to 27 ps after the mean, and its
+# 50 ps hold time then took 323 hold buffers on its inputs at eight banks and 228 at four.
+export CONTEXT_MAP_FEED_LEVELS = 2
 # Buffers taken into the issue count registers' clock after the tree (tree_finish.tcl)
 export ISSUE_COUNT_SKEW_STAGES = 0
 # Clock gates that take the SLVT cell after the tree (tree_finish.tcl)

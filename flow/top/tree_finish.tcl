@@ -1,9 +1,9 @@
 # Context maps on the register tree
 # A map's clock pin loads 25 fF, as much as a whole leaf of flops, so each map
-# gets a buffer of its own. It is fed from the net above the leaf of the
-# nearest flop that shared the map's clock net before the tree, so the map is
-# clocked with the header and hash registers around it and never behind a
-# clock gate.
+# gets a buffer of its own. It is fed from the tree CONTEXT_MAP_FEED_LEVELS
+# buffers above the leaf of the nearest flop that shared the map's clock net
+# before the tree, so the map is clocked with the header and hash registers
+# around it and never behind a clock gate.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set map_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -24,9 +24,14 @@ foreach entry $::context_map_clocks {
       set best $distance
     }
   }
-  set leaf [[[$block findInst $nearest] findITerm CLK] getNet]
-  set leaf_buffer [[$leaf getFirstOutput] getInst]
-  set feed [[$leaf_buffer findITerm A] getNet]
+  set feed [[[$block findInst $nearest] findITerm CLK] getNet]
+  for {set level 0} {$level < $::env(CONTEXT_MAP_FEED_LEVELS)} {incr level} {
+    set driver [$feed getFirstOutput]
+    if { $driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]] } {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
 
   regsub -all {\W+} $name _ plain
   set net [odb::dbNet_create $block clknet_${plain}]
