@@ -75,7 +75,7 @@ FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS ?= $(addprefix $(LEVEL_FLOW)/,config.mk macros.tcl pdn.tcl pins.tcl) flow/common/scan_swap.tcl
 PLACE_SCRIPTS ?= $(addprefix $(LEVEL_FLOW)/,config.mk channels_release.tcl) flow/common/scan_stitch.tcl \
-  flow/common/placed_repair.tcl
+  flow/common/spare_cells.tcl flow/common/placed_repair.tcl
 FLOORPLAN_INPUTS = $(NETLIST) $(BUILD)/synth/$(TOP).sdc $(FLOORPLAN_SCRIPTS) tools/tools.mk
 PLACE_INPUTS = $(BUILD)/floorplan.odb $(BUILD)/synth/$(TOP).sdc $(PLACE_SCRIPTS) tools/tools.mk
 TIMING_INPUTS = $(BUILD)/placed.odb $(SDC_FUNC) flow/common/placed_timing.tcl tools/tools.mk
@@ -254,6 +254,9 @@ include scripts/derivative.mk
 # Layout pictures for the records
 include scripts/pictures.mk
 
+# Spare cell clusters
+include scripts/spares.mk
+
 # Signal nets left without wires in the routed database, and the same check on the placed one,
 # which must fail
 check-unrouted:
@@ -264,7 +267,7 @@ check-unrouted-fault:
 
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 53
+CI_STEPS := 59
 STEP = scripts/ci_step.sh
 
 ci:
@@ -296,6 +299,8 @@ ci-flow:
 	$(STEP) bank_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_bank scan-shift-fault
 	$(STEP) bank_route $(MAKE) --no-print-directory TOP=mpls_bank final
 	$(STEP) bank_routed scripts/check_routed.sh build/mpls_bank
+	$(STEP) bank_spares $(MAKE) --no-print-directory TOP=mpls_bank check-spares
+	$(STEP) bank_spares_fault $(MAKE) --no-print-directory TOP=mpls_bank check-spares-fault
 	$(STEP) bank_unrouted $(MAKE) --no-print-directory TOP=mpls_bank check-unrouted
 	$(STEP) unrouted_fault $(MAKE) --no-print-directory TOP=mpls_bank check-unrouted-fault
 	$(STEP) routed_fault scripts/check_routed_fault.sh build/mpls_bank build/ci/routed_fault
@@ -318,6 +323,8 @@ ci-lookup-flow:
 	$(STEP) lookup_route $(MAKE) --no-print-directory TOP=mpls_lookup top-final
 	$(STEP) lookup_routed scripts/check_routed.sh build/mpls_lookup build/mpls_lookup/reports/top_final_timing.txt
 	$(STEP) lookup_unrouted $(MAKE) --no-print-directory TOP=mpls_lookup check-unrouted
+	$(STEP) lookup_spares $(MAKE) --no-print-directory TOP=mpls_lookup check-spares
+	$(STEP) lookup_spares_fault $(MAKE) --no-print-directory TOP=mpls_lookup check-spares-fault
 	$(STEP) lookup_bumps $(MAKE) --no-print-directory check-bump-sources
 	$(STEP) bump_sources_fault $(MAKE) --no-print-directory check-bump-sources-fault
 	$(STEP) lookup_layout signoff run signoff/mpls_lookup.toml -j 4 --only placement,macros,grid,slack,electrical --out build/ci/lookup_layout
@@ -338,6 +345,8 @@ ci-derivative-flow:
 	$(STEP) derivative_routed scripts/check_routed.sh build/mpls_lookup_4banks \
 	  build/mpls_lookup_4banks/reports/top_final_timing.txt $(DERIVATIVE_ROUTE_LOG)
 	$(STEP) derivative_unrouted $(DERIVATIVE_MAKE) check-unrouted
+	$(STEP) derivative_spares $(DERIVATIVE_MAKE) check-spares
+	$(STEP) derivative_spares_fault $(DERIVATIVE_MAKE) check-spares-fault
 	$(STEP) derivative_scan_shift $(MAKE) --no-print-directory derivative-scan-shift
 	$(STEP) derivative_bumps $(MAKE) --no-print-directory check-derivative-bump-sources
 	$(STEP) derivative_bumps_fault $(MAKE) --no-print-directory check-derivative-bump-sources-fault
@@ -350,7 +359,7 @@ ci-derivative-flow:
 # release bars, whose record check compares the figures with runs/signoff.csv. With RECORD=1 each
 # run writes its figures there instead (sign-off's --record). The project's own checks follow.
 # Then the four-bank derivative is built around the same bank and signed off, with its own checks.
-SIGNOFF_STEPS := 28
+SIGNOFF_STEPS := 31
 SIGNOFF_STEP = STEP_DIR=build/signoff_steps scripts/ci_step.sh
 SIGNOFF_MODE = $(if $(filter 1,$(RECORD)),--record,--release)
 
@@ -368,6 +377,8 @@ signoff:
 	$(SIGNOFF_STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift SCAN_SHIFT_STAGE=final
 	$(SIGNOFF_STEP) bank_floorplan $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan
 	$(SIGNOFF_STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
+	$(SIGNOFF_STEP) bank_spares $(MAKE) --no-print-directory TOP=mpls_bank check-spares
+	$(SIGNOFF_STEP) lookup_spares $(MAKE) --no-print-directory TOP=mpls_lookup check-spares
 	$(SIGNOFF_STEP) bank_equivalence $(MAKE) --no-print-directory TOP=mpls_bank equivalence
 	$(SIGNOFF_STEP) lookup_equivalence $(MAKE) --no-print-directory TOP=mpls_lookup equivalence
 	$(SIGNOFF_STEP) flat_timing $(MAKE) --no-print-directory flat-timing
@@ -382,6 +393,7 @@ signoff:
 	$(SIGNOFF_STEP) derivative_bank_count $(MAKE) --no-print-directory derivative-bank-count
 	$(SIGNOFF_STEP) derivative_scan_shift $(MAKE) --no-print-directory derivative-scan-shift
 	$(SIGNOFF_STEP) derivative_floorplan $(MAKE) --no-print-directory derivative-floorplan
+	$(SIGNOFF_STEP) derivative_spares $(DERIVATIVE_MAKE) check-spares
 	$(SIGNOFF_STEP) derivative_equivalence $(MAKE) --no-print-directory derivative-equivalence
 	$(SIGNOFF_STEP) derivative_flat_timing $(MAKE) --no-print-directory derivative-flat-timing
 	$(SIGNOFF_STEP) derivative_handoff $(MAKE) --no-print-directory derivative-handoff SIGNOFF_REPORTS=build/signoff

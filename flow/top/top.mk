@@ -14,7 +14,8 @@ FLOW_SETTINGS += BANK_ABSTRACT_DIR=$(BANK_ABSTRACT) "ECO_EXTRACT_RUN=$(EXTRACT_R
 FLOORPLAN_SCRIPTS = $(TOP_CONFIGS) $(addprefix flow/top/,geometry.tcl die.tcl macros.tcl pins.tcl pdn.tcl layer_rc.tcl) \
   $(if $(VARIANT),$(wildcard $(LEVEL_FLOW)/*.tcl)) \
   flow/common/scan_swap.tcl $(BANK_VIEWS)
-PLACE_SCRIPTS = $(TOP_CONFIGS) flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/placed_repair.tcl \
+PLACE_SCRIPTS = $(TOP_CONFIGS) flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl \
+  flow/common/placed_repair.tcl \
   tools/top_place.tcl
 
 .PHONY: bank-abstract top-timing top-image
