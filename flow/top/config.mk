@@ -88,6 +88,9 @@ export TREE_SDC_FILE = $(LEVEL_BUILD)/synth/mpls_lookup.sdc
 # Fed one above, as in release 1.2, a map saw the clock 21 to 27 ps after the mean, and its
 # 50 ps hold time then took 323 hold buffers on its inputs at eight banks and 228 at four.
 export CONTEXT_MAP_FEED_LEVELS = 2
+# The through-bus input stage's clock gate and valid register are moved this many buffers up the
+# tree (tree_finish.tcl), so its registers see the clock about one buffer earlier than the mean.
+export BUS_STAGE_EARLY_LEVELS = 1
 # Buffers taken into the issue count registers' clock after the tree (tree_finish.tcl)
 export ISSUE_COUNT_SKEW_STAGES = 0
 # Clock gates that take the SLVT cell after the tree (tree_finish.tcl)
