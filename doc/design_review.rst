@@ -430,3 +430,137 @@ function, the hash gives ``h[31:30]`` as the bank (key ``{0x0001,
 1000}``, bank 2), the latency is 14 cycles on every bank, and random
 stacks ran at 2.218 cycles a packet against 2.25 (``make bank-count`` at
 commit 9fb80f4).
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 lays out the bank, the top and the derivative again with
+clusters of spare cells. The plan's section on them and the first draft
+of the insertion stage were read against the requirements, the plan's
+respin section, the interface specification and sign-off's rules before
+the stage was committed. The figures come from short timing runs on the
+kit's Liberty, from the 1.2 layouts and from a first trial bank with the
+draft stage (``build/bank13``, cluster clock pins tied low). Each fix is
+in the plan and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - A spare flop whose clock pin is tied low has no clock, and
+       sign-off's constrained check needs check_setup to be clean. The
+       trial bank read 46 register clock pins without a clock in both
+       modes, and neither case analysis nor a disabled arc on the pin
+       cleared it. The report is true, so it is no tool fault.
+     - serious
+     - Each cluster gets a clock gate (``ICGx1``) on the clock net before
+       the tree, with its enables tied low, and the cluster's two flops
+       take its gated clock. They are timed but never see an edge, and an
+       ECO that takes a flop ties the gate's enable to the one it needs.
+     - Sign-off's constrained check on the second trial bank (19 of 19
+       items) and in every whole run; the own spare check follows each
+       gated clock to its two flops
+   * - 31
+     - The draft tied only pins of signal use, and the flop's ``CLK`` has
+       clock use in the LEF, so 46 clock pins floated (the router's
+       repair log: 46 floating pins). LVS cannot see a pin without a net.
+     - serious
+     - Every input is connected, clock pins included.
+     - Own spare check, rule ``inputs`` (no spare input without a net)
+   * - 32
+     - In the bank the channel-release step places globally once more
+       after the stage had run, and the clusters moved with it: 9 of 23
+       clusters had no logic cell within 5 um, and the longest route to a
+       cluster was 44 um against the 40 planned.
+     - serious
+     - The stage runs after the last global placement and the first
+       repair, before detailed placement, at every level.
+     - Own spare check on each final layout (median and longest route)
+   * - 33
+     - The top keeps exclusive placement regions until the tree (bus
+       stages, admission, bank port strips, output queues). A cluster
+       anchored in one is in no group, so the legaliser must push it out.
+       K-means on the 1.2 top put 8 of 76 centres in the output queues'
+       region alone.
+     - serious
+     - A cluster anchored in a region joins that region's group.
+     - The stage's log (clusters in placement regions) and the own spare
+       check's distances on both tops
+   * - 34
+     - The floorplan check required every scan flop on a chain, and the
+       scan-shift check counted every ``SDFH``, spares included (46 in the
+       bank, 478 at the top with the banks').
+     - serious
+     - Both count spare flops apart, and the floorplan check requires
+       their scan inputs on their tie nets. Stitching skips spare names.
+     - ``make check-floorplan`` and ``make scan-shift`` at each level
+   * - 35
+     - The plan froze M1 for a metal-only ECO, but the router routes on
+       M1 too: the 1.2 bank has M1 wiring on 15,799 nets, and every tie
+       net of the trial bank has some. At the top M8 and M9 carry only
+       power.
+     - major
+     - An ECO may change signal routing on M1 to M7 (M1 to M6 in the bank)
+       with V1 to V6; everything below M1 and the cells' own M1 shapes
+       stay, and M8, M9 and their vias are named as frozen.
+     - Plan, Spare cells; the metal-only ECO of release 1.4
+   * - 36
+     - "The router is kept off the other nets" cannot be enforced, since
+       fixed wires stall the router and the detailed router rips up
+       neighbours in its repair windows.
+     - minor
+     - Other nets may be rerouted; their count is held to sign-off's
+       ``nets_rerouted`` figure and their wires are compared with the
+       start in the ECO's own step.
+     - Release 1.4's ECO record
+   * - 37
+     - Clocking a spare flop from "the nearest leaf": 95.7% of the bank's
+       flops and 94.3% of the top's sit behind clock gates, so the nearest
+       leaf would give a new flop an unrelated enable. The nearest ungated
+       leaf driver stands up to 99.6 um from a logic cell in the bank, and
+       a BUFx4 leaf slows all its sinks by about 4 ps at SS for 3.5 fF.
+     - major
+     - The cluster's own gate clocks its flops (finding 30). The gate is a
+       balanced sink of the tree, and no leaf gains load in an ECO.
+     - Plan, Spare cells; the own spare check's gated-clock rule
+   * - 38
+     - The own check's fault case, one cluster removed, passes when the
+       cluster removed is not the one serving the farthest cells: only 6
+       of 23 single removals broke the bank's distance limit.
+     - minor
+     - The check also holds each cluster's exact mix and the cluster count
+       that the stage's formula gives on the logged placement count, and
+       the fault case removes the cluster whose loss lengthens the longest
+       route most.
+     - ``make check-spares-fault`` at each level
+   * - 39
+     - The plan mapped 1.1's fix onto two inverters, a NOR2 and a NAND2
+       for the OR3, and a NOR2 or NAND2 with an inverter for each OR2,
+       which needs four inverters and up to three NOR2 against a
+       cluster's two and one.
+     - minor
+     - The plan gives a mapping that fits one cluster with six spares.
+     - Plan, Spare cells
+   * - 40
+     - The plan gave 1.3 um2 for a scan flop and 85 um2 for the bank's
+       spares. ``SDFHx1`` is 0.36 um2 and 23 clusters of the draft took
+       42.6 um2, and the cell area then rises about 1.9% against the
+       record check's 2%.
+     - minor
+     - Figures corrected; the 1.3 rows of the record are written again by
+       a recorded run before any run is compared with them.
+     - Own spare check (utilisation with and without the spares);
+       ``make signoff RECORD=1``
+   * - 41
+     - The draft left the spares' supply pins unconnected until the final
+       stage's global connection, so checks on the placed, tree and routed
+       databases saw them off the supplies.
+     - minor
+     - The stage connects the supplies when it has placed the clusters.
+     - The stage's log; sign-off's grid and placement checks
