@@ -377,9 +377,9 @@ eight-bank runs.
        derivative. The derivative gets integration notes of its own with
        36 chains (0 to 15 the spine's, 16 + 5b to 20 + 5b those of bank
        b), its outline, pins and clock figures.
-     - ``config`` at four banks on the 1.1 sources (``make
-       eco-bank-count ECO_BANK_COUNTS=4``) and the derivative's own bench
-       in sign-off; the interface specification (Ports, Commands, Bank
+     - ``config`` at four banks (``make bank-count`` and ``make
+       derivative-bank-count``) and the derivative's own bench in
+       sign-off; the interface specification (Ports, Commands, Bank
        interface) and the integration notes name both builds
    * - 29
      - Found after release 1.2. The gather stage read the bank responses

@@ -16,38 +16,48 @@ Releases
 
 Release 1.1 changes one rule of the result: a packet whose terminating
 entry's lookup reports an uncorrectable word is dropped (interface
-specification, resolution). It is made as an ECO on the routed top of
-release 1.0, layout top-final-k6, which ``make signoff`` rebuilds from the
-1.0 sources before it applies the ECO. The ECO adds five cells and removes
-two in the resolver's select logic, moves no other cell and keeps the
-ports, pins, outline and clock tree (record eco-1.1). The bank, its views
-and every figure of the bank below are those of release 1.0. The top's
-layout of record is now top-eco-1.1, and its hand-off views are written
-from it. Release 1.1 is commit e3b46e8, signed off by run make-signoff-4
-(``make signoff`` with the release bars on a clean checkout). In that run
-sign-off's frozen check found no change in ports, pins, pin order,
-outline, clock tree or placement against the rebuilt 1.0 top, with five
-cells added, two removed, none resized and twelve nets rerouted.
-
-From release 1.1 on, ``make signoff`` rebuilds both levels of 1.0 from the
-unpatched sources, applies the ECO to the routed 1.0 top, signs off the
-bank and the ECO top with the release bars (``signoff run ... --release``)
-and runs the project's own checks on what 1.1 releases. Later commits add
-records and tests only.
+specification, resolution). It was made as an ECO on the routed top of
+release 1.0, layout top-final-k6. The ECO added five cells and removed
+two in the resolver's select logic, moved no other cell and kept the
+ports, pins, outline and clock tree (record eco-1.1). The bank and its
+views stayed those of release 1.0, and the top's layout of record became
+top-eco-1.1. Release 1.1 is commit e3b46e8, signed off by run
+make-signoff-4 (``make signoff`` with the release bars on a clean
+checkout), which rebuilt both levels of 1.0 from their sources and
+applied the ECO to the routed top. In that run sign-off's frozen check
+found no change in ports, pins, pin order, outline, clock tree or
+placement against the rebuilt 1.0 top, with five cells added, two
+removed, none resized and twelve nets rerouted.
 
 Layout top-final-k6 is the top that ``make signoff`` built at commit
 e4a4b7b (run make-signoff-3), with the bank built by the same run; release
-1.0 is commit 21db89d, whose design files are those of e4a4b7b. Figures below name the layout and run they come from.
-Layout top-final-j is the top that make-signoff-2 signed off at commit
-996314d, before the bank's response and scan budgets were tightened.
+1.0 is commit 21db89d, whose design files are those of e4a4b7b. Figures
+below name the layout and run they come from. Layout top-final-j is the
+top that make-signoff-2 signed off at commit 996314d, before the bank's
+response and scan budgets were tightened.
 
 Release 1.2 adds the four-bank derivative as a second product (Four-bank
-derivative). Its function is that of 1.1, and the bank, the 1.0 top and
-the 1.1 ECO top are built as before: the floorplan scripts that the
-derivative shares with the top give the eight-bank databases bit for bit
-as before (record top4-floorplan). From release 1.2 on, ``make signoff``
-also builds the derivative around the same bank, signs it off with the
-release bars and runs its own checks.
+derivative), built around the same bank. Its function is that of 1.1,
+and the bank, the 1.0 top and the 1.1 ECO top were built as before: the
+floorplan scripts that the derivative shares with the top gave the
+eight-bank databases bit for bit as before (record top4-floorplan).
+Release 1.2 is commit 062f4c8, signed off by run make-signoff-5.
+
+Release 1.3 changes no function. The RTL and the testbench now hold 1.1's
+rule themselves, and the gather stage reads the bank responses by a bank
+number no wider than the bank count needs (design review, finding 29).
+The bank, the eight-bank top and the derivative are laid out again from
+these sources with clusters of spare cells, so that a later fix of the
+size of 1.1's can change only the routing metals and vias (plan, Spare
+cells). Names, ports, outlines and the locked limits stay those of 1.2.
+The figures below come from the layouts of releases 1.0 to 1.2 that they
+name. The earlier releases are rebuilt from their own commits.
+
+``make signoff`` builds the bank, the eight-bank top and the derivative
+from the sources to GDS, signs off each with the release bars
+(``signoff run ... --release``) and runs the project's own checks on
+each, with flat timing across both levels and the hand-off views, in 31
+steps.
 
 RTL freeze was declared at commit 8b2f544, and the RTL as it stands there
 is frozen. The outlines below follow from it (the plan derives them), and
@@ -110,13 +120,17 @@ File                            Contents
 ``mpls_bank_MODE_CORNER.sdc``
 =============================== =============================================================
 
-The views of release 1.1 are those that ``make eco-handoff``, a step of
-``make signoff``, wrote in run make-signoff-4 from layout top-eco-1.1 and
-the bank; the top's views come from the ECO's final database, and the
-manifest names commit e3b46e8. The views of release 1.0
-are those that ``make handoff`` wrote in run make-signoff-3 from layout
-top-final-k6 and its bank. ``make signoff`` on a checkout of a release
-writes its views again.
+The views of release 1.0 are those that ``make handoff`` wrote in run
+make-signoff-3 from layout top-final-k6 and its bank. Those of release
+1.1 were written in run make-signoff-4 from the ECO's final database,
+layout top-eco-1.1, and the same bank, and their manifest names commit
+e3b46e8. ``make signoff`` on a checkout of a release writes its views
+again.
+
+``make signoff`` draws the layout pictures into ``build/pictures`` and
+leaves the checkout as it was, so a run on a clean checkout writes a
+manifest that names a clean commit. ``make update-pictures`` then copies
+the pictures of record into ``runs/``.
 
 The SRAMs (``fakeram_256x128`` in the banks and ``fakeram7_256x32`` in the
 spine) are empty cells in both GDS files, because the kit has no layout for
@@ -246,7 +260,9 @@ hold at most 652 flops each, and chains 16 + 5b to 20 + 5b belong to bank
 b and hold at most 518 (make-signoff-3, floorplan check and scan shift), so
 no chain holds more than 800 flops. Every scan flop has only an inverted
 output, so the value inverts at each flop along a chain, and the pattern
-tool must take each chain's order and length from the netlist. The chip
+tool must take each chain's order and length from the netlist. From release
+1.3 the chains keep the flops behind each clock gate together, and the
+spare flip-flops stand in no chain, their scan inputs tied low. The chip
 connects ``scan_in``, ``scan_out`` and ``scan_en`` to its scan controller
 without logic and holds ``scan_en`` at 0 outside a scan session. ``scan_en`` is also the test enable of every clock gate, and
 it disables the SRAMs while it is high, so shifting never changes a table
@@ -336,7 +352,10 @@ word when ``pkt_in_valid`` is high, and the second when the first holds a
 valid word. The bus has no ready and never stalls. It is not reset and
 keeps running through reset and the clear. Each side has 300 ps of the
 cycle outside, so the parser's drivers and the header editor's receivers
-should face these pin ranges directly.
+should face these pin ranges directly. The inputs may change from 0 ps
+after the mean clock arrival, and the first stage stood about 14 ps after
+it, so from release 1.3 that stage is clocked one tree buffer earlier than
+before.
 
 Latency and rate of each bank
 -----------------------------
@@ -501,9 +520,11 @@ Four-bank derivative
 Release 1.2 adds a second product, ``mpls_lookup`` built with four banks
 (``NUM_BANKS`` = 4, 8,192 entries) for a line card with half the label
 table. Its function is that of release 1.1, and its ports are those of
-the top with 36 scan chains instead of 56. It is laid out anew around
-four instances of the released bank, whose layout and views are those of
-the sections above, and is delivered as a hard macro of its own.
+the top with 36 scan chains instead of 56. It is built from the same
+sources, with the bank count set by the macro ``MPLS_NUM_BANKS=4`` in its
+design description (``designs/mpls_lookup_4banks.json``), and laid out
+anew around four instances of the bank that the eight-bank top uses. It
+is delivered as a hard macro of its own.
 
 ================================ ===================================================
 Item                             Four-bank derivative, layout top4-b
@@ -567,14 +588,15 @@ bank port budgets hold in all four placements:
 
 .. include:: bank_port_budgets_4banks.inc
 
-The derivative's equivalence check (``make derivative-equivalence``)
-lets an x of the RTL stand for any value. At four banks the gather stage
-reads the bank responses by a three-bit bank number, so the RTL reads
-past the end of its four responses where that number is 4 to 7, and
-gives x there. The read is taken only for a lookup, whose bank number
-comes from the hash and is always below four, so the x is never reached.
-With x held to every value the checker stopped undecided after its 600 s
-budget.
+In release 1.2 the derivative's equivalence check took an x of the RTL
+as don't-care. Its gather stage read the bank responses by a three-bit
+bank number, so the RTL read past the end of its four responses where
+that number was 4 to 7, and gave x there, although no lookup reaches
+that read. With x held to every value the checker stopped undecided
+after its 600 s budget. From release 1.3 the gather stage reads by a
+two-bit number at four banks (design review, finding 29), and ``make
+derivative-equivalence`` holds every x to every value, as at the other
+levels.
 
 Mutants left by the benches
 ---------------------------
@@ -589,16 +611,25 @@ bench counts, so the bank's figures stayed at 96.7% and 95% (29 of 30 and
 19 of 20, make-signoff-4), although the bench at the bank's ports, then an
 extra bench, catches both (run bank-mutants-xb).
 
-The bench at the bank's ports is now the bank's own bench, and the top's
-bench is its extra bench (record bank-bench-1.2). With the release bars
-the bank then gives 96.7% and 100% (29 of 30 and 20 of 20, run
-bank-release-1.2). The one survivor is caught by the top's bench alone: a flipped bit
-in the bucket compare that cancels the scrubber's write-back when a
-request meets it (``data_cancel`` in the bank's RTL). To reach it, a write
-must land in the three cycles between a scrub read of a corrected word and
-its write-back, and the scrub pointer is not seen at the bank's ports.
-The bank bench also leaves the two counts short of 0xFFFF, so its
-branches reach 95.5% in that run, against the bar of 90%.
+From release 1.2 the bench at the bank's ports is the bank's own bench,
+and the top's bench is its extra bench (record bank-bench-1.2). With the
+release bars the bank then gave 96.7% and 100% (29 of 30 and 20 of 20,
+run bank-release-1.2). The one survivor was caught by the top's bench
+alone: a flipped bit in the bucket compare that cancels the scrubber's
+write-back when a request meets it (``data_cancel`` in the bank's RTL).
+To reach it, a write must land in the cycles between a scrub read of a
+corrected word and its write-back, and the scrub pointer is not seen at
+the bank's ports. The bank bench also left the two counts short of
+0xFFFF, so its branches reached 95.5% in that run, against the bar of
+90%.
+
+Release 1.3 adds two runs to the bank bench. The scrubber reads one
+bucket in each idle cycle, in increasing order from bucket 0 after the
+clear, so the ``writeback`` run counts idle cycles to know which bucket
+comes next, plants a corrected word there and writes that bucket between
+the scrub read and its write-back. It catches the survivor (commit
+e023d90). The ``saturation`` run drives both counts to 0xFFFF, which
+brings the bank bench's branches to 100% (commit a6a6dd7).
 
 In the top's bench the corrected count is driven to saturation on banks 7
 and 0 only (run ``counters``), so that mutant survives where a draw puts
@@ -638,16 +669,17 @@ Open items
   checked again.
 - A build at five to seven banks needs the design review's fix 13 and a
   timing run at that count.
-- Hold margins are thin at the bank's scan inputs (+6.1 ps at FF in the
-  bank's own sign-off, against the new 10 ps budget) and at the through-bus
-  inputs of the top (+4.2 ps in flat timing, +9.2 ps in sign-off's check
-  of the top alone). Both are met. The four-bank derivative has +9.6 ps
-  of hold at FF in flat timing and +13.0 ps in sign-off's check of it
-  alone, with +8.8 ps of margin at the least response port of its banks
-  (``bank[1]``).
+- Hold margins were thin in release 1.2 at the bank's scan inputs (+6.1 ps
+  at FF in the bank's own sign-off, against the 10 ps budget) and at the
+  through-bus inputs of the top (+5.0 ps in flat timing of layout
+  top-eco-1.1). Both were met. The four-bank derivative had +9.6 ps of
+  hold at FF in flat timing and +13.0 ps in sign-off's check of it alone,
+  with +8.8 ps of margin at the least response port of its banks
+  (``bank[1]``). Release 1.3 clocks the through-bus input stage earlier
+  (Through-bus).
 - A chip that takes the four-bank derivative in place of the top must
   balance its clock tree again, about 150 ps earlier at SS (Four-bank
   derivative).
-- The derivative's equivalence holds with the RTL's x left free to take
-  any value, at the gather stage's read past its four responses, which no
-  lookup reaches.
+- The spare clusters have not yet served a fix. The next release is to
+  prove them with a metal-only ECO on the eight-bank top (plan, Spare
+  cells).

@@ -52,8 +52,11 @@ scan_out       out   16 + 5 x NUM_BANKS             scan chain outputs
 
 The parameter ``NUM_BANKS`` (4 to 8) sets the number of table banks. Two
 products are built: the top with eight banks (56 scan chains) and the
-four-bank derivative (36 scan chains). Scan chains 0 to 15 are the top's
-own, and chains 16 + 5b to 20 + 5b belong to bank b.
+four-bank derivative (36 scan chains). The parameter's default is the
+macro ``MPLS_NUM_BANKS``, or 8 where it is not defined, so a build sets
+the count in its design description and the module keeps its name. The
+derivative's description defines ``MPLS_NUM_BANKS=4``. Scan chains 0 to
+15 are the top's own, and chains 16 + 5b to 20 + 5b belong to bank b.
 
 Header
 ------

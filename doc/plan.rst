@@ -319,17 +319,19 @@ Four-bank derivative
 
 Release 1.2 adds a second product from the same sources, the top at
 ``NUM_BANKS`` = 4 for a line card with half the label table (8,192
-entries). Its function is that of release 1.1. The RTL stays as frozen
-for 1.0, and ``derivative/four_banks.patch`` sets the default bank count
-of the top, its testbench and the four-state reset bench to four in a
-copy of the 1.1 sources, which make writes to ``build/derivative/src``.
-The rate falls to one packet per 2.25 cycles (Rate), which still covers
-400 Gb/s of minimum frames. Latency stays at 14 cycles, since the request
-and response registers sit beside each bank as before.
+entries). Its function is that of release 1.1. Its design description
+defines the macro ``MPLS_NUM_BANKS=4``, which sets the default bank count
+of the top, its testbench and the four-state reset bench, so synthesis,
+equivalence and every simulation read the common sources. The rate falls
+to one packet per 2.25 cycles (Rate), which still covers 400 Gb/s of
+minimum frames. Latency stays at 14 cycles, since the request and response
+registers sit beside each bank as before.
 
-The bank is not laid out again. The derivative is built around the four
-instances of the released bank, with its GDS, abstract and timing views,
-and the bank's own sign-off stands for the levels check.
+The derivative has no bank of its own. It is built around four instances
+of the bank that the eight-bank top uses, with its GDS, abstract and
+timing views, and the bank's own sign-off stands for the levels check.
+Like every level, it carries spare clusters, with the share and route
+limit of the tops (Spare cells).
 
 **Outline.** The derivative takes the same column of the chip as the
 eight-bank top, so that the parser above it and the header editor below
@@ -404,10 +406,10 @@ top's. The M8 and M9 mesh covers the smaller die, the bank grids the four
 banks, and the bump feed points are written for the derivative's own
 outline.
 
-**Size.** Synthesis gives 18,301 cells at four banks, against 21,470 at
-eight. The routed layout top4-b holds 34,569 cells, taps included,
-against 45,196 in the eight-bank top, and its cells and taps fill 8.2%
-of the spine's rows.
+**Size.** In release 1.2 synthesis gave 18,301 cells at four banks,
+against 21,470 at eight. The routed layout top4-b holds 34,569 cells, taps
+included, against 45,196 in the eight-bank top, and its cells and taps
+fill 8.2% of the spine's rows.
 
 Spare cells
 -----------
