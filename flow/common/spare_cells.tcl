@@ -87,6 +87,25 @@ proc lloyd {points centres} {
   return $next
 }
 
+# Anchors
+# Each cluster stands on the cell of its group nearest the group's centre, so never on a macro.
+proc anchors {points centres} {
+  set clusters [llength $centres]
+  set anchors [lrepeat $clusters {}]
+  set closest [lrepeat $clusters -1]
+  foreach point $points {
+    lassign $point x y
+    set best [nearest $x $y $centres]
+    lassign [lindex $centres $best] cx cy
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {[lindex $closest $best] < 0 || $distance < [lindex $closest $best]} {
+      lset closest $best $distance
+      lset anchors $best $point
+    }
+  }
+  lsearch -all -inline -not -exact $anchors {}
+}
+
 # The spread is taken along both diagonals, where a Manhattan ball is a square.
 proc recentre {points centres} {
   set clusters [llength $centres]
@@ -117,7 +136,7 @@ proc recentre {points centres} {
     set v [expr {([lindex $low_v $cluster] + [lindex $high_v $cluster]) / 2}]
     lappend next [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
   }
-  return [list $longest $next]
+  return [list $longest [anchors $points $next]]
 }
 
 set sorted [lsort -integer -index 1 [lsort -integer -index 0 $points]]
@@ -142,25 +161,6 @@ for {set round 0} {$round < 40} {incr round} {
   set centres $next
 }
 set centres $best_centres
-
-# Anchors
-# Each cluster stands on the cell of its group nearest the group's centre, so never on a macro.
-proc anchors {points centres} {
-  set clusters [llength $centres]
-  set anchors [lrepeat $clusters {}]
-  set closest [lrepeat $clusters -1]
-  foreach point $points {
-    lassign $point x y
-    set best [nearest $x $y $centres]
-    lassign [lindex $centres $best] cx cy
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {[lindex $closest $best] < 0 || $distance < [lindex $closest $best]} {
-      lset closest $best $distance
-      lset anchors $best $point
-    }
-  }
-  lsearch -all -inline -not -exact $anchors {}
-}
 
 set anchors [anchors $points $centres]
 
