@@ -181,48 +181,6 @@ if { $kept == 0 } {
 }
 utl::info FLW 937 "shift enable tree: $kept buffers kept from resizing"
 
-# Through-bus input stage clocked earlier
-# The bus inputs have a minimum of 0 counted from the mean clock arrival, and the first stage's
-# registers stood about 14 ps after the mean, which left the inputs' hold at +5.0 ps in flat
-# timing (release 1.2). Their clock gate, and the valid register's own pin, are moved one buffer
-# up the tree. A gate is moved, not its registers, so the registers stay behind it.
-set moved {}
-foreach inst [$block getInsts] {
-  if { ![string match {u_bus_stage1.*} [$inst getName]] || ![[$inst getMaster] isSequential] } {
-    continue
-  }
-  set pin [$inst findITerm CLK]
-  set driver [[[$pin getNet] getFirstOutput] getInst]
-  while { [string match clkbuf* [$driver getName]] } {
-    set above [[[$driver findITerm A] getNet] getFirstOutput]
-    if { $above eq "NULL" || ![string match ICG* [[[$above getInst] getMaster] getName]] } {
-      break
-    }
-    set driver [$above getInst]
-  }
-  if { [string match ICG* [[$driver getMaster] getName]] } {
-    set pin [$driver findITerm CLK]
-  }
-  set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-  if { [lsearch -exact $moved $pin_name] >= 0 } {
-    continue
-  }
-  for {set level 0} {$level < $::env(BUS_STAGE_EARLY_LEVELS)} {incr level} {
-    set feed [[$pin getNet] getFirstOutput]
-    if { $feed eq "NULL" || ![string match clkbuf* [[$feed getInst] getName]] } {
-      break
-    }
-    set parent [[[$feed getInst] findITerm A] getNet]
-    $pin disconnect
-    $pin connect $parent
-  }
-  lappend moved $pin_name
-  utl::info FLW 940 "$pin_name now on [[$pin getNet] getName]"
-}
-if { [llength $moved] == 0 } {
-  utl::error FLW 941 "no register of u_bus_stage1 found"
-}
-
 # Setup and hold repair behind the tree, at both corners
 source [file join [file dirname [info script]] .. common tree_repair.tcl]
 
