@@ -88,9 +88,6 @@ export TREE_SDC_FILE = $(LEVEL_BUILD)/synth/mpls_lookup.sdc
 # Fed one above, as in release 1.2, a map saw the clock 21 to 27 ps after the mean, and its
 # 50 ps hold time then took 323 hold buffers on its inputs at eight banks and 228 at four.
 export CONTEXT_MAP_FEED_LEVELS = 2
-# The through-bus input stage's clock gate and valid register are moved this many buffers up the
-# tree (tree_finish.tcl), so its registers see the clock about one buffer earlier than the mean.
-export BUS_STAGE_EARLY_LEVELS = 1
 # Buffers taken into the issue count registers' clock after the tree (tree_finish.tcl)
 export ISSUE_COUNT_SKEW_STAGES = 0
 # Clock gates that take the SLVT cell after the tree (tree_finish.tcl)
@@ -127,6 +124,9 @@ export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_decap.tcl
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_eco.tcl
 export ECO_HOLD_TARGET = 14
 export ECO_SETUP_KEEP = 25
+# Before the hold ECO, register inputs under ECO_SETUP_TARGET of setup at SS lose hold buffers that
+# their hold at FF does not need (route_eco.tcl, setup recovery).
+export ECO_SETUP_TARGET = 10
 export ECO_EXTRACT_RUN
 
 # Final layout

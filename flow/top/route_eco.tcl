@@ -51,6 +51,92 @@ proc worst_slack_at { pin delay corner } {
   return $worst
 }
 
+# Setup recovery: hold buffers in excess on setup paths
+# Hold repair at global routing can leave one branch of a fan-in with far more delay than its
+# endpoint needs, while another branch sets the endpoint's hold: on layout top-final-13a the
+# hdr_valid paths into u_admission.pending read -14.9 ps of setup at SS through five hold
+# buffers on one branch, with +39.8 ps of hold at FF on another. Each endpoint short of
+# ECO_SETUP_TARGET at SS loses hold buffers from its worst setup path, one at a time, as long as
+# every path through the buffer keeps the hold target at FF after losing the buffer's delay.
+proc hold_buffers_on { path } {
+  set found {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if { [string match hold*/Y $name] } {
+      lappend found [file dirname $name]
+    }
+  }
+  return $found
+}
+
+proc fast_delay { inst } {
+  set paths [find_timing_paths -through [get_pins $inst/Y] -path_delay min -corner fast]
+  if { [llength $paths] == 0 } {
+    return ""
+  }
+  set path [lindex $paths 0]
+  set in ""
+  set out ""
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if { $name eq "$inst/A" } {
+      set in [get_property $point arrival]
+    } elseif { $name eq "$inst/Y" } {
+      set out [get_property $point arrival]
+    }
+  }
+  if { $in eq "" || $out eq "" } {
+    return ""
+  }
+  return [list [get_property $path slack] [expr {$out - $in}]]
+}
+
+set recover $::env(ECO_SETUP_TARGET)
+set removed_buffers {}
+set touched_nets {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $recover] {
+  set endpoint [get_property $path endpoint]
+  for { set round 0 } { $round < 8 } { incr round } {
+    set worst [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
+    if { $worst eq "" || [get_property $worst slack] >= $recover } {
+      break
+    }
+    set taken ""
+    foreach name [hold_buffers_on $worst] {
+      set inst [$block findInst $name]
+      set output [$inst findITerm Y]
+      if { [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] != 2 } {
+        continue
+      }
+      set timing [fast_delay $name]
+      if { $timing eq "" } {
+        continue
+      }
+      lassign $timing hold delay
+      if { $hold - $delay >= $target } {
+        set taken $name
+        break
+      }
+    }
+    if { $taken eq "" } {
+      break
+    }
+    # The net that survives is found after the removal through the buffer's one load.
+    foreach iterm [[[[$block findInst $taken] findITerm Y] getNet] getITerms] {
+      if { [$iterm getInst] ne [$block findInst $taken] } {
+        set load [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    remove_buffers $taken
+    lappend removed_buffers $taken
+    lappend touched_nets $load
+  }
+}
+utl::info FLW 946 [format "setup recovery: %d hold buffers taken out, setup at SS now %.1f ps" \
+  [llength $removed_buffers] [sta::worst_slack -max -corner slow]]
+
 # Register inputs and output ports short of the target
 set short {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
@@ -134,7 +220,7 @@ foreach entry $short {
 utl::info FLW 942 [format "hold ECO: %d delay cells before %d endpoints, %d left for setup" \
   [llength $added] [expr {[llength $short] - $skipped}] $skipped]
 
-if { [llength $added] > 0 } {
+if { [llength $added] > 0 || [llength $removed_buffers] > 0 } {
   # Room for the delay cells: the decap and filler cells under and beside each are taken out
   # (the fill stage closes the gaps again), and only the new cells are legalized.
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -188,6 +274,13 @@ if { [llength $added] > 0 } {
 
   # The nets whose pins changed are routed again.
   set nets [dict create]
+  foreach load $touched_nets {
+    lassign $load inst_name term_name
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      dict set nets [$net getName] $net
+    }
+  }
   foreach inst $added {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
