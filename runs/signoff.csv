@@ -29,23 +29,6 @@ mpls_lookup,setup_slack_ns,0.03853
 mpls_lookup,synth_cells,21470
 mpls_lookup,timed_endpoints,57216
 mpls_lookup,wire_length_um,1.25807e+06
-mpls_lookup-eco,bench_cycles_per_packet,2.059
-mpls_lookup-eco,bench_latency_cycles,14
-mpls_lookup-eco,bench_latency_spread_cycles,0
-mpls_lookup-eco,bench_workload_end_ns,6214.4
-mpls_lookup-eco,bench_workload_start_ns,3164.44
-mpls_lookup-eco,cell_area_um2,7266.35
-mpls_lookup-eco,core_area_um2,146982
-mpls_lookup-eco,die_area_um2,330268
-mpls_lookup-eco,excepted_endpoints,0
-mpls_lookup-eco,exceptions,1
-mpls_lookup-eco,hold_slack_ns,0.009251
-mpls_lookup-eco,period_ns,0.741
-mpls_lookup-eco,power_mw,728.821
-mpls_lookup-eco,setup_slack_ns,0.039956
-mpls_lookup-eco,synth_cells,21420
-mpls_lookup-eco,timed_endpoints,57216
-mpls_lookup-eco,wire_length_um,1.2583e+06
 mpls_lookup_4banks,bench_cycles_per_packet,2.189
 mpls_lookup_4banks,bench_latency_cycles,14
 mpls_lookup_4banks,bench_latency_spread_cycles,0

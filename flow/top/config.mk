@@ -124,9 +124,13 @@ export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_decap.tcl
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_eco.tcl
 export ECO_HOLD_TARGET = 14
 export ECO_SETUP_KEEP = 25
-# Before the hold ECO, register inputs under ECO_SETUP_TARGET of setup at SS lose hold buffers that
-# their hold at FF does not need (route_eco.tcl, setup recovery).
+# Before the hold ECO, register inputs under ECO_SETUP_TARGET of setup at SS lose hold buffers as
+# long as their hold at FF keeps ECO_RECOVER_HOLD (route_eco.tcl, setup recovery). With the hold
+# target of 14 ps kept there as well, the hdr_valid paths into u_admission.pending stopped at
+# -6.5 ps of setup (layout top-final-13b). 10 ps of hold still covers the 2.5 ps by which sign-off
+# read the port paths' hold below the flow and the 4 ps of flat timing.
 export ECO_SETUP_TARGET = 10
+export ECO_RECOVER_HOLD = 10
 export ECO_EXTRACT_RUN
 
 # Final layout

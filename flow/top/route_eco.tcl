@@ -57,7 +57,7 @@ proc worst_slack_at { pin delay corner } {
 # hdr_valid paths into u_admission.pending read -14.9 ps of setup at SS through five hold
 # buffers on one branch, with +39.8 ps of hold at FF on another. Each endpoint short of
 # ECO_SETUP_TARGET at SS loses hold buffers from its worst setup path, one at a time, as long as
-# every path through the buffer keeps the hold target at FF after losing the buffer's delay.
+# every path through the buffer keeps ECO_RECOVER_HOLD at FF after losing the buffer's delay.
 proc hold_buffers_on { path } {
   set found {}
   foreach point [get_property $path points] {
@@ -93,6 +93,7 @@ proc fast_delay { inst } {
 }
 
 set recover $::env(ECO_SETUP_TARGET)
+set recover_hold $::env(ECO_RECOVER_HOLD)
 set removed_buffers {}
 set touched_nets {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
@@ -115,7 +116,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
         continue
       }
       lassign $timing hold delay
-      if { $hold - $delay >= $target } {
+      if { $hold - $delay >= $recover_hold } {
         set taken $name
         break
       }
