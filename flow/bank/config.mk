@@ -52,6 +52,8 @@ export SPARE_SHARE = 0.02
 export SPARE_TIE = TIELOx1_ASAP7_75t_R
 export SPARE_GATE = ICGx1_ASAP7_75t_R
 export SPARE_CLOCK = clk
+# Moves of single clusters onto the logic cell farthest from any, while the longest route falls
+export SPARE_MOVES = 200
 # Every logic cell lies within SPARE_DISTANCE_UM of a complete cluster (the own check): the output
 # buffers at the west edge's two corners stand about 50 um from the nearest cluster.
 export SPARE_DISTANCE_UM = 55

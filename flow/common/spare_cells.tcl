@@ -164,6 +164,60 @@ set centres $best_centres
 
 set anchors [anchors $points $centres]
 
+# Longest route shortened by moves
+# While it helps, the cluster whose cells the other clusters cover best moves onto the logic cell
+# farthest from any cluster. This reaches the sparse corners that the rounds above leave.
+proc cover {points anchors} {
+  set count [llength $anchors]
+  set longest -1
+  set costs [lrepeat $count 0]
+  foreach point $points {
+    lassign $point x y
+    set first -1
+    set second -1
+    set nearest 0
+    set index 0
+    foreach anchor $anchors {
+      lassign $anchor ax ay
+      set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+      if {$first < 0 || $distance < $first} {
+        set second $first
+        set first $distance
+        set nearest $index
+      } elseif {$second < 0 || $distance < $second} {
+        set second $distance
+      }
+      incr index
+    }
+    if {$first > $longest} {
+      set longest $first
+      set farthest $point
+    }
+    if {$second > [lindex $costs $nearest]} {
+      lset costs $nearest $second
+    }
+  }
+  return [list $longest $farthest $costs]
+}
+
+lassign [cover $points $anchors] longest farthest costs
+for {set move 0} {$move < $::env(SPARE_MOVES)} {incr move} {
+  set cheapest 0
+  for {set index 1} {$index < [llength $costs]} {incr index} {
+    if {[lindex $costs $index] < [lindex $costs $cheapest]} {
+      set cheapest $index
+    }
+  }
+  set trial [lreplace $anchors $cheapest $cheapest $farthest]
+  lassign [cover $points $trial] trial_longest trial_farthest trial_costs
+  if {$trial_longest >= $longest} {
+    break
+  }
+  set anchors $trial
+  lassign [list $trial_longest $trial_farthest $trial_costs] longest farthest costs
+}
+puts [format "spare cells: longest route to a cluster %.1f um after %d moves" [expr {$longest / double($dbu)}] $move]
+
 # Placement region of a point, where the top keeps groups of cells
 proc region_group {x y} {
   foreach group [[ord::get_db_block] getGroups] {

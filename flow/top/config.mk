@@ -60,6 +60,8 @@ export SPARE_SHARE = 0.02
 export SPARE_TIE = TIELOx1_ASAP7_75t_R
 export SPARE_GATE = ICGx1_ASAP7_75t_R
 export SPARE_CLOCK = clk
+# Moves of single clusters onto the logic cell farthest from any, while the longest route falls
+export SPARE_MOVES = 200
 # Every logic cell lies within SPARE_DISTANCE_UM of a complete cluster (the own check).
 export SPARE_DISTANCE_UM = 60
 export SPARE_CLUSTER = NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 \
