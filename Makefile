@@ -257,6 +257,20 @@ include scripts/pictures.mk
 # Spare cell clusters
 include scripts/spares.mk
 
+# Hold buffers of the final layout by endpoint group, at the fast corner, with the setup of
+# their endpoints at the slow one (scripts/hold_groups.tcl); each corner in a session of its own
+.PHONY: hold-groups
+hold-groups:
+	mkdir -p $(BUILD)/hold_groups
+	for corner in fast slow; do \
+	  DATABASE=$(BUILD)/final.odb HOLD_REPORTS=$(BUILD)/hold_groups HOLD_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) scripts/hold_groups.tcl > $(BUILD)/hold_groups/log_$$corner.txt 2>&1 \
+	    || { tail -20 $(BUILD)/hold_groups/log_$$corner.txt; exit 1; }; \
+	done
+	python3 scripts/hold_groups.py $(BUILD)/hold_groups $(if $(filter mpls_bank,$(TOP)),--target 15 --chains 5) \
+	  > $(BUILD)/hold_groups/savings.txt
+	sed -n '1,/^$$/p;/^group/,/^$$/p' $(BUILD)/hold_groups/groups.txt
+
 # Signal nets left without wires in the routed database, and the same check on the placed one,
 # which must fail
 check-unrouted:

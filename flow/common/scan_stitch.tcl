@@ -125,6 +125,40 @@ foreach inst [$block getInsts] {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
 }
+# Chain heads
+# A chain's first flop takes scan_in, whose minimum in the bank's budget is 10 ps before the mean
+# clock arrival. Behind a clock gate such a flop sat 24 ps after the mean at FF and kept +4.4 ps
+# of hold (layout bank-13e), so each chain starts at a flop on the ungated clock, the one nearest
+# its scan_in port, and the rest of the chain follows the groups.
+set clock_port_net [[[$block findBTerm clk] getNet] getName]
+set heads {}
+if {[dict exists $groups $clock_port_net]} {
+  set pool [dict get $groups $clock_port_net]
+  for {set chain 0} {$chain < $chains && [llength $pool] > 0} {incr chain} {
+    set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best -1
+    set index 0
+    foreach flop $pool {
+      lassign [centre $flop] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set chosen $index
+      }
+      incr index
+    }
+    lappend heads [lindex $pool $chosen]
+    set pool [lreplace $pool $chosen $chosen]
+  }
+  if {[llength $pool]} {
+    dict set groups $clock_port_net $pool
+  } else {
+    dict unset groups $clock_port_net
+  }
+}
+
 set keyed {}
 dict for {clock members} $groups {
   set sum 0
@@ -140,16 +174,17 @@ foreach item [lsort -integer -index 0 $keyed] {
   set direction [expr {-$direction}]
 }
 set total [llength $sequence]
-set length [expr {($total + $chains - 1) / $chains}]
+set length [expr {($total + [llength $heads] + $chains - 1) / $chains}]
 if {$length > $limit} {
   utl::error FLW 822 "$total scan flops need chains of $length, over the limit of $limit."
 }
-puts "Scan flops: $total behind [dict size $groups] clock nets"
+puts "Scan flops: [expr {$total + [llength $heads]}] behind [dict size $groups] clock nets, [llength $heads] chain heads on the ungated clock"
 
 # Chains
 set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set order [lrange $sequence [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+  set order [concat [lrange $heads $chain $chain] \
+    [lrange $sequence [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]]
 
   set previous [buffer_input $block $buffer "scan_in\[$chain\]"]
   foreach flop $order {

@@ -10,10 +10,11 @@ set dbu [$block getDbUnitsPerMicron]
 set target $::env(ECO_HOLD_TARGET)
 set keep $::env(ECO_SETUP_KEEP)
 set delay_master HB1xp67_ASAP7_75t_R
-# One delay cell adds about 11 ps at FF (rst_n to hdr_ready, commit 8284d7d) and about twice that
-# at SS.
+# One delay cell adds about 11 ps at FF (rst_n to hdr_ready, commit 8284d7d) and about 34 ps at
+# SS: two of them took 31.7 and 34.8 ps on u_stat_queue.count[1] (layout top-final-13g), where
+# the 22 ps assumed before let them take its setup from the 25 ps kept to -15.9 ps.
 set step_fast 11.0
-set step_slow 22.0
+set step_slow 34.0
 set most 3
 
 # Timing on the routed wires, with the port budgets from this tree's mean arrival
