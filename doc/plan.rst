@@ -476,6 +476,9 @@ clusters by k-means, which puts clusters where the logic is dense, and
 further rounds move each group's centre to the middle of its Manhattan
 spread, which shortens the longest route. Each cluster stands on the
 logic cell of its group nearest the group's centre, so never on a macro.
+Last, while it helps, the cluster whose cells the others cover best
+moves onto the logic cell farthest from any cluster, which reaches the
+sparse corners of the spine.
 A cluster whose anchor lies in one of the top's placement regions joins
 that region's group, since the region keeps every other cell out.
 Detailed placement then legalises the clusters with the rest. The same
@@ -483,11 +486,9 @@ stage serves the bank, the top and the derivative. In the bank it runs
 after the global placement that releases the way channels, which would
 otherwise move the clusters away from the logic.
 
-**Allowed route.** Every logic cell must lie within 55 um (bank) or
+**Allowed route.** Every logic cell must lie within 40 um (bank) or
 60 um (both tops) of a complete cluster, measured in Manhattan distance
-from the cell's centre to the middle of the cluster's cells. In the bank
-only the output buffers at the west edge's two corners lie beyond 40 um.
-A fix that takes a spare adds up to twice that distance of wire. At SS,
+from the cell's centre to the middle of the cluster's cells. A fix that takes a spare adds up to twice that distance of wire. At SS,
 wire costs 0.17 fF and 32 ohm a micron, an x1 LVT gate slows by about
 5 ps a femtofarad and the BUFx4 by 1.3. A fix at the tops' median
 distance of about 20 um adds 40 um of wire, about 7 fF: 35 ps through an

@@ -234,16 +234,20 @@ proc region_group {x y} {
   return ""
 }
 
-# Row origin below a point
-proc row_below {x y} {
+# Place in the rows nearest a point, for a row of cells of the given width
+# Rows stop short of the macros, so a point at the spine's edge may lie beside every row.
+proc row_place {x y width} {
   set best ""
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {$x >= [$box xMin] && $x < [$box xMax] && [$box yMin] <= $y && ($best eq "" || [$box yMin] > $best)} {
-      set best [$box yMin]
+    set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    if {$best eq "" || $dx + $dy < [lindex $best 0]} {
+      set best [list [expr {$dx + $dy}] [$box xMin] [$box xMax] [$box yMin]]
     }
   }
-  expr {$best eq "" ? $y : $best}
+  lassign $best distance low high row_y
+  list [expr {max($low, min($x, $high - $width))}] $row_y
 }
 
 # Cells of each cluster
@@ -298,8 +302,8 @@ foreach anchor [lsort -integer -index 1 [lsort -integer -index 0 $anchors]] {
   }
 
   set group [region_group $x0 $y0]
+  lassign [row_place $x0 $y0 $row_width] x0 y
   set x $x0
-  set y [row_below $x0 $y0]
   foreach inst $cells {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
