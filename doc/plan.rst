@@ -487,15 +487,21 @@ after the global placement that releases the way channels, which would
 otherwise move the clusters away from the logic.
 
 **Allowed route.** Every logic cell must lie within 40 um (bank) or
-60 um (both tops) of a complete cluster, measured in Manhattan distance
-from the cell's centre to the middle of the cluster's cells. A fix that takes a spare adds up to twice that distance of wire. At SS,
+70 um (both tops) of a complete cluster, measured in Manhattan distance
+from the cell's centre to the middle of the cluster's cells. Among the
+cells that exist when the stage runs, it reaches about 28 um in the
+bank, 55 um in the eight-bank top and 42 um in the derivative. Slew and
+repair buffers that later stages add on long nets across the sparse
+spine stand up to about 64 um from a cluster, hence the tops' limit.
+
+A fix that takes a spare adds up to twice that distance of wire. At SS,
 wire costs 0.17 fF and 32 ohm a micron, an x1 LVT gate slows by about
 5 ps a femtofarad and the BUFx4 by 1.3. A fix at the tops' median
-distance of about 20 um adds 40 um of wire, about 7 fF: 35 ps through an
-x1 spare, or 10 ps where the BUFx4 drives the long leg. At the 60 um
-limit the 120 um of wire add about 21 fF and 40 ps of wire delay on the
-lower metals (25 ps on M4 and M5), so a fix that far out must drive with
-the BUFx4 and costs about 65 ps. A result path with less setup slack
+distance of about 20 to 25 um adds 50 um of wire, about 9 fF: 45 ps
+through an x1 spare, or 15 ps where the BUFx4 drives the long leg. At the
+70 um limit the 140 um of wire add about 24 fF and 55 ps of wire delay on
+the lower metals (35 ps on M4 and M5), so a fix that far out must drive
+with the BUFx4 and costs about 85 ps. A result path with less setup slack
 than that takes its spares from a nearer cluster.
 
 **Clocking a spare flip-flop.** Most registers sit behind clock gates

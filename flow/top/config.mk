@@ -63,7 +63,7 @@ export SPARE_CLOCK = clk
 # Moves of single clusters onto the logic cell farthest from any, while the longest route falls
 export SPARE_MOVES = 200
 # Every logic cell lies within SPARE_DISTANCE_UM of a complete cluster (the own check).
-export SPARE_DISTANCE_UM = 60
+export SPARE_DISTANCE_UM = 70
 export SPARE_CLUSTER = NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 \
   AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_R 2
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../../tools/top_place.tcl
