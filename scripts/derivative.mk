@@ -109,7 +109,7 @@ check-derivative-pins-fault:
 # Layout picture of the derivative and the close view of its north bank pair beside the spine
 derivative-pictures:
 	$(MAKE) --no-print-directory pictures-top TOP_DEF=build/mpls_lookup_4banks/final.def \
-	  TOP_PICTURE=mpls_lookup_4banks
+	  TOP_PICTURE=mpls_lookup_4banks PICTURE_SPARE="spare_c027_*"
 
 # Bank port budgets of the derivative's integration notes, from its last flat timing run
 derivative-budget-table:

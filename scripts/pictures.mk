@@ -13,7 +13,7 @@ TOP_PICTURE ?= mpls_lookup
 PICTURE_PAIR ?= bank[0].u_bank bank[1].u_bank
 PICTURE_MARGIN ?= 12
 # The close view of one spare cluster and the logic around it
-PICTURE_SPARE ?= spare_c010_*
+PICTURE_SPARE ?= spare_c035_*
 PICTURE_SPARE_MARGIN ?= 10
 
 PICTURE_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
