@@ -353,9 +353,11 @@ valid word. The bus has no ready and never stalls. It is not reset and
 keeps running through reset and the clear. Each side has 300 ps of the
 cycle outside, so the parser's drivers and the header editor's receivers
 should face these pin ranges directly. The inputs may change from 0 ps
-after the mean clock arrival, and the first stage stood about 14 ps after
-it, so from release 1.3 that stage is clocked one tree buffer earlier than
-before.
+after the mean clock arrival, and the first stage stands about 8 to 14 ps
+after it, so its inputs carry hold buffers. Moving the stage one tree
+buffer earlier took it 45 ps before the mean, past the 37 ps allowed for
+port registers, so the stage stays on the tree as built (record
+respin-1.3).
 
 Latency and rate of each bank
 -----------------------------
@@ -675,8 +677,10 @@ Open items
   top-eco-1.1). Both were met. The four-bank derivative had +9.6 ps of
   hold at FF in flat timing and +13.0 ps in sign-off's check of it alone,
   with +8.8 ps of margin at the least response port of its banks
-  (``bank[1]``). Release 1.3 clocks the through-bus input stage earlier
-  (Through-bus).
+  (``bank[1]``). Release 1.3 starts each scan chain on the ungated clock,
+  which takes the bank's hold on ``scan_in`` to +13.2 ps in its own
+  sign-off checks (layout bank-13g); its flat timing figures are in the
+  record of the release run.
 - A chip that takes the four-bank derivative in place of the top must
   balance its clock tree again, about 150 ps earlier at SS (Four-bank
   derivative).
