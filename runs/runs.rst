@@ -603,3 +603,80 @@ that decided something has a record in this folder.
      - 0 (DRC deck, sign-off's windows)
      - 5,739 (derivative)
      - make-signoff-5
+   * - bank-13a
+     - draft
+     - mpls_bank
+     - final; first spare stage, clock pins left open; sign-off --only, 13 layout and timing checks passed, structure and constrained failed on the 46 spare clock pins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 2,236
+     - respin-1.3
+   * - bank-13c
+     - 1e1ff1c
+     - mpls_bank
+     - final; spare clusters with their clock gates, chains by clock gate; sign-off --only, 20 of 20 checks passed; 1,097 hold buffers
+     - +46.4 (sign-off, SS)
+     - 0
+     - +14.7 (sign-off, FF)
+     - n/a
+     - not run
+     - 2,200
+     - respin-1.3
+   * - bank-13g
+     - 50458a5
+     - mpls_bank
+     - final; layout of release 1.3; sign-off --only, 21 of 21 checks passed; record written (--record --only); 1,488 hold buffers
+     - +41.7 (sign-off, SS)
+     - 0
+     - +13.2 (sign-off, FF)
+     - n/a
+     - not run
+     - 2,223
+     - respin-1.3
+   * - top-final-13a
+     - c2cb431
+     - mpls_lookup
+     - final; anchored clusters; five hold buffers in series on hdr_valid into u_admission.pending
+     - -14.9 (flow, SS)
+     - -36.9
+     - +11.7 (flow, FF)
+     - n/a
+     - not run
+     - n/a
+     - respin-1.3
+   * - top-final-13i
+     - 50458a5
+     - mpls_lookup
+     - final; layout of release 1.3; sign-off --only slack, clocks, electrical, constrained, structure, sdc all passed; record written (--record --only); 2,024 hold buffers
+     - +14.3 (sign-off, SS)
+     - 0
+     - +14.0 (sign-off, FF)
+     - n/a
+     - not run
+     - 6,950
+     - respin-1.3
+   * - top4-13b
+     - 1e7e37b
+     - mpls_lookup_4banks
+     - final; through-bus stage moved one tree buffer up, 45 ps before the mean at SS; taken back in 45917dd
+     - +32.4 (flow, SS)
+     - 0
+     - +14.3 (flow, FF)
+     - n/a
+     - not run
+     - n/a
+     - respin-1.3
+   * - top4-13f
+     - 50458a5
+     - mpls_lookup_4banks
+     - final; layout of release 1.3; sign-off --only slack, clocks, electrical, constrained, structure, sdc all passed; record written (--record --only); 2,003 hold buffers
+     - +38.7 (sign-off, SS)
+     - 0
+     - +14.1 (sign-off, FF)
+     - n/a
+     - not run
+     - 5,349
+     - respin-1.3
