@@ -198,6 +198,33 @@ Port                Dir   Width Edge   Layer   x (um)           Budget     Shift
 ``scan_out``        out   56    south  M5, M7  123.0 to 317.6   10 ps      3,000 ps
 =================== ===== ===== ====== ======= ================ ========== ==========
 
+In release 1.3 the pin placer set the eight-bank top's pins again from
+its new placement, within the same regions: they moved by a median of
+9.6 um and at most 82 um (``res_data``), and 727 of the 1,675 pins
+changed between M5 and M7 (layout top-final-13i, compared by
+``scripts/pin_places.py``). The four-bank derivative keeps the places of
+the table above. The ports whose places changed most stand on the south
+edge in 1.3:
+
+=================== ======= ================ ==============================
+Port                Edge    x (um), 1.3      Change against top-final-k6
+=================== ======= ================ ==============================
+``res_valid``       south   251.6, M7        +33.6 um
+``res_ready``       south   251.6, M5        +33.5 um
+``res_data``        south   205.9 to 291.9   up to 82.0 um
+``stat_valid``      south   160.8, M7        -21.8 um
+``stat_ready``      south   160.5, M7        -21.8 um
+``stat_data``       south   161.1 to 228.1   up to 61.1 um
+``pkt_in_valid``    north   224.8, M7        -10.4 um
+``pkt_out_valid``   south   227.1, M5        -10.2 um
+``clk``             north   220.7, M7        +2.0 um
+=================== ======= ================ ==============================
+
+A chip that takes release 1.3 must route to these places, and the two
+products no longer share pin places. The next release is to fix the
+eight-bank top's pins at the places of the table above, as the
+derivative's are (Open items).
+
 The scan ports carry no data in the functional mode and keep a token
 10 ps there. In the shift mode every functional port keeps its
 functional budget, and ``rst_n`` has 200 ps.
@@ -431,13 +458,16 @@ top-final-i      +19.8 ps     -1.5 ps      flat timing of commit 8896b68, fails
 top-final-j      +18.4 ps     +9.1 ps      make-signoff-2
 top-final-k6     +19.9 ps     +4.2 ps      make-signoff-3
 top-eco-1.1      +21.8 ps     +5.0 ps      make-signoff-4
+top-final-13i    +21.4 ps     +12.2 ps     make-signoff-6
 ================ ============ ============ =========================================
 
 On layout i the hold miss was ``hdr_valid`` into
 ``u_admission.pending[2]``, whose clock was then taken two buffers late
 (record top-closing-3). On layout k6 the least hold is
 ``pkt_in_data[100]`` into ``u_bus_stage1.out_data[100]`` at FF, which
-sign-off's own check of the top alone reads at +9.2 ps.
+sign-off's own check of the top alone reads at +9.2 ps. On layout
+top-final-13i it is ``hdr_data[6]`` into ``u_header.header[6]`` at FF,
++12.2 ps flat and +14.0 ps with the banks' views.
 
 Bank port budgets
 -----------------
@@ -482,20 +512,21 @@ register timed in one run and not in the other fails flat timing.
 
 ``make TOP=mpls_lookup budget-table`` writes the tables below from
 ``build/flat/flat_timing.txt`` into ``doc/bank_port_budgets.inc``. The
-figures are those of layout top-final-k6 and its bank, from the flat
-timing of run make-signoff-3. Scan gets a row for each mode, because its
-budget differs by mode, and the other groups' margins are the same in
-both modes.
+figures are those of layout top-final-13i and its bank (bank-13g), from
+the flat timing of run make-signoff-6. Scan gets a row for each mode,
+because its budget differs by mode, and the other groups' margins are the
+same in both modes.
 
 .. include:: bank_port_budgets.inc
 
 Every budget holds in all eight placements, mirrored or not. The least
-margins are 30.0 ps for requests (hold, ``bank[3]``), 41.6 ps for write
-data (hold, ``bank[7]``), 14.0 ps for responses (hold, ``bank[3]``),
-78.0 ps for reset (hold, ``bank[5]``) and 10.2 ps for scan in scan shift
-(hold, ``bank[0]``). Mirroring makes no consistent difference: within a pair either bank
-can have the smaller margin, by up to 52 ps on request setup
-(``bank[0]`` and ``bank[1]``).
+margins are 37.4 ps for requests (hold, ``bank[3]``), 40.2 ps for write
+data (hold, ``bank[3]``), 6.9 ps for responses (hold, ``bank[4]``),
+78.7 ps for reset (hold, ``bank[3]``) and 21.2 ps for scan in scan shift
+(hold, ``bank[0]``). Mirroring makes no consistent difference: within a
+pair either bank can have the smaller margin. On layout top-final-k6
+(make-signoff-3) the least margins were 30.0, 41.6, 14.0, 78.0 and
+10.2 ps.
 
 On layout top-final-j, with a minimum of 0 ps at every port, the response
 budget missed hold in every placement, least margin -56.6 ps at
@@ -552,7 +583,8 @@ timing, from ``make derivative-flat-timing`` on the same layout.
 
 Because the derivative stands in the eight-bank top's column of the chip,
 the parser's drivers and the header editor's receivers meet the same pins
-at the same places. The clock, however, reaches the derivative's registers
+at the places that releases 1.0 to 1.2 of the eight-bank top have; the
+1.3 eight-bank top moved its pins (Ports and budgets). The clock, however, reaches the derivative's registers
 about 150 ps earlier at SS than the eight-bank top's (591.7 ps on layout
 top-final-k6), since its trunk is
 half as long. A chip that takes the derivative in place of the top must
@@ -684,6 +716,10 @@ Open items
 - A chip that takes the four-bank derivative in place of the top must
   balance its clock tree again, about 150 ps earlier at SS (Four-bank
   derivative).
+- The eight-bank top of 1.3 placed its pins again, up to 82 um from
+  their earlier places, while the derivative keeps the earlier places
+  (Ports and budgets). The own pin check of the derivative fails and is
+  listed as open; the eight-bank top is to take the fixed places too.
 - The spare clusters have not yet served a fix. The next release is to
   prove them with a metal-only ECO on the eight-bank top (plan, Spare
   cells).

@@ -467,7 +467,10 @@ global placement, in clusters of thirteen spares, rounded down. We take
 the top end of the range the plan allows because the spine is sparse
 (about 7,200 um2 of cells in 147,000 um2), so its clusters stand further
 apart than the bank's for the same share. Each build takes the count
-from its own placement, and the layout records give the figures.
+from its own placement, and the layout records give the figures. On the
+layouts of 1.3 this is 20 clusters in the bank, 51 in the eight-bank top
+and 36 in the derivative, so a cluster serves about 520, 2,880 and
+2,040 um2 of rows: a pitch of about 23, 54 and 45 um.
 
 **Placement.** A flow stage after the last global placement and the
 first repair, and before detailed placement, finds the places by query:
