@@ -560,7 +560,7 @@ anew around four instances of the bank that the eight-bank top uses. It
 is delivered as a hard macro of its own.
 
 ================================ ===================================================
-Item                             Four-bank derivative, layout top4-b
+Item                             Four-bank derivative, layout top4-13f
 ================================ ===================================================
 Outline                          440.64 x 374.76 um, two mirrored bank pairs
                                  (``bank[0]`` and ``bank[1]`` north, MY and R0)
@@ -572,22 +572,23 @@ Scan chains                      36: 0 to 15 the spine's, 16 + 5b to 20 + 5b ban
 Through-bus stages               at 40% and 20% of the height
 Rate, random stacks (bench)      2.189 cycles a packet, limit 2.25 (sign-off's bench)
 Latency and spread (bench)       14 cycles on every bank, spread 0
-Mean clock arrival at registers  443.2 ps at SS, 344.4 ps at TT, 288.1 ps at FF
-Static drop at the bump grid     1.422% on VDD, 1.326% on VSS (estimate)
-Flat timing across both levels   +31.5 ps setup at SS, +9.6 ps hold at FF
+Mean clock arrival at registers  455.7 ps at SS (443.2 on layout top4-b)
+Static drop at the bump grid     1.442% on VDD, 1.223% on VSS (estimate)
+Flat timing across both levels   +41.5 ps setup at SS, +11.8 ps hold at FF
 ================================ ===================================================
 
-The figures come from the derivative's sign-off run top4-record (``signoff run signoff/mpls_lookup_4banks.toml --record``, SIGNOFF
-PASS with 29 checks) and, for flat
-timing, from ``make derivative-flat-timing`` on the same layout.
+The figures come from the derivative's sign-off in run make-signoff-6
+(SIGNOFF PASS with 30 checks and the release bars) and, for flat timing,
+from its ``make derivative-flat-timing`` step on the same layout.
 
 Because the derivative stands in the eight-bank top's column of the chip,
 the parser's drivers and the header editor's receivers meet the same pins
 at the places that releases 1.0 to 1.2 of the eight-bank top have; the
-1.3 eight-bank top moved its pins (Ports and budgets). The clock, however, reaches the derivative's registers
-about 150 ps earlier at SS than the eight-bank top's (591.7 ps on layout
-top-final-k6), since its trunk is
-half as long. A chip that takes the derivative in place of the top must
+1.3 eight-bank top moved its pins (Ports and budgets). The clock, however,
+reaches the derivative's registers about 118 ps earlier at SS than the
+eight-bank top's (455.7 against 573.2 ps on layouts top4-13f and
+top-final-13i, sign-off's mean arrivals), since its trunk is half as
+long. A chip that takes the derivative in place of the top must
 therefore balance its clock tree again against the arrivals above, which
 the derivative's timing views give as its insertion delay.
 
@@ -617,8 +618,12 @@ Bank   Latency   One-lookup        Lookups a cycle,   Workload lookups
 3      14        2.000             1.000              0.457
 ====== ========= ================= ================== ==================
 
-That run took the 2,000 random stacks at 2.218 cycles a packet. The
-bank port budgets hold in all four placements:
+That run took the 2,000 random stacks at 2.218 cycles a packet. On layout
+top4-13f (make-signoff-6) the bank port budgets hold in all four
+placements but one: the response budget's hold, whose minimum is 65 ps
+before the edge, misses by 2.1 ps at ``rsp_err[0]`` of ``bank[1]`` at SS,
+where the flat path itself keeps +30.4 ps. On layout top4-b the least
+margin was +8.8 ps at the same port:
 
 .. include:: bank_port_budgets_4banks.inc
 
@@ -704,17 +709,15 @@ Open items
 - A build at five to seven banks needs the design review's fix 13 and a
   timing run at that count.
 - Hold margins were thin in release 1.2 at the bank's scan inputs (+6.1 ps
-  at FF in the bank's own sign-off, against the 10 ps budget) and at the
-  through-bus inputs of the top (+5.0 ps in flat timing of layout
-  top-eco-1.1). Both were met. The four-bank derivative had +9.6 ps of
-  hold at FF in flat timing and +13.0 ps in sign-off's check of it alone,
-  with +8.8 ps of margin at the least response port of its banks
-  (``bank[1]``). Release 1.3 starts each scan chain on the ungated clock,
-  which takes the bank's hold on ``scan_in`` to +13.2 ps in its own
-  sign-off checks (layout bank-13g); its flat timing figures are in the
-  record of the release run.
+  at FF), at the top's through-bus inputs (+5.0 ps in flat timing) and in
+  the derivative's flat timing (+9.6 ps). On the 1.3 layouts they read
+  +13.2 ps (the bank in its own sign-off, chains now starting on the
+  ungated clock), +12.2 ps and +11.8 ps (flat timing of make-signoff-6).
+  The least bank port margins are thinner: the eight-bank top's response
+  hold keeps +6.9 ps at ``bank[4]``, and the derivative's misses its
+  budget by 2.1 ps at ``bank[1]`` (Four-bank derivative).
 - A chip that takes the four-bank derivative in place of the top must
-  balance its clock tree again, about 150 ps earlier at SS (Four-bank
+  balance its clock tree again, about 118 ps earlier at SS (Four-bank
   derivative).
 - The eight-bank top of 1.3 placed its pins again, up to 82 um from
   their earlier places, while the derivative keeps the earlier places

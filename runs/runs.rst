@@ -680,3 +680,36 @@ that decided something has a record in this folder.
      - not run
      - 5,349
      - respin-1.3
+   * - ci-1.3a
+     - a14003d
+     - all
+     - ``.ci/run`` on a clean clone with an empty HOME: 58 of 59 steps passed in 37 minutes, beside make-signoff-6; derivative_pins failed (the eight-bank top placed its pins again), listed open since
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ci-1.3b
+     - 037717c
+     - all
+     - ``.ci/run`` on a clean clone with an empty HOME: 59 of 59 steps passed in 24 minutes, derivative_pins open as listed in signoff/pending, beside make-signoff-6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - make-signoff-6
+     - 68e4b73
+     - all
+     - make signoff with the release bars, clean checkout: bank, eight-bank top and derivative built from the 1.3 sources; SIGNOFF PASS at the bank (29 checks), the top (30) and the derivative (30) with the record check; 30 of 31 steps passed, derivative_pins failed; release 1.3
+     - +14.3 (top, SS)
+     - 0
+     - +14.0 (top, FF)
+     - n/a
+     - 0 (DRC deck, sign-off's windows)
+     - 6,950 (top)
+     - make-signoff-6
