@@ -160,7 +160,8 @@ written, the new rule and the ECO's method were read against the
 requirements and the interface specification, with the same aim of
 finding concrete failing cases. Findings 16 to 22 came from that reading,
 with the patched and the 1.0 synthesis, an equivalence run between them,
-and a random simulation of both netlists.
+and a random simulation of both netlists. The ECO targets named below are
+those of release 1.1 (commit e3b46e8); main no longer has them.
 
 .. list-table::
    :header-rows: 1

@@ -50,8 +50,10 @@ The bank, the eight-bank top and the derivative are laid out again from
 these sources with clusters of spare cells, so that a later fix of the
 size of 1.1's can change only the routing metals and vias (plan, Spare
 cells). Names, ports, outlines and the locked limits stay those of 1.2.
-The figures below come from the layouts of releases 1.0 to 1.2 that they
-name. The earlier releases are rebuilt from their own commits.
+Release 1.3 is commit 68e4b73, signed off by run make-signoff-6, with
+layouts bank-13g, top-final-13i and top4-13f (record respin-1.3). Figures
+below name the layout and run they come from. The earlier releases are
+rebuilt from their own commits.
 
 ``make signoff`` builds the bank, the eight-bank top and the derivative
 from the sources to GDS, signs off each with the release bars
