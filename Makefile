@@ -13,7 +13,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place timing image cts route final abstract check-floorplan check-unrouted check-unrouted-fault signoff ci ci-lookup-function ci-bank-function ci-flow ci-derivative-function ci-lookup-flow ci-derivative-flow FORCE
+.PHONY: synth floorplan place timing image cts route final abstract check-floorplan check-pins check-pins-fault check-unrouted check-unrouted-fault signoff ci ci-lookup-function ci-bank-function ci-flow ci-derivative-function ci-lookup-flow ci-derivative-flow FORCE
 
 # Stage inputs by content
 # A stage is redone when the sum over its inputs changes, whatever their dates.
@@ -239,6 +239,20 @@ check-floorplan: $(BUILD)/placed.odb
 check-floorplan-fault: $(BUILD)/placed.odb
 	$(CHECK_ENV) scripts/check_floorplan_fault.sh $(BUILD)/placed.def $(BUILD)/turned.def $(CHECKER)
 
+# Pins of the final layout at the places of the list, and the fault case with the clock pin moved
+# The derivative lacks some of the eight-bank top's ports; the eight-bank top has every pin of the list.
+PIN_PLACES := flow/top/pin_places.tcl
+
+check-pins:
+	python3 scripts/pin_places.py --check $(PIN_PLACES) $(BUILD)/final.def $(if $(VARIANT),,--all)
+
+check-pins-fault:
+	mkdir -p $(BUILD)/pins_fault
+	awk '/^    - clk / { clock = 1 } clock && /\+ (PLACED|FIXED) \( / { sub(/ \( /, " ( 1"); clock = 0 } { print }' \
+	  $(BUILD)/final.def > $(BUILD)/pins_fault/moved.def
+	! cmp -s $(BUILD)/final.def $(BUILD)/pins_fault/moved.def
+	! python3 scripts/pin_places.py --check $(PIN_PLACES) $(BUILD)/pins_fault/moved.def
+
 # Four-state reset, bench at other bank counts and scan shift
 include scripts/checks.mk
 
@@ -281,7 +295,7 @@ check-unrouted-fault:
 
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 59
+CI_STEPS := 60
 STEP = scripts/ci_step.sh
 
 ci:
@@ -322,8 +336,6 @@ ci-flow:
 	$(STEP) bank_equivalence_fault $(MAKE) --no-print-directory TOP=mpls_bank equivalence-fault
 	$(STEP) bank_layout signoff run signoff/mpls_bank.toml -j 4 --only placement,macros,grid,routing,slack,electrical --out build/ci/bank_layout
 	$(MAKE) --no-print-directory -j2 ci-lookup-flow ci-derivative-flow
-	$(STEP) derivative_pins $(MAKE) --no-print-directory check-derivative-pins
-	$(STEP) derivative_pins_fault $(MAKE) --no-print-directory check-derivative-pins-fault
 	$(STEP) bank_early signoff run signoff/mpls_bank.toml -j 4 --early build/mpls_bank/placed.def --out build/ci/bank_early
 
 # The eight-bank top and the four-bank derivative, side by side once the bank is built
@@ -337,6 +349,8 @@ ci-lookup-flow:
 	$(STEP) lookup_route $(MAKE) --no-print-directory TOP=mpls_lookup top-final
 	$(STEP) lookup_routed scripts/check_routed.sh build/mpls_lookup build/mpls_lookup/reports/top_final_timing.txt
 	$(STEP) lookup_unrouted $(MAKE) --no-print-directory TOP=mpls_lookup check-unrouted
+	$(STEP) lookup_pins $(MAKE) --no-print-directory TOP=mpls_lookup check-pins
+	$(STEP) pins_fault $(MAKE) --no-print-directory TOP=mpls_lookup check-pins-fault
 	$(STEP) lookup_spares $(MAKE) --no-print-directory TOP=mpls_lookup check-spares
 	$(STEP) lookup_spares_fault $(MAKE) --no-print-directory TOP=mpls_lookup check-spares-fault
 	$(STEP) lookup_bumps $(MAKE) --no-print-directory check-bump-sources
@@ -359,6 +373,7 @@ ci-derivative-flow:
 	$(STEP) derivative_routed scripts/check_routed.sh build/mpls_lookup_4banks \
 	  build/mpls_lookup_4banks/reports/top_final_timing.txt $(DERIVATIVE_ROUTE_LOG)
 	$(STEP) derivative_unrouted $(DERIVATIVE_MAKE) check-unrouted
+	$(STEP) derivative_pins $(DERIVATIVE_MAKE) check-pins
 	$(STEP) derivative_spares $(DERIVATIVE_MAKE) check-spares
 	$(STEP) derivative_spares_fault $(DERIVATIVE_MAKE) check-spares-fault
 	$(STEP) derivative_scan_shift $(MAKE) --no-print-directory derivative-scan-shift
@@ -373,7 +388,7 @@ ci-derivative-flow:
 # release bars, whose record check compares the figures with runs/signoff.csv. With RECORD=1 each
 # run writes its figures there instead (sign-off's --record). The project's own checks follow.
 # Then the four-bank derivative is built around the same bank and signed off, with its own checks.
-SIGNOFF_STEPS := 31
+SIGNOFF_STEPS := 33
 SIGNOFF_STEP = STEP_DIR=build/signoff_steps scripts/ci_step.sh
 SIGNOFF_MODE = $(if $(filter 1,$(RECORD)),--record,--release)
 
@@ -391,16 +406,18 @@ signoff:
 	$(SIGNOFF_STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift SCAN_SHIFT_STAGE=final
 	$(SIGNOFF_STEP) bank_floorplan $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan
 	$(SIGNOFF_STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
+	$(SIGNOFF_STEP) lookup_pins $(MAKE) --no-print-directory TOP=mpls_lookup check-pins
 	$(SIGNOFF_STEP) bank_spares $(MAKE) --no-print-directory TOP=mpls_bank check-spares
 	$(SIGNOFF_STEP) lookup_spares $(MAKE) --no-print-directory TOP=mpls_lookup check-spares
 	$(SIGNOFF_STEP) bank_equivalence $(MAKE) --no-print-directory TOP=mpls_bank equivalence
 	$(SIGNOFF_STEP) lookup_equivalence $(MAKE) --no-print-directory TOP=mpls_lookup equivalence
 	$(SIGNOFF_STEP) flat_timing $(MAKE) --no-print-directory flat-timing
+	$(SIGNOFF_STEP) flat_budget_fault $(MAKE) --no-print-directory flat-budget-fault
 	$(SIGNOFF_STEP) handoff $(MAKE) --no-print-directory handoff SIGNOFF_REPORTS=build/signoff
 	$(SIGNOFF_STEP) pictures $(MAKE) --no-print-directory pictures
 	$(SIGNOFF_STEP) derivative_final $(MAKE) --no-print-directory derivative-final
 	$(SIGNOFF_STEP) derivative_bumps $(MAKE) --no-print-directory check-derivative-bump-sources
-	$(SIGNOFF_STEP) derivative_pins $(MAKE) --no-print-directory check-derivative-pins
+	$(SIGNOFF_STEP) derivative_pins $(DERIVATIVE_MAKE) check-pins
 	$(SIGNOFF_STEP) derivative_signoff signoff run signoff/mpls_lookup_4banks.toml -j 6 $(SIGNOFF_MODE) \
 	  --out build/signoff/mpls_lookup_4banks
 	$(SIGNOFF_STEP) derivative_reset_xcheck $(MAKE) --no-print-directory derivative-reset-xcheck

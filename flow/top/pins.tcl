@@ -1,21 +1,50 @@
-# Port pins, north and south within the spine
-source [file join [file dirname [info script]] geometry.tcl]
+# Port pins at the places held since release 1.0
+# Both tops take their pins from the one list. The derivative leaves out the ports it lacks.
+source [file join [file dirname [info script]] pin_places.tcl]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set north [[$block getDieArea] yMax]
 
-# Pins stand 1 um inside the banks' edges, so that none overhangs a bank.
-set spine [format "%.3f-%.3f" [expr {$spine_west + 1}] [expr {$spine_east - 1}]]
-set band [format "%.3f-%.3f" $band_west $band_east]
-set center [format "%.3f-%.3f" [expr {$die_width / 2 - 2}] [expr {$die_width / 2 + 2}]]
+# Each box is drawn from the die's edge inward. An M7 pin is 69 database units tall, so a pin
+# placed by its centre comes out one unit taller and stands past the edge. The pin placer leaves
+# FIRM pins where they are, and the DEF writes them as FIXED.
+set placed {}
+foreach place $pin_places {
+  lassign $place name layer x edge width height
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set center [expr {round($x * $dbu)}]
+  set half [expr {round($width * $dbu / 2)}]
+  set tall [expr {round($height * $dbu)}]
+  if { $edge eq "north" } {
+    set bottom [expr {$north - $tall}]
+  } else {
+    set bottom 0
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$center - $half}] $bottom \
+    [expr {$center + $half}] [expr {$bottom + $tall}]
+  $bpin setPlacementStatus FIRM
+  lappend placed $name
+}
 
-# North: header, through-bus in, clock, reset and scan in
-set_io_pin_constraint -pin_names [get_ports {pkt_in_valid pkt_in_data[*]}] -region top:$band
-set_io_pin_constraint -pin_names [get_ports clk] -region top:$center
-set_io_pin_constraint -region top:$spine -pin_names [get_ports {hdr_data[*] scan_en scan_in[*]}]
-
-# rst_n gates hdr_ready in the same cycle, and both have only part of the
-# cycle outside, so the two stand together beside the clock.
-set_io_pin_constraint -pin_names [get_ports {hdr_valid hdr_ready rst_n}] -region top:$center
-
-# South: result, statistics, through-bus out and scan out
-set_io_pin_constraint -pin_names [get_ports {pkt_out_valid pkt_out_data[*]}] -region bottom:$band
-set_io_pin_constraint -region bottom:$spine -pin_names \
-  [get_ports {res_valid res_ready res_data[*] stat_valid stat_ready stat_data[*] scan_out[*]}]
+# Every signal port needs a place
+set missing {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [lsearch -exact $placed [$bterm getName]] < 0 } {
+    lappend missing [$bterm getName]
+  }
+}
+if { [llength $missing] > 0 } {
+  utl::error FLW 910 "[llength $missing] ports have no place in the list: [lrange $missing 0 9]"
+}
+utl::info FLW 911 "[llength $placed] pins at the places of the list"

@@ -11,7 +11,7 @@ BANK_VIEWS := $(addprefix $(BANK_ABSTRACT)/,mpls_bank.lef mpls_bank_slow.lib mpl
 TOP_CONFIGS := $(sort flow/top/config.mk $(LEVEL_FLOW)/config.mk)
 FLOW_SETTINGS += BANK_ABSTRACT_DIR=$(BANK_ABSTRACT) "ECO_EXTRACT_RUN=$(EXTRACT_RUN)"
 
-FLOORPLAN_SCRIPTS = $(TOP_CONFIGS) $(addprefix flow/top/,geometry.tcl die.tcl macros.tcl pins.tcl pdn.tcl layer_rc.tcl) \
+FLOORPLAN_SCRIPTS = $(TOP_CONFIGS) $(addprefix flow/top/,geometry.tcl die.tcl macros.tcl pins.tcl pin_places.tcl pdn.tcl layer_rc.tcl) \
   $(if $(VARIANT),$(wildcard $(LEVEL_FLOW)/*.tcl)) \
   flow/common/scan_swap.tcl $(BANK_VIEWS)
 PLACE_SCRIPTS = $(TOP_CONFIGS) flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl \

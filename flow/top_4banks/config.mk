@@ -1,12 +1,10 @@
 # Four-bank derivative: the eight-bank top's settings and scripts
 # The scripts take the number of bank pairs from the netlist (flow/top/geometry.tcl), so the
-# derivative differs from the top in its outline, in its pins, which keep the top's places, and in
-# the places of the through-bus stages below.
+# derivative differs from the top in its outline, in the pins that it lacks, and in the places of
+# the through-bus stages below.
 DERIVATIVE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export DESIGN_DIR := $(abspath $(DERIVATIVE_DIR)/../top)
 include $(DESIGN_DIR)/config.mk
-
-export IO_CONSTRAINTS = $(DERIVATIVE_DIR)/pins.tcl
 
 # Through-bus stages at 40% and 20% of the height (flow/top/place.tcl)
 # Hold at FF on the bus inputs needs about as much delay as the 225 um from the north pins to the
