@@ -97,11 +97,12 @@ def parse(lines):
 
 
 def check(databases, placements, figures, verdicts, failures, passed):
-    # Only a slack miss leaves the figures whole; any other failure means a
+    # Only a slack or budget miss leaves the figures whole; any other failure means a
     # session or a group is missing, and no table is written from it.
     if not passed and not failures:
         fail("the report has no verdict")
-    others = [failure for failure in failures if not re.match(r"negative (setup|hold) slack", failure)]
+    others = [failure for failure in failures
+              if not re.match(r"negative (setup|hold) slack|budget \S+ (setup|hold) misses in ", failure)]
     if others:
         fail("flat timing is incomplete: " + "; ".join(others))
     for level in ("mpls_lookup", "mpls_bank"):

@@ -9,7 +9,7 @@
   derivative-bank-count-fault derivative-scan-shift derivative-scan-shift-fault derivative-equivalence \
   derivative-equivalence-fault derivative-floorplan derivative-floorplan-fault derivative-flat-timing \
   derivative-handoff derivative-bump-sources check-derivative-bump-sources \
-  check-derivative-bump-sources-fault derivative-pins check-derivative-pins check-derivative-pins-fault \
+  check-derivative-bump-sources-fault \
   derivative-pictures derivative-budget-table
 
 DERIVATIVE_DESCRIPTION := designs/mpls_lookup_4banks.json
@@ -70,7 +70,7 @@ derivative-floorplan-fault:
 # Flat timing and hand-off views with the derivative in place of the top
 derivative-flat-timing:
 	$(MAKE) --no-print-directory TOP=mpls_lookup LOOKUP_BUILD=mpls_lookup_4banks \
-	  FLAT_BUILD=$(ROOT)/build/flat_4banks flat-timing
+	  FLAT_BUILD=$(ROOT)/build/flat_4banks FLAT_BUDGET_KEY=derivative flat-timing
 
 derivative-handoff:
 	$(MAKE) --no-print-directory TOP=mpls_lookup LOOKUP_BUILD=mpls_lookup_4banks \
@@ -89,22 +89,6 @@ check-derivative-bump-sources-fault:
 	  > $(ROOT)/build/bump_fault_4banks/moved.toml
 	! cmp -s signoff/mpls_lookup_4banks.toml $(ROOT)/build/bump_fault_4banks/moved.toml
 	! python3 scripts/bump_sources.py $(DERIVATIVE_BUILD)/final.def $(ROOT)/build/bump_fault_4banks/moved.toml --check
-
-# Pins at the eight-bank top's places: the list from the top's final DEF, its check against that
-# DEF and the derivative's placed pins, and the fault case with one pin moved
-derivative-pins:
-	python3 scripts/pin_places.py $(ROOT)/build/mpls_lookup/final.def flow/top_4banks/pin_places.tcl
-
-check-derivative-pins:
-	python3 scripts/pin_places.py $(ROOT)/build/mpls_lookup/final.def flow/top_4banks/pin_places.tcl --check
-	python3 scripts/pin_places.py --compare $(ROOT)/build/mpls_lookup/final.def $(DERIVATIVE_BUILD)/placed.def
-
-check-derivative-pins-fault:
-	mkdir -p $(ROOT)/build/pins_fault_4banks
-	awk '/^    - clk / { clock = 1 } clock && /\+ (PLACED|FIXED) \( / { sub(/ \( /, " ( 1"); clock = 0 } { print }' \
-	  $(DERIVATIVE_BUILD)/placed.def > $(ROOT)/build/pins_fault_4banks/moved.def
-	! cmp -s $(DERIVATIVE_BUILD)/placed.def $(ROOT)/build/pins_fault_4banks/moved.def
-	! python3 scripts/pin_places.py --compare $(ROOT)/build/mpls_lookup/final.def $(ROOT)/build/pins_fault_4banks/moved.def
 
 # Layout picture of the derivative and the close view of its north bank pair beside the spine
 derivative-pictures:

@@ -1,12 +1,13 @@
 # Flat timing of the top with its banks, and the hand-off views
 
-.PHONY: flat-timing flat-timing-fault budget-table handoff handoff-sdc-check handoff-sdc-check-fault
+.PHONY: flat-timing flat-timing-fault flat-budget-fault worst-paths budget-table handoff handoff-sdc-check handoff-sdc-check-fault
 
 # Both levels' final databases are taken as they stand: neither is rebuilt
 # here, so that a run never races a level's own flow. LOOKUP_BUILD names the
 # top's folder under build/ (mpls_lookup_4banks for the derivative), and
 # SIGNOFF_REPORTS the folder of each level's sign-off report.
 LOOKUP_BUILD ?= mpls_lookup
+FLAT_BUDGET_KEY ?= lookup
 SIGNOFF_REPORTS ?= build/signoff
 level_build = $(ROOT)/build/$(if $(filter mpls_lookup,$(1)),$(LOOKUP_BUILD),$(1))
 final_database = $(call level_build,$(1))/final.odb
@@ -99,7 +100,39 @@ FLAT_TOP_REPORT ?= $(call level_build,mpls_lookup)/reports/top_final_timing.txt
 flat-timing:
 	rm -rf $(FLAT_BUILD)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j4 THREADS=4 $(FLAT_SESSIONS)
-	FLAT_TOP_REPORT=$(FLAT_TOP_REPORT) tclsh scripts/flat_timing_summary.tcl $(FLAT_BUILD)/flat_timing.txt $(FLAT_SESSIONS)
+	FLAT_TOP_REPORT=$(FLAT_TOP_REPORT) FLAT_BUDGET_KEY=$(FLAT_BUDGET_KEY) \
+	  tclsh scripts/flat_timing_summary.tcl $(FLAT_BUILD)/flat_timing.txt $(FLAT_SESSIONS)
+
+# Fault case for the budgets: the last run's reports, with the bank alone given 100 ps more hold
+# slack at its response registers at SS, must fail as a response hold budget miss.
+FLAT_BUDGET_FAULT := $(ROOT)/build/flat_budget_fault
+
+flat-budget-fault:
+	$(call require_file,$(FLAT_BUILD)/flat_timing.txt)
+	rm -rf $(FLAT_BUDGET_FAULT)
+	mkdir -p $(FLAT_BUDGET_FAULT)
+	cp $(FLAT_SESSIONS) $(FLAT_BUDGET_FAULT)/
+	awk '$$1 == "register" && $$2 == "response" && NF == 5 { $$5 += 100 } { print }' \
+	  $(FLAT_BUILD)/bank_func_SS.txt > $(FLAT_BUDGET_FAULT)/bank_func_SS.txt
+	! cmp -s $(FLAT_BUILD)/bank_func_SS.txt $(FLAT_BUDGET_FAULT)/bank_func_SS.txt
+	if FLAT_BUDGET_KEY=$(FLAT_BUDGET_KEY) tclsh scripts/flat_timing_summary.tcl $(FLAT_BUDGET_FAULT)/flat_timing.txt \
+	  $(subst $(FLAT_BUILD),$(FLAT_BUDGET_FAULT),$(FLAT_SESSIONS)) > $(FLAT_BUDGET_FAULT)/summary.log; then \
+	  echo "flat timing passed a response budget that misses"; exit 1; fi
+	grep -E '^FAIL budget response hold misses' $(FLAT_BUDGET_FAULT)/flat_timing.txt \
+	  || { echo "flat timing failed for another reason"; grep '^FAIL' $(FLAT_BUDGET_FAULT)/flat_timing.txt; exit 1; }
+
+# Worst setup paths of the top at SS from the last flat timing run's netlist and parasitics,
+# with the bank's view (scripts/worst_paths.tcl)
+WORST_PATHS ?= 20
+
+worst-paths:
+	$(call require_file,$(FLAT_BUILD)/mpls_lookup_SS.spef)
+	PATHS_LIB_FILES="$(call view_libs,SS) $(BANK_VIEW_DIR)/mpls_bank_slow.lib" PATHS_COUNT=$(WORST_PATHS) \
+	PATHS_SDC=constraints/mpls_lookup_func.sdc PATHS_NETLIST=$(FLAT_BUILD)/mpls_lookup.v \
+	PATHS_SPEF=$(FLAT_BUILD)/mpls_lookup_SS.spef \
+	$(PNR_RUN) scripts/worst_paths.tcl > $(FLAT_BUILD)/worst_paths.log 2>&1 \
+	  || { grep -E '^error' $(FLAT_BUILD)/worst_paths.log || tail -20 $(FLAT_BUILD)/worst_paths.log; exit 1; }
+	sed -n '/^rank /,$$p' $(FLAT_BUILD)/worst_paths.log | tee $(FLAT_BUILD)/worst_paths.txt
 
 # Bank port budgets of the integration notes, from the last flat timing run
 BUDGET_TABLE := doc/bank_port_budgets.inc

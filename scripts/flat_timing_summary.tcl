@@ -389,6 +389,21 @@ foreach bank [lsort -dictionary [dict keys $overall]] {
   }
 }
 say ""
+
+# A budget miss fails unless signoff/pending lists it by the top's key, the row and the check (for
+# example derivative_budget_response_hold). In the functional mode scan_en holds every scan flop
+# on its functional input, so that row is not judged.
+set budget_key [expr {[info exists ::env(FLAT_BUDGET_KEY)] ? $::env(FLAT_BUDGET_KEY) : "lookup"}]
+set pending {}
+if { [file isfile signoff/pending] } {
+  set source [open signoff/pending]
+  foreach line [split [read $source] "\n"] {
+    if { [regexp {^(\S+)\s} $line -> name] } {
+      lappend pending $name
+    }
+  }
+  close $source
+}
 foreach row $rows {
   foreach {side check} $checks {
     set misses 0
@@ -411,6 +426,15 @@ foreach row $rows {
     set verdict [expr {$misses ? "misses in $misses of [dict size $overall] placements" \
       : "holds in all [dict size $overall] placements"}]
     say [format "budget %s %s %s, least margin %.1f ps at %s %s %s/%s" $row $check $verdict {*}$least]
+    if { $row ne "scan_func" } {
+      set name ${budget_key}_budget_${row}_$check
+      set listed [expr {[lsearch -exact $pending $name] >= 0}]
+      if { $misses && !$listed } {
+        lappend faults "budget $row $check $verdict"
+      } elseif { !$misses && $listed } {
+        lappend faults "budget $row $check holds, but signoff/pending lists $name"
+      }
+    }
   }
 }
 
