@@ -111,15 +111,16 @@ flat-budget-fault:
 	$(call require_file,$(FLAT_BUILD)/flat_timing.txt)
 	rm -rf $(FLAT_BUDGET_FAULT)
 	mkdir -p $(FLAT_BUDGET_FAULT)
-	cp $(FLAT_SESSIONS) $(FLAT_BUDGET_FAULT)/
+	cp $(FLAT_SESSIONS) $(FLAT_BUILD)/*.database $(FLAT_BUILD)/mpls_lookup.placement $(FLAT_BUDGET_FAULT)/
 	awk '$$1 == "register" && $$2 == "response" && NF == 5 { $$5 += 100 } { print }' \
 	  $(FLAT_BUILD)/bank_func_SS.txt > $(FLAT_BUDGET_FAULT)/bank_func_SS.txt
 	! cmp -s $(FLAT_BUILD)/bank_func_SS.txt $(FLAT_BUDGET_FAULT)/bank_func_SS.txt
 	if FLAT_BUDGET_KEY=$(FLAT_BUDGET_KEY) tclsh scripts/flat_timing_summary.tcl $(FLAT_BUDGET_FAULT)/flat_timing.txt \
 	  $(subst $(FLAT_BUILD),$(FLAT_BUDGET_FAULT),$(FLAT_SESSIONS)) > $(FLAT_BUDGET_FAULT)/summary.log; then \
 	  echo "flat timing passed a response budget that misses"; exit 1; fi
-	grep -E '^FAIL budget response hold misses' $(FLAT_BUDGET_FAULT)/flat_timing.txt \
-	  || { echo "flat timing failed for another reason"; grep '^FAIL' $(FLAT_BUDGET_FAULT)/flat_timing.txt; exit 1; }
+	grep -E '^FAIL budget response hold misses' $(FLAT_BUDGET_FAULT)/flat_timing.txt
+	! grep '^FAIL' $(FLAT_BUDGET_FAULT)/flat_timing.txt | grep -v -x -F -f $(FLAT_BUILD)/flat_timing.txt \
+	  | grep -v '^FAIL budget response hold misses'
 
 # Worst setup paths of the top at SS from the last flat timing run's netlist and parasitics,
 # with the bank's view (scripts/worst_paths.tcl)
