@@ -267,25 +267,40 @@ The first rule that applies gives the result:
 1. The TTL of entry 0 is 0 or 1: TTL_EXPIRED.
 2. ``k = d`` and one of the four entries has S set: PAYLOAD.
 3. ``k = 4`` and none of the four has S set: STACK_EXCEPTION.
-4. Entry k missed, its map entry is invalid, or its lookup reports an
+4. The label of entry k is 3 (implicit null): DROP.
+5. Entry k missed, its map entry is invalid, or its lookup reports an
    uncorrectable word (error flag 1): DROP.
-5. Entry k hit and its lookup reports no uncorrectable word: the action and
+6. Entry k hit and its lookup reports no uncorrectable word: the action and
    fields of the matching word.
 
 The lookups of entries below the terminating one are discarded, so an
 uncorrectable word in their buckets changes nothing.
 
-Rule 4 takes an uncorrectable lookup as of release 1.1. Release 1.0
-forwarded on entry k's matching word even when its bucket held an
-uncorrectable word, although the matching word may itself be the damaged
-one, or the damaged way may hide a lower-numbered match. A DROP under rule
-4 carries the error flags of entry k's lookup as they came back (zero when
-entry k was not looked up because its map entry is invalid), hit 0, and
-zero swap, push and next-hop fields. A corrected error alone (flag 0)
-still forwards. The statistics record is not affected: it reports entry
-k's lookup as it came back, so a bucket with a matching way and an
-uncorrectable word shows hit 1 and that way in the record and hit 0 in
-the result.
+Rule 4 takes label 3 as of release 1.4. A downstream router advertises
+implicit null but never sends it on a link, so a packet whose terminating
+entry carries it is malformed. Releases 1.0 to 1.3.1 resolved it like
+any other label. A DROP under rule 4 carries error flags 0, hit 0, and
+zero swap, push and next-hop fields, whatever the lookup of entry k gave.
+The statistics record is not affected: it consumes entries 0 to k and
+reports entry k's lookup as it came back, so a stored key with label 3
+shows hit 1 and its way in the record and hit 0 in the result. Label 3 in
+a pop-only class is not terminating, and the walk goes on below it as
+before. That is an entropy label after ELI, or a context label when the
+prefix is 0 and context labels are enabled, so in the stack [7, 3, 5000]
+entry 2 terminates. The other reserved labels (1, 4 to 6 and 8 to 15)
+stay ORDINARY.
+
+Rule 5 (rule 4 before release 1.4) takes an uncorrectable lookup as of
+release 1.1. Release 1.0 forwarded on entry k's matching word even when
+its bucket held an uncorrectable word, although the matching word may
+itself be the damaged one, or the damaged way may hide a lower-numbered
+match. A DROP under rule 5 carries the error flags of entry k's lookup as
+they came back (zero when entry k was not looked up because its map entry
+is invalid), hit 0, and zero swap, push and next-hop fields. A corrected
+error alone (flag 0) still forwards. The statistics record is not
+affected: it reports entry k's lookup as it came back, so a bucket with a
+matching way and an uncorrectable word shows hit 1 and that way in the
+record and hit 0 in the result.
 
 Result
 ------
@@ -295,14 +310,14 @@ Bits        Field
 =========== ====================================================================
 15:0        tag
 27:16       zero
-43:28       next-hop index (rule 5, else zero)
+43:28       next-hop index (rule 6, else zero)
 46:44       TC of entry 0
 54:47       TTL of entry 0 minus one, or zero if it was zero
-74:55       push label 1 (rule 5, else zero)
-94:75       push label 0 (rule 5, else zero)
-114:95      swap label (rule 5, else zero)
-117:115     error flags of entry k's lookup (rules 4 and 5, else zero)
-118         hit (rule 5)
+74:55       push label 1 (rule 6, else zero)
+94:75       push label 0 (rule 6, else zero)
+114:95      swap label (rule 6, else zero)
+117:115     error flags of entry k's lookup (rules 5 and 6, else zero)
+118         hit (rule 6)
 121:119     pop count, ``k``
 125:122     action
 127:126     kind: 0 for a result, 1 for a command reply
