@@ -97,7 +97,7 @@ index 15157ec..7146689 100644
          5: label = 20'hABC42;
          6: label = {12'hABC, 8'($urandom)};
 diff --git a/tb/mpls_lookup_tb.sv b/tb/mpls_lookup_tb.sv
-index 0af14de..e9568fd 100644
+index 0af14de..11130d8 100644
 --- a/tb/mpls_lookup_tb.sv
 +++ b/tb/mpls_lookup_tb.sv
 @@ -2577,6 +2577,9 @@ module mpls_lookup_tb;
@@ -110,11 +110,11 @@ index 0af14de..e9568fd 100644
      // Random stacks of every class, with CONTEXT and map writes among them
      repeat (700) begin
        choice = $urandom_range(99);
-@@ -2597,6 +2600,335 @@ module mpls_lookup_tb;
+@@ -2597,6 +2600,334 @@ module mpls_lookup_tb;
      wait_idle();
    endtask
  
-+  // A table whose bucket of the label holds no stored word, mapped at the index in every copy
++  // Table with the label's bucket free, mapped at the index
 +  function automatic bit [15:0] table_with_free_bucket(bit [15:0] first, bit [19:0] label, bit [7:0] index);
 +    bit [15:0] table_id;
 +    table_id = first;
@@ -125,7 +125,7 @@ index 0af14de..e9568fd 100644
 +    return table_id;
 +  endfunction
 +
-+  // Records of a walk: the first entries popped without a lookup, then entry k with its own lookup
++  // Statistics records of a walk
 +  function automatic bit [3:0][15:0] popped_records(bit [3:0][19:0] labels, bit [3:0][15:0] tables, int count);
 +    bit [3:0][15:0] records;
 +    records = '0;
@@ -143,7 +143,7 @@ index 0af14de..e9568fd 100644
 +    return records;
 +  endfunction
 +
-+  // A stack with every entry given, below the bottom too; bottom -1 sets no S bit
++  // Stack with every entry given
 +  function automatic bit [175:0] full_stack(bit [3:0][19:0] labels, int bottom, bit [7:0] interface_index);
 +    bit [31:0] entries [4];
 +    for (int i = 0; i < 4; i++) begin
@@ -153,8 +153,7 @@ index 0af14de..e9568fd 100644
 +                         bench.next_tag(), 7'($urandom));
 +  endfunction
 +
-+  // Implicit null (3) as the terminating label drops, with error flags, hit and fields zero and the
-+  // statistics record as for any packet; as an entropy or context label it pops as before
++  // Label 3 at the terminating entry and in the pop-only classes
 +  task automatic run_implicit_null();
 +    bit [15:0] table_interface;
 +    bit [15:0] table_context;
@@ -185,7 +184,7 @@ index 0af14de..e9568fd 100644
 +    int id;
 +    int checked;
 +
-+    // Tables: the interface's, and the one that context labels ending in 0x03 select
++    // Tables, words and context prefix
 +    interface_index = 8'h33;
 +    table_interface = table_with_free_bucket(16'h3303, 20'd3, interface_index);
 +    table_context = table_with_free_bucket(16'h0333, 20'd3, 8'h03);
@@ -206,7 +205,7 @@ index 0af14de..e9568fd 100644
 +    wait_idle();
 +    checked = bench.record_checks.size();
 +
-+    // Terminating at each position, with and without the bottom there, its word stored
++    // Terminating at each position
 +    for (int k_index = 0; k_index < 4; k_index++) begin
 +      for (int bottom_there = 0; bottom_there < 2; bottom_there++) begin
 +        entropy_label = 20'($urandom_range(20'hFFFFF, 16));
@@ -224,7 +223,7 @@ index 0af14de..e9568fd 100644
 +      end
 +    end
 +
-+    // Below each pop-only class: null 2, an entropy pair, a context label, and a context label over a null
++    // Under each pop-only class
 +    labels = {20'd0, 20'd0, 20'd3, 20'd2};
 +    records = walk_records(labels, {4{table_interface}}, 1, 1'b1, null_key.way);
 +    void'(bench.send_expected(full_stack(labels, 1, interface_index), ACTION_DROP, 1, 1'b0, 3'b000, '0, records,
@@ -244,7 +243,7 @@ index 0af14de..e9568fd 100644
 +    void'(bench.send_expected(full_stack(labels, 2, interface_index), ACTION_DROP, 2, 1'b0, 3'b000, '0, records,
 +                              "implicit null under a context label and a null"));
 +
-+    // An entropy label of 3 pops: the walk goes on, ends in the payload or drops at a 3 below
++    // Entropy label 3
 +    labels = {20'd3, ordinary_label, 20'd3, 20'd7};
 +    records = walk_records(labels, {4{table_interface}}, 2, 1'b1, ordinary_key.way);
 +    void'(bench.send_expected(full_stack(labels, 2, interface_index), ordinary_payload[79:76], 2, 1'b1, 3'b000,
@@ -257,7 +256,7 @@ index 0af14de..e9568fd 100644
 +    void'(bench.send_expected(full_stack(labels, 2, interface_index), ACTION_DROP, 2, 1'b0, 3'b000, '0, records,
 +                              "implicit null under the entropy label 3"));
 +
-+    // Context labels of prefix 0: 3 pops when they are enabled, and terminates when they are not
++    // Context label 3, prefix 0
 +    void'(bench.register_write(REGISTER_CONTEXT, 32'h0000_1000));
 +    labels = {20'd3, 20'd3, ordinary_label, 20'd3};
 +    tables = {table_context, table_context, table_context, table_interface};
@@ -291,7 +290,7 @@ index 0af14de..e9568fd 100644
 +    void'(bench.send_expected(full_stack(labels, 1, interface_index), ACTION_DROP, 0, 1'b0, 3'b000, '0, records,
 +                              "implicit null with another context prefix"));
 +
-+    // TTL 0 and 1 expire first, at entry 0 and under a null; TTL 2 drops
++    // TTL 0 to 2
 +    for (int ttl = 0; ttl < 3; ttl++) begin
 +      records = walk_records({20'd0, 20'd0, 20'd0, 20'd3}, {4{table_interface}}, 0, 1'b1, null_key.way);
 +      header = packet_header(bench.entry_with_ttl(20'd3, 1'b1, 8'(ttl)), $urandom, $urandom, $urandom, interface_index,
@@ -305,7 +304,7 @@ index 0af14de..e9568fd 100644
 +                                $sformatf("implicit null under a null with TTL %0d", ttl)));
 +    end
 +
-+    // Below the bottom of the stack 3 is absent
++    // Below the bottom
 +    labels = {20'd3, 20'd3, 20'd3, ordinary_label};
 +    records = walk_records(labels, {4{table_interface}}, 0, 1'b1, ordinary_key.way);
 +    void'(bench.send_expected(full_stack(labels, 0, interface_index), ordinary_payload[79:76], 0, 1'b1, 3'b000,
@@ -326,7 +325,7 @@ index 0af14de..e9568fd 100644
 +                                                                      : "implicit null below the bottom, under a pair of nulls"));
 +    end
 +
-+    // Lookups of 3 that miss or report errors: the result carries no flags, the record the lookup
++    // Misses and error flags
 +    error_interface = 8'h36;
 +    void'(bench.map_write(0, 8'h37, {1'b0, 15'($urandom), table_interface}));
 +    records = walk_records({20'd0, 20'd0, 20'd0, 20'd3}, {4{table_interface}}, 0, 1'b0, 0);
@@ -368,7 +367,7 @@ index 0af14de..e9568fd 100644
 +                                : "implicit null whose only word is uncorrectable"));
 +    end
 +
-+    // Every other reserved label, and 3 with one bit changed, is ordinary
++    // Other reserved labels and near misses
 +    reserved = '{20'd1, 20'd4, 20'd5, 20'd6};
 +    for (int value = 8; value < 16; value++) begin
 +      reserved.push_back(20'(value));
@@ -390,7 +389,7 @@ index 0af14de..e9568fd 100644
 +    end
 +    wait_idle();
 +
-+    // Back to back with ordinary packets, the other early results and commands, then with random ready
++    // Back to back with other traffic, then with random ready
 +    for (int round = 0; round < 2; round++) begin
 +      repeat (60) begin
 +        case ($urandom_range(9))
@@ -446,7 +445,7 @@ index 0af14de..e9568fd 100644
    // Packet data bus with gaps, bursts and long idles
    task automatic run_throughbus();
      bit [15:0] table_id;
-@@ -2842,6 +3174,7 @@ module mpls_lookup_tb;
+@@ -2842,6 +3173,7 @@ module mpls_lookup_tb;
        "sweep": run_sweep();
        "counters": run_counters();
        "uncorrectable": run_uncorrectable();
@@ -455,7 +454,7 @@ index 0af14de..e9568fd 100644
      endcase
  
 diff --git a/tb/mpls_model_pkg.sv b/tb/mpls_model_pkg.sv
-index 1093fc4..3cae7f0 100644
+index 1093fc4..74091ba 100644
 --- a/tb/mpls_model_pkg.sv
 +++ b/tb/mpls_model_pkg.sv
 @@ -449,6 +449,9 @@ package mpls_model_pkg;
@@ -463,7 +462,7 @@ index 1093fc4..3cae7f0 100644
        end else if (pop_count == 4) begin
          action = ACTION_STACK_EXCEPTION;
 +      end else if (label[pop_count] == 20'd3) begin
-+        // Implicit null as the terminating label: the lookup still counts in the statistics
++        // Implicit null at the terminating entry
 +        action = ACTION_DROP;
        end else begin
          result[RESULT_FLAGS +: 3] = outcome[pop_count].flags;
