@@ -90,6 +90,8 @@ export TREE_SDC_FILE = $(LEVEL_BUILD)/synth/mpls_lookup.sdc
 # Fed one above, as in release 1.2, a map saw the clock 21 to 27 ps after the mean, and its
 # 50 ps hold time then took 323 hold buffers on its inputs at eight banks and 228 at four.
 export CONTEXT_MAP_FEED_LEVELS = 2
+# Each bank port's response clock gate is fed this many buffers up the tree (tree_finish.tcl).
+export RESPONSE_GATE_FEED_LEVELS = 1
 # Buffers taken into the issue count registers' clock after the tree (tree_finish.tcl)
 export ISSUE_COUNT_SKEW_STAGES = 0
 # Clock gates that take the SLVT cell after the tree (tree_finish.tcl)
@@ -109,6 +111,8 @@ export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 6
 
 # Global routing
+# The hold repair there takes only ends under the margin (the tools' hook).
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/top_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_thresholds.tcl
 # Congestion is judged at global routing, before the detailed router starts: the through-bus and
 # the banks' buses cross in the spine's middle band.
@@ -116,16 +120,25 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 
 # Detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_decap.tcl
-# Hold ECO on the routed wires (route_eco.tcl): each register input under 14 ps of hold at FF
-# gets delay cells as long as its setup at SS keeps 25 ps. With both corners loaded, the port
+# Hold ECO on the routed wires (route_eco.tcl): each register input under ECO_HOLD_TARGET at FF
+# gets delay cells as long as its setup at SS keeps ECO_SETUP_KEEP. With both corners loaded, the port
 # budgets count from another reference register than in sign-off's one-corner sessions, which
 # read the through-bus inputs about 4.5 ps better at FF (a 10 ps target left them 5.5 ps over in
-# sign-off's check, layout top-final-g); 14 ps covers that, and the 4 ps by which flat timing reads
-# the port paths below the top alone. ECO_EXTRACT_RUN, the command that extracts the routed
+# sign-off's check, layout top-final-g), and flat timing reads
+# the port paths below the top alone (below). ECO_EXTRACT_RUN, the command that extracts the routed
 # wires, comes from the make include of the tools.
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_eco.tcl
-export ECO_HOLD_TARGET = 14
-export ECO_SETUP_KEEP = 25
+# The repair at global routing no longer pads the port inputs (layout top-1331b), so their hold is
+# what this ECO leaves. Flat timing counts the port budgets from the mean over the banks'
+# registers too, which stand before the spine's: its reference arrival came 8.8 ps before the
+# top's alone at FF (8.2 ps at four banks), and the header, admission and through-bus inputs read
+# -3.6 to 0 ps there. The target is 22 ps, and 20 ps of setup is kept, so that the admission
+# inputs (55.8 ps at SS) can take a cell of 34 ps.
+export ECO_HOLD_TARGET = 22
+export ECO_SETUP_KEEP = 20
+# With the repair at global routing leaving ends near its 6 ps margin, three delay cells left
+# some endpoints at 11.2 ps (trial on release 1.3's layout), so an endpoint takes up to five.
+export ECO_HOLD_MOST = 5
 # Before the hold ECO, register inputs under ECO_SETUP_TARGET of setup at SS lose hold buffers as
 # long as their hold at FF keeps ECO_RECOVER_HOLD (route_eco.tcl, setup recovery). With the hold
 # target of 14 ps kept there as well, the hdr_valid paths into u_admission.pending stopped at

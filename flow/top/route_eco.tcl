@@ -15,7 +15,7 @@ set delay_master HB1xp67_ASAP7_75t_R
 # the 22 ps assumed before let them take its setup from the 25 ps kept to -15.9 ps.
 set step_fast 11.0
 set step_slow 34.0
-set most 3
+set most $::env(ECO_HOLD_MOST)
 
 # Timing on the routed wires, with the port budgets from this tree's mean arrival
 set ::clock_tree_built 1

@@ -95,7 +95,7 @@ $(BUILD)/reports/top_cts_timing.txt: $(BUILD)/top_cts_timing.sum
 # Routing and the final layout
 # The final stage merges the bank's GDS, so it is redone when the bank's GDS changes.
 ROUTE_SCRIPTS = $(TOP_CONFIGS) flow/top/route_thresholds.tcl flow/top/route_decap.tcl \
-  flow/top/route_eco.tcl scripts/flat_timing_spef.tcl
+  flow/top/route_eco.tcl scripts/flat_timing_spef.tcl tools/top_route.tcl
 FINAL_SCRIPTS = $(TOP_CONFIGS) $(wildcard $(BANK_BUILD)/final.gds)
 
 .PHONY: top-route top-final

@@ -47,6 +47,34 @@ foreach entry $::context_map_clocks {
     [$feed getName] $nearest [expr {$best / double($dbu)}]]
 }
 
+# Bank ports' response gates fed higher in the tree
+# A port's response registers stand behind its clock gate and a leaf buffer of their own, 38 to
+# 48 ps after the mean at SS (layout top-1331a), while a bank's outputs may change 65 ps after the
+# bank's own mean. With bank[4]'s registers 51 ps before the mean there, its response hold budget
+# missed by 3.1 ps at SS. Each gate's clock pin moves RESPONSE_GATE_FEED_LEVELS buffers up.
+set moved 0
+foreach gate [$block getInsts] {
+  if { ![string match *u_port.u_response_gate.u_icg [$gate getName]] } {
+    continue
+  }
+  set pin [$gate findITerm CLK]
+  set feed [$pin getNet]
+  for {set level 0} {$level < $::env(RESPONSE_GATE_FEED_LEVELS)} {incr level} {
+    set driver [$feed getFirstOutput]
+    if { $driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]] } {
+      utl::error FLW 947 "no tree buffer above [$gate getName] at level [expr {$level + 1}]"
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  $pin disconnect
+  $pin connect $feed
+  incr moved
+}
+if { $moved == 0 } {
+  utl::error FLW 948 "no response clock gate of a bank port found"
+}
+utl::info FLW 949 "$moved response clock gates fed $::env(RESPONSE_GATE_FEED_LEVELS) buffers up the tree"
+
 # hdr_ready's reset input straight from the spine reset register
 # The register drives the synchronous reset of the whole spine through a
 # buffer tree, and the gate in front of hdr_ready, a few microns away, sat at
