@@ -565,3 +565,127 @@ in the plan and the flow.
      - minor
      - The stage connects the supplies when it has placed the clusters.
      - The stage's log; sign-off's grid and placement checks
+
+Release 1.3.1: pins and budgets
+-------------------------------
+
+Two faults passed their steps in release 1.3 and were found by reading
+its results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - The eight-bank top's pin placer set its pins again from the 1.3
+       placement (median 9.6 um, up to 82 um, 727 of 1,675 pins on the
+       other of M5 and M7), while the pin check compared the derivative
+       with the top, not each top with the places handed over with 1.0.
+     - serious
+     - Both tops draw their pins from the one list of 1.0's places, box by
+       box from the die's edge; the check holds each top to the list.
+     - ``make check-pins`` on both tops and its fault case; the abstract's
+       PIN sections against 1.2's hand-off (record top-1.3.1)
+   * - 43
+     - The derivative's response hold budget missed by 2.1 ps at
+       ``bank[1]`` at SS, and flat timing passed on flat slack alone. The
+       capturing registers stand behind the port's response clock gate,
+       38 to 48 ps after the mean at SS.
+     - serious
+     - Flat timing fails on any budget miss that signoff/pending does not
+       list. Each response gate takes its clock one tree buffer up.
+     - ``make flat-timing``, ``make derivative-flat-timing`` and
+       ``make flat-budget-fault``; layouts top-1331c and top4-1331c
+   * - 44
+     - The M7 pins of the derivative, placed by their centre, were 70
+       database units tall against the list's 69 and stood 1 nm past the
+       die's north edge.
+     - minor
+     - Pins are drawn from the die's edge inward.
+     - ``make check-pins`` (pin size)
+
+Release 1.4: metal-only ECO, before the script
+----------------------------------------------
+
+The plan's sections on spare cells and on the 1.4 ECO, the interface
+specification's rule as of 1.4 and the patches in eco/ were read against
+the requirements before any ECO script was written. The figures come from
+the 1.3 netlists, the kit's SS Liberty (NAND2x1 about 5.1 ps a fF, one
+spare level with its local wire about 26 ps) and the spare clusters of
+1.3. None of these rows is covered by a run yet; each stays open until
+release 1.4's ECO stage runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - The netlist compares no label with 3, so the fix takes about 22
+       spare gates at eight banks (8 NAND2, 8 NOR2, 3 INV, 2 AOI22, 1
+       OAI22) and 24 at four. A cluster holds one NOR2: even with AOI22,
+       OAI22 and AO22 standing in, three clusters give 18 two-input cells
+       for 19 functions, so at least four clusters are needed, five at
+       four banks.
+     - serious
+     - Map onto the clusters' complex gates and count the complete
+       clusters within reach of ``u_header.stage[44]`` on the 1.3.1
+       database before choosing a mapping.
+     - open (release 1.4)
+   * - 46
+     - The fix lies six to seven spare levels deep, about 150 to 190 ps
+       before routes, and 300 ps or more with legs near the 70 um limit,
+       against a classify stage with +55.5 ps (top-1331c). A single spare
+       at 70 um also costs 110 to 130 ps at SS rather than the plan's 85.
+     - serious
+     - The flag cannot be formed in the classify stage. Re-derive the
+       spare costs from Liberty in the plan.
+     - open (release 1.4)
+   * - 47
+     - The plan's fallback, a spare flop carrying the finished flag one
+       stage later, saves only the final OR and one leg. A fallback that
+       closes flops the four per-entry compares with label 3 (shallow,
+       about +265 ps of slack) and selects with the registered pop count
+       in the next stage, into ``side_entry.early``. It needs four spare
+       flops, two clock gates with a constant-high enable and five to six
+       clusters, and the RTL patch must register the compares on the
+       clock alone, with no enable and no reset, or equivalence fails on
+       those registers.
+     - serious
+     - Rewrite eco/rtl.patch in that form before the ECO script.
+     - open (release 1.4)
+   * - 48
+     - Moving the driver of the ``early`` net instead of the single
+       ``stage[44]/D`` pin also changes ``stage[42]`` and ``stage[43]``
+       (early action bits), which share the net: a label 3 packet would
+       get action 12.
+     - serious
+     - The script moves only the D pin. The patched bench checks the
+       action field of every label 3 case.
+     - open (release 1.4); patched bench
+   * - 49
+     - Four working flops outside the scan chains break full scan, and
+       no check would show it, since the shift simulation walks only the
+       existing chains.
+     - serious
+     - Stitch them into a chain in metal (an even count per chain keeps
+       the inversion), or list them open with the reason.
+     - open (release 1.4)
+   * - 50
+     - Sign-off's frozen layers are whole layers, and M1 to M7 and V1 to
+       V6 carry power shapes as well as signals, so only M8, M9, V7 and V8
+       can be named frozen. Taken clusters are no longer complete, so the
+       spare check's distance rule no longer holds near the fix.
+     - serious
+     - Name M8, M9, V7 and V8 frozen and compare the power wiring below
+       them in the ECO's own step. State the spare rule after an ECO.
+     - open (release 1.4)

@@ -200,32 +200,17 @@ Port                Dir   Width Edge   Layer   x (um)           Budget     Shift
 ``scan_out``        out   56    south  M5, M7  123.0 to 317.6   10 ps      3,000 ps
 =================== ===== ===== ====== ======= ================ ========== ==========
 
-In release 1.3 the pin placer set the eight-bank top's pins again from
-its new placement, within the same regions: they moved by a median of
-9.6 um and at most 82 um (``res_data``), and 727 of the 1,675 pins
-changed between M5 and M7 (layout top-final-13i, compared by
-``scripts/pin_places.py``). The four-bank derivative keeps the places of
-the table above. The ports whose places changed most stand on the south
-edge in 1.3:
-
-=================== ======= ================ ==============================
-Port                Edge    x (um), 1.3      Change against top-final-k6
-=================== ======= ================ ==============================
-``res_valid``       south   251.6, M7        +33.6 um
-``res_ready``       south   251.6, M5        +33.5 um
-``res_data``        south   205.9 to 291.9   up to 82.0 um
-``stat_valid``      south   160.8, M7        -21.8 um
-``stat_ready``      south   160.5, M7        -21.8 um
-``stat_data``       south   161.1 to 228.1   up to 61.1 um
-``pkt_in_valid``    north   224.8, M7        -10.4 um
-``pkt_out_valid``   south   227.1, M5        -10.2 um
-``clk``             north   220.7, M7        +2.0 um
-=================== ======= ================ ==============================
-
-A chip that takes release 1.3 must route to these places, and the two
-products no longer share pin places. The next release is to fix the
-eight-bank top's pins at the places of the table above, as the
-derivative's are (Open items).
+Both tops take these places from one list, ``flow/top/pin_places.tcl``,
+and the derivative has the same pins less scan chains 36 to 55. Release
+1.3 was the exception: its pin placer set the eight-bank top's pins again
+from the new placement (median 9.6 um, at most 82 um for ``res_data``, 727
+of 1,675 pins on the other of M5 and M7). That change held for one
+release only. Release 1.3.1 returns to the places above, which have been
+the contract since 1.0: its abstract has the same PIN sections as the
+hand-off of 1.2 (record top-1.3.1). A chip that was routed to 1.3's
+places must move those routes back. In the derivative the M7 pins are
+now 69 nm tall, as in the eight-bank top, where 1.2 and 1.3 gave them 70
+nm and 1 nm past the die's edge.
 
 The scan ports carry no data in the functional mode and keep a token
 10 ps there. In the shift mode every functional port keeps its
@@ -514,21 +499,25 @@ register timed in one run and not in the other fails flat timing.
 
 ``make TOP=mpls_lookup budget-table`` writes the tables below from
 ``build/flat/flat_timing.txt`` into ``doc/bank_port_budgets.inc``. The
-figures are those of layout top-final-13i and its bank (bank-13g), from
-the flat timing of run make-signoff-6. Scan gets a row for each mode,
-because its budget differs by mode, and the other groups' margins are the
-same in both modes.
+figures are those of layout top-1331c and its bank (bank-13g), from
+flat timing in the repository (record top-1.3.1). Scan gets a row for
+each mode, because its budget differs by mode, and the other groups'
+margins are the same in both modes. Flat timing fails when a judged
+budget misses in any placement, unless signoff/pending lists it.
 
 .. include:: bank_port_budgets.inc
 
 Every budget holds in all eight placements, mirrored or not. The least
-margins are 37.4 ps for requests (hold, ``bank[3]``), 40.2 ps for write
-data (hold, ``bank[3]``), 6.9 ps for responses (hold, ``bank[4]``),
-78.7 ps for reset (hold, ``bank[3]``) and 21.2 ps for scan in scan shift
+margins are 41.7 ps for requests (hold, ``bank[4]``), 36.8 ps for write
+data (hold, ``bank[4]``), 23.5 ps for responses (hold at SS, ``bank[2]``),
+73.2 ps for reset (hold, ``bank[4]``) and 10.6 ps for scan in scan shift
 (hold, ``bank[0]``). Mirroring makes no consistent difference: within a
-pair either bank can have the smaller margin. On layout top-final-k6
-(make-signoff-3) the least margins were 30.0, 41.6, 14.0, 78.0 and
-10.2 ps.
+pair either bank can have the smaller margin. On layout top-final-13i
+(release 1.3) the response hold margin was 6.9 ps at ``bank[4]``, and on
+the top laid out on the fixed pins before the fix below it missed by 3.1
+ps there. The port's response registers stand behind their clock gate,
+and each gate now takes its clock one tree buffer above its leaf, so that
+they see the clock about 30 ps sooner at SS.
 
 On layout top-final-j, with a minimum of 0 ps at every port, the response
 budget missed hold in every placement, least margin -56.6 ps at
@@ -621,11 +610,11 @@ Bank   Latency   One-lookup        Lookups a cycle,   Workload lookups
 ====== ========= ================= ================== ==================
 
 That run took the 2,000 random stacks at 2.218 cycles a packet. On layout
-top4-13f (make-signoff-6) the bank port budgets hold in all four
-placements but one: the response budget's hold, whose minimum is 65 ps
-before the edge, misses by 2.1 ps at ``rsp_err[0]`` of ``bank[1]`` at SS,
-where the flat path itself keeps +30.4 ps. On layout top4-b the least
-margin was +8.8 ps at the same port:
+top4-13f (release 1.3) the response budget's hold, whose minimum is 65
+ps before the edge, missed by 2.1 ps at ``rsp_err[0]`` of ``bank[1]`` at
+SS, where the flat path itself kept +30.4 ps, and flat timing passed. On
+layout top4-1331c every budget holds in all four placements, the
+response hold with +26.2 ps at the same port:
 
 .. include:: bank_port_budgets_4banks.inc
 
@@ -710,21 +699,13 @@ Open items
   checked again.
 - A build at five to seven banks needs the design review's fix 13 and a
   timing run at that count.
-- Hold margins were thin in release 1.2 at the bank's scan inputs (+6.1 ps
-  at FF), at the top's through-bus inputs (+5.0 ps in flat timing) and in
-  the derivative's flat timing (+9.6 ps). On the 1.3 layouts they read
-  +13.2 ps (the bank in its own sign-off, chains now starting on the
-  ungated clock), +12.2 ps and +11.8 ps (flat timing of make-signoff-6).
-  The least bank port margins are thinner: the eight-bank top's response
-  hold keeps +6.9 ps at ``bank[4]``, and the derivative's misses its
-  budget by 2.1 ps at ``bank[1]`` (Four-bank derivative).
+- Hold margins are thin at the eight-bank top's ready inputs: flat
+  timing reads +0.4 ps at FF at ``u_result_queue.count[2]``, where the
+  route ECO kept the path's setup (top-1331c). The top alone reads +8.5
+  ps, the derivative +14.5 ps flat.
 - A chip that takes the four-bank derivative in place of the top must
   balance its clock tree again, about 118 ps earlier at SS (Four-bank
   derivative).
-- The eight-bank top of 1.3 placed its pins again, up to 82 um from
-  their earlier places, while the derivative keeps the earlier places
-  (Ports and budgets). The own pin check of the derivative fails and is
-  listed as open; the eight-bank top is to take the fixed places too.
 - The spare clusters have not yet served a fix. The next release is to
   prove them with a metal-only ECO on the eight-bank top (plan, Spare
   cells).

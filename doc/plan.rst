@@ -359,10 +359,10 @@ and 372.6 um tall. The top's floorplan scripts serve both products. They
 count the bank instances in the netlist and derive the pairs and the
 height from them, and take the heights of the through-bus stages from the
 derivative's settings (Spine), so that the eight-bank databases come out
-bit for bit as before. Every signal pin keeps the x, edge and layer that
-it has at eight banks (``flow/top_4banks/pin_places.tcl``, written from
-the eight-bank top's final DEF). The pins of scan chains 36 to 55 are left
-out.
+bit for bit as before. Both tops draw their pins from one list of the
+places of release 1.0 (``flow/top/pin_places.tcl``), each box from the
+die's edge inward; the derivative leaves out the pins of scan chains 36
+to 55.
 
 **Spine.** The data flow runs from the header pins at the north edge to
 the result and statistics pins at the south edge, as at eight banks, and
