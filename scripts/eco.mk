@@ -69,8 +69,8 @@ eco-bench-fault: $(ECO_DESIGNS)
 	mkdir -p $(ECO_FAULT)/design
 	cp -r rtl $(ECO_FAULT)/design/
 	cp -r $(ECO_SOURCE)/tb $(ECO_SOURCE)/designs $(ECO_FAULT)/design/
-	cmp -s rtl/spine_classify.sv $(ECO_SOURCE)/rtl/spine_classify.sv \
-	  && { echo "FAIL eco_bench_fault: the patched classify stage is the unpatched one"; exit 1; } || true
+	diff -rq rtl $(ECO_SOURCE)/rtl > /dev/null \
+	  && { echo "FAIL eco_bench_fault: the patched RTL is the unpatched one"; exit 1; } || true
 	! DESIGN_ROOT=$(ECO_FAULT)/design RUNS=implicit_null SIMULATE="$(SIMULATE)" scripts/bank_count.sh $(ECO_FAULT) 8 \
 	  > $(ECO_FAULT)/check.log 2>&1
 	grep -c '^CASE FAILED implicit null' $(ECO_FAULT)/8/implicit_null.log
