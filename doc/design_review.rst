@@ -661,8 +661,13 @@ release 1.4's ECO stage runs.
        clock alone, with no enable and no reset, or equivalence fails on
        those registers.
      - serious
-     - Rewrite eco/rtl.patch in that form before the ECO script.
-     - open (release 1.4)
+     - eco/rtl.patch is rewritten in that form: four compares registered
+       on the clock alone beside the header stage, selected by the
+       registered pop count and ORed into ``side_entry.early`` in the
+       hash stage. ``stage[44]`` stays as in 1.3.1.
+     - Patched bench, coverage and mutants at both bank counts, reset and
+       bank-count checks (``make eco-sources`` and scripts/eco.mk); the
+       ECO stage is open (release 1.4)
    * - 48
      - Moving the driver of the ``early`` net instead of the single
        ``stage[44]/D`` pin also changes ``stage[42]`` and ``stage[43]``

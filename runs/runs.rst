@@ -713,3 +713,69 @@ that decided something has a record in this folder.
      - 0 (DRC deck, sign-off's windows)
      - 6,950 (top)
      - make-signoff-6
+   * - top-1331a
+     - 73394d1
+     - mpls_lookup
+     - routed on the list of 1.0's pin places; flat timing: response hold budget -3.1 ps at bank[4], flat hold -0.1 ps
+     - +17.4 (top alone)
+     - 0
+     - +7.9 (top alone, FF); -0.1 flat
+     - n/a
+     - 0 (router)
+     - 7,010
+     - top-1.3.1
+   * - top4-1331a
+     - 73394d1
+     - mpls_lookup_4banks
+     - routed, pins drawn from the die's edge; response hold budget +2.5 ps
+     - +52.0 (top alone)
+     - 0
+     - +14.1 (top alone, FF); +10.6 flat
+     - n/a
+     - 0 (router)
+     - 5,273
+     - top-1.3.1
+   * - top-1331b
+     - c7cae3e (before the ECO target)
+     - mpls_lookup
+     - repair at global routing on missed ends only, response gates a buffer up, ECO up to five cells; flat hold -3.6 ps at the inputs
+     - +19.2 (top alone)
+     - 0
+     - +4.8 (top alone, FF); -3.6 flat
+     - n/a
+     - 0 (router)
+     - 6,870
+     - top-1.3.1
+   * - top4-1331b
+     - c7cae3e (before the ECO target)
+     - mpls_lookup_4banks
+     - as top-1331b
+     - +40.0 (top alone)
+     - 0
+     - +13.0 (top alone, FF); +6.6 flat
+     - n/a
+     - 0 (router)
+     - n/a
+     - top-1.3.1
+   * - top-1331c
+     - c7cae3e
+     - mpls_lookup
+     - ECO target 22 ps with 20 ps of setup kept; every budget holds, pins at the list's places
+     - +19.8 (top alone)
+     - 0
+     - +8.5 (top alone, FF); +0.4 flat
+     - n/a
+     - 0 (router)
+     - 6,952
+     - top-1.3.1
+   * - top4-1331c
+     - c7cae3e
+     - mpls_lookup_4banks
+     - as top-1331c; spare check fails at 86.2 um (listed)
+     - +40.1 (top alone)
+     - 0
+     - +20.3 (top alone, FF); +14.5 flat
+     - n/a
+     - 0 (router)
+     - 5,341
+     - top-1.3.1

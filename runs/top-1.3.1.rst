@@ -28,7 +28,8 @@ top-1331b       (work)  global-route repair on missed ends     +19.2 / +4.8  +30
 top-1331c       c7cae3e ECO target 22 ps, 20 ps of setup kept  +19.8 / +8.5  +30.8 / +0.4  +23.5    +55.5    726 + 1,683
 top4-13f        68e4b73 release 1.3 derivative                 +38.7 / +14.1 +41.5 / +11.8 -2.1     n/a      2,003
                                                                (sign-off)
-top4-1331a      73394d1 pins drawn from the die's edge         not read      +41.5 / +6.6  +2.5     n/a      not counted
+top4-1331a      73394d1 pins drawn from the die's edge         +52.0 / +14.1 +41.5 / +10.6 +2.5     n/a      not counted
+top4-1331b      (work)  as top-1331b                           +40.0 / +13.0 +41.5 / +6.6  +26.1    n/a      not counted
 top4-1331c      c7cae3e as top-1331c                           +40.1 / +20.3 +41.5 / +14.5 +26.2    n/a      668 + 1,579
 =============== ======= ====================================== ============= ============= ======== ======== =========
 
