@@ -34,15 +34,15 @@ mpls_lookup_4banks,bench_latency_cycles,14
 mpls_lookup_4banks,bench_latency_spread_cycles,0
 mpls_lookup_4banks,bench_workload_end_ns,4966.55
 mpls_lookup_4banks,bench_workload_start_ns,1723.94
-mpls_lookup_4banks,cell_area_um2,5348.57
+mpls_lookup_4banks,cell_area_um2,5341.03
 mpls_lookup_4banks,core_area_um2,73278.5
 mpls_lookup_4banks,die_area_um2,165134
 mpls_lookup_4banks,excepted_endpoints,0
 mpls_lookup_4banks,exceptions,1
-mpls_lookup_4banks,hold_slack_ns,0.014072
+mpls_lookup_4banks,hold_slack_ns,0.020296
 mpls_lookup_4banks,period_ns,0.741
-mpls_lookup_4banks,power_mw,381.159
-mpls_lookup_4banks,setup_slack_ns,0.038715
+mpls_lookup_4banks,power_mw,381.069
+mpls_lookup_4banks,setup_slack_ns,0.040381
 mpls_lookup_4banks,synth_cells,18301
 mpls_lookup_4banks,timed_endpoints,49294
-mpls_lookup_4banks,wire_length_um,655947
+mpls_lookup_4banks,wire_length_um,649022
