@@ -539,3 +539,25 @@ nets, since fixed wires stall it, so other nets may be rerouted where
 the repaired nets pass; the count is held to sign-off's
 ``nets_rerouted`` figure and each other net's wires are compared with the
 start in the ECO's own step.
+
+**Release 1.3.1.** Both tops draw their pins from the list of release
+1.0's places, and flat timing fails on any bank budget that misses in a
+placement. Each bank port's response clock gate takes its clock one tree
+buffer above its leaf, since the response registers behind it stood 38 to
+48 ps after the mean at SS while a bank's outputs may change 65 ps after
+the bank's mean. The repair at global routing takes only ends under its
+hold margin, and the route ECO gives the port inputs their hold, 22 ps at
+FF in its own view, which covers the 8.8 ps by which flat timing's
+reference (the mean over the banks' registers too) comes earlier. The
+layouts and their figures are in the record top-1.3.1.
+
+**Release 1.4, as reviewed.** The classify stage cannot form the label 3
+flag through spares: the netlist compares no label with 3, and the fix
+there is six to seven spare levels deep against about 55 ps of slack
+(design review rows 45 to 50). The patch in ``eco/`` therefore registers
+the four compares of each entry's label with 3 on the clock alone beside
+the header stage, in four spare flops, and selects the terminating
+entry's compare with the registered pop count in the hash stage, where
+it is ORed into the early flag that the side queue takes. The four flops
+need two cluster gates with a constant-high enable, which the paragraph
+above allows; whether they join a scan chain is still open.

@@ -123,11 +123,22 @@ setting, sets it. That is short of the 85 ps that a spare at the tops'
 70 um limit costs at SS (plan, Spare cells), which release 1.4 must take
 into account.
 
-Hold cells (``make hold-groups``), largest groups on top-1331c: header
-and admission 371 buffers, other 271, scan 64; on top4-1331c header and
-admission 564. The count of cells that serve hold rose from 2,074 to
-2,409 at eight banks, because the ECO's delay cells, 11 ps each at FF,
-now give the inputs the hold that the padding gave before.
+Hold cells (``make hold-groups`` on each final layout; the repairs'
+buffers, then the route ECO's delay cells):
+
+================= ================ ================ ==================================
+Level             1.3              1.3.1            Largest groups of buffers, 1.3.1
+================= ================ ================ ==================================
+Eight-bank top    2,024 + 50       726 + 1,683      header and admission 371, other
+                                                    271, scan 64
+Four-bank top     2,003 + n/a      668 + 1,579      header and admission 564, scan 75
+================= ================ ================ ==================================
+
+At eight banks the count of cells that serve hold rose from 2,074 to
+2,409, because the ECO's delay cells, 11 ps each at FF, now give the
+inputs the hold that the padding at global routing gave before; their
+buffers' area fell from 175.1 to 59.2 um2. The derivative's 1.3 ECO cells
+were not counted.
 
 Not done
 --------
