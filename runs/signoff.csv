@@ -17,18 +17,18 @@ mpls_lookup,bench_latency_cycles,14
 mpls_lookup,bench_latency_spread_cycles,0
 mpls_lookup,bench_workload_end_ns,6214.4
 mpls_lookup,bench_workload_start_ns,3164.44
-mpls_lookup,cell_area_um2,6949.54
+mpls_lookup,cell_area_um2,6952.12
 mpls_lookup,core_area_um2,146982
 mpls_lookup,die_area_um2,330268
 mpls_lookup,excepted_endpoints,0
 mpls_lookup,exceptions,1
-mpls_lookup,hold_slack_ns,0.014008
+mpls_lookup,hold_slack_ns,0.008751
 mpls_lookup,period_ns,0.741
-mpls_lookup,power_mw,731.407
-mpls_lookup,setup_slack_ns,0.014345
+mpls_lookup,power_mw,730.669
+mpls_lookup,setup_slack_ns,0.01916
 mpls_lookup,synth_cells,21420
 mpls_lookup,timed_endpoints,57216
-mpls_lookup,wire_length_um,1.30703e+06
+mpls_lookup,wire_length_um,1.31954e+06
 mpls_lookup_4banks,bench_cycles_per_packet,2.189
 mpls_lookup_4banks,bench_latency_cycles,14
 mpls_lookup_4banks,bench_latency_spread_cycles,0
