@@ -779,3 +779,69 @@ that decided something has a record in this folder.
      - 0 (router)
      - 5,341
      - top-1.3.1
+   * - bank-so-1331
+     - 592c413
+     - mpls_bank
+     - full sign-off of the unchanged bank (layout bank-13g) into build/signoff, whose power the tops count per bank copy; SIGNOFF PASS, 29 checks
+     - +41.7
+     - 0
+     - +13.2
+     - n/a
+     - 0
+     - 2,223
+     - top-1.3.1
+   * - rec-top4-1331c
+     - c7cae3e
+     - mpls_lookup_4banks
+     - signoff --record --only bench,size,placement,routing,slack,power,exceptions, then --only power again with the bank's report; 7 checks passed
+     - +40.4
+     - 0
+     - +20.3
+     - n/a
+     - n/a
+     - 5,341
+     - top-1.3.1
+   * - rec-top-1331c
+     - c7cae3e
+     - mpls_lookup
+     - as rec-top4-1331c; 7 checks passed, power 730.67 mW
+     - +19.2
+     - 0
+     - +8.8
+     - n/a
+     - n/a
+     - 6,952
+     - top-1.3.1
+   * - ci-1.3.1a
+     - 6d1efc5
+     - all
+     - CI trial, clean clone, empty HOME, beside the record runs: 59 of 60 steps, derivative_spares failed (not yet listed); final DEFs equal to the repository's builds; 35 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - sp-top4-trial
+     - (work)
+     - mpls_lookup_4banks
+     - spare stage counting the port pins too, four threads: spare check passes at 58.5 um; not taken into the flow
+     - +24.2 (flow report)
+     - 0
+     - +18.2 (flow report)
+     - n/a
+     - 0 (router)
+     - n/a
+     - top-1.3.1
+   * - ci-1.3.1b
+     - 592c413
+     - all
+     - CI trial, clean clone, empty HOME, beside a derivative sign-off: 60 steps, none failed, derivative_spares open as listed; 26 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -140,6 +140,32 @@ inputs the hold that the padding at global routing gave before; their
 buffers' area fell from 175.1 to 59.2 um2. The derivative's 1.3 ECO cells
 were not counted.
 
+Sign-off figures
+----------------
+
+The record rows of both layouts come from ``signoff run --record --only
+bench,size,placement,routing,slack,power,exceptions`` (runs
+rec-top-1331c and rec-top4-1331c). Their first power figures were 48.25
+and 39.86 mW: the top counts each bank copy with the power of the bank's
+own sign-off run, and build/signoff held none. After a full sign-off of
+the unchanged bank (SIGNOFF PASS, 29 checks, power 85.303 mW) ``--only
+power`` was recorded again::
+
+    mpls_lookup         setup +19.2 ps  hold +8.8 ps   power 730.67 mW  wire 1.320e6 um
+    mpls_lookup_4banks  setup +40.4 ps  hold +20.3 ps  power 381.07 mW  wire 6.490e5 um
+
+Both tops' final DEFs from a clean clone (CI trial ci-1.3.1a) have the
+same SHA-256 as the builds here (483be07c310b4896... and
+a4cd3fedaada505d...).
+
+The derivative's spare check fails on top4-1331c: the buffer
+``load_slew7685`` on ``scan_out[17]``, which a repair adds after the spare
+stage, stands at the spine's south-west corner (124.1, 22.7 um), 86.2 um
+from the nearest complete cluster (limit 70 um); the eight-bank top
+passes at 61.8 um. A trial that counts the port pins among the points
+the clusters must reach passed at 58.5 um (sp-top4-trial, four threads),
+but changes every top's clusters, so it waits for the next layout.
+
 Not done
 --------
 
