@@ -845,3 +845,14 @@ that decided something has a record in this folder.
      - n/a
      - n/a
      - n/a
+   * - rel-top4-1331c
+     - 5a777d8
+     - mpls_lookup_4banks
+     - signoff --release on top4-1331c in the repository, after the record rows: SIGNOFF PASS, 30 checks, record 19 of 19; drop 1.438% VDD, 1.253% VSS
+     - +40.4
+     - 0
+     - +20.3
+     - n/a
+     - 0 (DRC deck, sign-off's windows)
+     - 5,341
+     - top-1.3.1

@@ -154,6 +154,19 @@ power`` was recorded again::
     mpls_lookup         setup +19.2 ps  hold +8.8 ps   power 730.67 mW  wire 1.320e6 um
     mpls_lookup_4banks  setup +40.4 ps  hold +20.3 ps  power 381.07 mW  wire 6.490e5 um
 
+With those rows, ``signoff run signoff/mpls_lookup_4banks.toml --release``
+on top4-1331c in the repository (run rel-top4-1331c, 16:36 to 17:27 UTC)
+gave::
+
+    PASS  slack        36 of 36 items passed
+    PASS  record       19 of 19 items passed
+    drop/VDD 1.4377 % (at most 1.7), drop/VSS 1.2531 % (at most 1.7)
+    SIGNOFF PASS mpls_lookup_4banks: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This is not the release run, which must come from a clean checkout
+with every own check; the eight-bank top was not judged with the
+release bars.
+
 Both tops' final DEFs from a clean clone (CI trial ci-1.3.1a) have the
 same SHA-256 as the builds here (483be07c310b4896... and
 a4cd3fedaada505d...).
