@@ -265,9 +265,6 @@ include tools/equivalence.mk
 # The four-bank derivative of the top
 include scripts/derivative.mk
 
-# Release 1.4's patched sources and their function checks
-include scripts/eco.mk
-
 # Layout pictures for the records
 include scripts/pictures.mk
 

@@ -69,6 +69,7 @@ module mpls_lookup
   map_stage_t                            stage;
   logic [ENTRIES-1:0][UPPER_W-1:0]       label_upper;
   logic [ENTRIES-1:0][7:0]               label_bucket;
+  logic [ENTRIES-1:0]                    implicit_null;
   issue_entry_t                          issue_entry;
   side_entry_t                           side_entry;
 
@@ -139,7 +140,8 @@ module mpls_lookup
     .stage_valid       (stage_valid),
     .stage             (stage),
     .label_upper       (label_upper),
-    .label_bucket      (label_bucket)
+    .label_bucket      (label_bucket),
+    .implicit_null     (implicit_null)
   );
 
   // Context map
@@ -163,12 +165,13 @@ module mpls_lookup
   spine_hash #(
     .NUM_BANKS (NUM_BANKS)
   ) u_hash (
-    .stage        (stage),
-    .label_upper  (label_upper),
-    .label_bucket (label_bucket),
-    .map_entry    (map_entry),
-    .issue_entry  (issue_entry),
-    .side_entry   (side_entry)
+    .stage         (stage),
+    .label_upper   (label_upper),
+    .label_bucket  (label_bucket),
+    .map_entry     (map_entry),
+    .implicit_null (implicit_null),
+    .issue_entry   (issue_entry),
+    .side_entry    (side_entry)
   );
 
   // Issue queue and scheduler

@@ -2,7 +2,9 @@
 // The hash is linear, so the label part comes registered from the header
 // stage and only the table-ID part follows the map read here, which keeps
 // this SRAM-to-register path short. The results are written into the issue
-// queue and the resolver's side queue at edge 2.
+// queue and the resolver's side queue at edge 2. A terminating entry with
+// label 3 joins the early results here, from compares registered beside the
+// map stage, which keeps the classify stage's timing as it was.
 module spine_hash
   import mpls_pkg::*;
   import spine_pkg::*;
@@ -14,6 +16,7 @@ module spine_hash
   input  logic [ENTRIES-1:0][UPPER_W-1:0]      label_upper,
   input  logic [ENTRIES-1:0][7:0]              label_bucket,
   input  logic [ENTRIES-1:0][MAP_W-1:0]        map_entry,
+  input  logic [ENTRIES-1:0]                   implicit_null,
 
   output issue_entry_t                         issue_entry,
   output side_entry_t                          side_entry
@@ -93,7 +96,7 @@ module spine_hash
     side_entry.tc = stage.tc;
     side_entry.ttl = stage.ttl;
     side_entry.pop_count = stage.pop_count;
-    side_entry.early = stage.early;
+    side_entry.early = stage.early | implicit_null[term];
     side_entry.early_action = stage.early_action;
     side_entry.captured = term_lookup;
     side_entry.consumed = stage.consumed;

@@ -3,7 +3,8 @@
 // following cycle, while the context map is addressed, and everything that
 // later stages need is registered at edge 1 beside the map read. CONTEXT is
 // written from the header register, so the header taken right after the
-// command is classified with the new value.
+// command is classified with the new value. Each entry's compare with label
+// 3 is registered at edge 1 as well, for the hash stage to select.
 module spine_header
   import mpls_pkg::*;
   import spine_pkg::*;
@@ -33,7 +34,8 @@ module spine_header
   output logic                               stage_valid,
   output map_stage_t                         stage,
   output logic [ENTRIES-1:0][UPPER_W-1:0]    label_upper,
-  output logic [ENTRIES-1:0][7:0]            label_bucket
+  output logic [ENTRIES-1:0][7:0]            label_bucket,
+  output logic [ENTRIES-1:0]                 implicit_null
 );
 
   header_t                          header;
@@ -64,6 +66,7 @@ module spine_header
   map_stage_t                       stage_next;
   logic [ENTRIES-1:0][UPPER_W-1:0]  upper_next;
   logic [ENTRIES-1:0][7:0]          bucket_next;
+  logic [ENTRIES-1:0]               implicit_null_next;
 
   // Header register
   clock_gate u_header_gate (
@@ -181,6 +184,18 @@ module spine_header
     label_upper <= upper_next;
     label_bucket <= bucket_next;
   end
+
+  // Implicit null compares
+  // These flops take the plain clock, with no enable or reset, to match the
+  // spare flops of the metal fix. They follow the header register, which
+  // changes only on accept, so they hold the compares of the header in stage
+  // in every cycle that stage_valid is set.
+  always_comb
+    for (int i = 0; i < ENTRIES; i++)
+      implicit_null_next[i] = header.data[32*i+12 +: LABEL_W] == LABEL_IMPLICIT_NULL;
+
+  always_ff @(posedge clk)
+    implicit_null <= implicit_null_next;
 
   always_ff @(posedge clk)
     if (!rst_n)

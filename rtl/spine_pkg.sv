@@ -20,6 +20,7 @@ package spine_pkg;
   // Labels with a fixed meaning
   localparam logic [LABEL_W-1:0] LABEL_IPV4_NULL = 20'd0;
   localparam logic [LABEL_W-1:0] LABEL_IPV6_NULL = 20'd2;
+  localparam logic [LABEL_W-1:0] LABEL_IMPLICIT_NULL = 20'd3;
   localparam logic [LABEL_W-1:0] LABEL_ENTROPY_INDICATOR = 20'd7;
 
   // Command opcodes

@@ -1,4 +1,6 @@
 # Release 1.4: implicit null at the terminating entry, as a metal-only ECO on both 1.3.1 tops
+# Kept for the record and outside the build: main's rtl/ and tb/ now hold the patches in eco/, so
+# this file runs only at commit 500219f, where the Makefile includes it.
 # Main's rtl/ and tb/ stay those of 1.3.1, so that make still rebuilds the start databases. The
 # patches in eco/ are applied to a copy of the sources in build/eco/src, and the descriptions of
 # both tops are written again with their file lists pointing into the copy. The copy is redone

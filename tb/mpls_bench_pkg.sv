@@ -435,21 +435,27 @@ package mpls_bench_pkg;
       return check.id;
     endfunction
 
+    // Every case that fails is named, also past the printed mismatches
     function void check_records();
       int id;
+      int errors_at_start;
       foreach (record_checks[i]) begin
         id = record_checks[i].id;
+        errors_at_start = errors;
         if (!replies.exists(id) || !statistics.exists(id)) begin
           fail($sformatf("%s: no result or statistics record for header %0d", record_checks[i].what, id));
-          continue;
+        end else begin
+          if (replies[id] != record_checks[i].result) begin
+            fail($sformatf("%s, header %0d:\n  the case gives %s\n  got            %s", record_checks[i].what, id,
+                           describe_result(record_checks[i].result), describe_result(replies[id])));
+          end
+          if (statistics[id] != record_checks[i].statistics) begin
+            fail($sformatf("%s, header %0d:\n  the case gives %s\n  got            %s", record_checks[i].what, id,
+                           describe_statistics(record_checks[i].statistics), describe_statistics(statistics[id])));
+          end
         end
-        if (replies[id] != record_checks[i].result) begin
-          fail($sformatf("%s, header %0d:\n  the case gives %s\n  got            %s", record_checks[i].what, id,
-                         describe_result(record_checks[i].result), describe_result(replies[id])));
-        end
-        if (statistics[id] != record_checks[i].statistics) begin
-          fail($sformatf("%s, header %0d:\n  the case gives %s\n  got            %s", record_checks[i].what, id,
-                         describe_statistics(record_checks[i].statistics), describe_statistics(statistics[id])));
+        if (errors != errors_at_start) begin
+          $display("CASE FAILED %s, header %0d", record_checks[i].what, id);
         end
       end
       if (record_checks.size() > 0) begin
@@ -605,10 +611,11 @@ package mpls_bench_pkg;
     function bit [31:0] class_entry(bit [15:0] table_id, bit bottom);
       bit [19:0] label;
       bit [7:0] ttl;
-      case ($urandom_range(13))
+      case ($urandom_range(14))
         0: label = 20'd0;
         1: label = 20'd2;
         2, 3: label = 20'd7;
+        14: label = 20'd3;
         4: label = 20'hABC05;
         5: label = 20'hABC42;
         6: label = {12'hABC, 8'($urandom)};

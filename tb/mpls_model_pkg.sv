@@ -449,6 +449,9 @@ package mpls_model_pkg;
         action = ACTION_PAYLOAD;
       end else if (pop_count == 4) begin
         action = ACTION_STACK_EXCEPTION;
+      end else if (label[pop_count] == 20'd3) begin
+        // Implicit null at the terminating entry
+        action = ACTION_DROP;
       end else begin
         result[RESULT_FLAGS +: 3] = outcome[pop_count].flags;
 
