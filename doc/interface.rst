@@ -176,7 +176,8 @@ Lookup and issue
 
 Every present ORDINARY entry with a valid map entry is looked up, even
 when an entry above it terminates the walk. Each packet has two issue
-cycles, and a bank takes one request in each cycle. When three or four of
+cycles, and a bank takes one request in each cycle. A command also takes
+two issue cycles. When three or four of
 a packet's lookups fall on one bank, the packet takes a third or fourth
 issue cycle, and every later packet is delayed by the same number of
 cycles. Pop-only entries are not looked up.
@@ -288,7 +289,7 @@ a pop-only class is not terminating, and the walk goes on below it as
 before. That is an entropy label after ELI, or a context label when the
 prefix is 0 and context labels are enabled, so in the stack [7, 3, 5000]
 entry 2 terminates. The other reserved labels (1, 4 to 6 and 8 to 15)
-stay ORDINARY.
+keep the class that the table gives and are never dropped by rule 4.
 
 Rule 5 (rule 4 before release 1.4) takes an uncorrectable lookup as of
 release 1.1. Release 1.0 forwarded on entry k's matching word even when
@@ -355,7 +356,8 @@ Bits        Field
 
 An entry that is not consumed reports zero in all 16 bits. A consumed
 entry reports the bank and bucket of its key even when it was not looked
-up, and the hit and way of its own lookup whatever the action, so a
+up. An entry whose map entry is invalid forms its key with the table ID
+stored in that entry. A consumed entry reports the hit and way of its own lookup whatever the action, so a
 TTL_EXPIRED packet reports the lookup of entry k as it came back. The key of a pop-only entry uses the table that its map copy gives, as
 for any entry.
 
@@ -397,7 +399,8 @@ command names banks 0 to 7, and bit 15 does not make a bank number of 8
 or more. WORD_READ with half 0 gives payload bits
 63:0 in reply data 63:0. With half 1 it gives payload bits 119:64 in reply
 data 55:0, and zero above. Its flags are bit 0 (corrected) and bit 1
-(uncorrectable) of that one way.
+(uncorrectable) of that one way. An uncorrectable way gives its payload as
+stored.
 
 COUNTER_READ reply data:
 
@@ -436,7 +439,7 @@ Reply:
 Bits        Field
 =========== ==========================================================
 15:0        tag
-79:16       data (zero for writes)
+79:16       data (zero for writes and for every status but OK)
 116:80      zero
 119:117     flags (WORD_READ only, else zero)
 121:120     status
@@ -470,12 +473,15 @@ outputs are independent: either may stall without stopping the other
 until the block runs out of room.
 
 With no bank conflict and ``res_ready`` high, a header taken at edge 0
-shows its result on ``res_data`` with ``res_valid`` high from edge 14. This
-latency is the same whichever banks the entries fall on. Its statistics
-record shows from the same edge.
+shows its result on ``res_data`` with ``res_valid`` high from edge 14,
+whichever banks its entries fall on. A command's reply shows at the same
+edge. A packet with a third or fourth issue cycle shows its result one or
+two cycles later. A packet's statistics record shows from the same edge as
+its result.
 
-The block takes a header only while the result and statistics queues have
-room for every header in flight, so a stalled ``res_ready`` or
+Every header holds an entry of the result queue, and every packet one of
+the statistics queue, until its item leaves. No header is taken while
+either queue has all its entries held, so a stalled ``res_ready`` or
 ``stat_ready`` stops the header port and nothing is lost. Each queue holds
 16 entries.
 
