@@ -53,11 +53,16 @@ specification.
        packet, taken before the first one's banks were known, also wants
        bank 3 at edge 5.
      - serious
-     - An issue queue of four packets after the hash register, passed
-       straight through when empty. ``hdr_ready`` falls while four headers
-       are taken and not yet issued, which counts those still on their way
-       to the queue.
-     - ``conflicts``; the rate figure of ``workload``
+     - An issue queue of three packets after the hash register, passed
+       straight through when empty. ``hdr_ready`` falls while three headers
+       are taken and not yet fully issued, which counts those still on
+       their way to the queue. Four entries were first chosen, but then
+       headers taken back to back waited three issue cycles and their
+       results came 17 cycles after them. With three the wait is at most
+       two cycles and the latency at most 16 (plan, Pipeline).
+     - ``conflicts``; the rate figure of ``workload``. The bench measures
+       latency on an idle block only, so the back-to-back latency has no
+       run of its own yet.
    * - 5
      - A credit is held about 16 cycles, so eight queue entries just
        sustain two cycles a packet, and one more stage in the loop misses

@@ -469,10 +469,20 @@ Statistics records leave in the order their packets were taken. The two
 outputs are independent: either may stall without stopping the other
 until the block runs out of room.
 
-With no bank conflict and ``res_ready`` high, a header taken at edge 0
-shows its result on ``res_data`` with ``res_valid`` high from edge 14. This
-latency is the same whichever banks the entries fall on. Its statistics
-record shows from the same edge.
+With no bank conflict and ``res_ready`` high, a header taken at edge 0 on
+an idle block shows its result on ``res_data`` with ``res_valid`` high
+from edge 14. This latency is the same whichever banks the entries fall
+on. Its statistics record shows from the same edge.
+
+A header taken shortly after others can wait up to two cycles for their
+issue cycles, so its result shows from edge 15 or 16. Headers offered in
+every cycle, for example, are taken at edges 0, 1, 2, 5, 7, 9 and so on,
+one every two edges, and their results show 14, 15, 16 and then always 15
+cycles after them. Where neither the header nor the two taken before it
+has a bank conflict, the result shows no later than 16 cycles after the
+header. A bank conflict (three or four entries of a packet on one bank)
+delays that packet's result by one cycle for each entry beyond two on the
+bank, and can delay the packets behind it by as much.
 
 The block takes a header only while the result and statistics queues have
 room for every header in flight, so a stalled ``res_ready`` or

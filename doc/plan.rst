@@ -57,18 +57,45 @@ Edge    Stage                                      Place
 The header-to-result latency is therefore 14 cycles without bank
 conflicts, against a limit of 16. The bank is four cycles from port to
 port. Every bank has the same request and response stages however far it
-sits from the middle, so the latency is the same for all eight. The two
-spare cycles are kept for the spine's long wires.
+sits from the middle, so the latency is the same for all eight. A header
+taken right behind others can wait up to two cycles in the issue queue,
+as derived below, which uses the two cycles between 14 and the limit. No
+pipeline stage can therefore be added to the spine without first
+shortening that wait.
 
 A packet whose lookups put three or four entries on one bank takes a third
 or fourth issue cycle. Its banks are known only at edge 2, when the next
-header may already be taken, so the issue queue of four packets holds the
-headers in flight while the scheduler catches up. ``hdr_ready`` falls
-while four or more headers have been taken and not yet fully issued.
-Counting only the queue's own entries, with a limit of two, gives 2.29
-cycles a packet, because a header reaches the queue three cycles after
-the edge that takes it. The count of every header not yet issued keeps
-the queue within its four entries and gives 2.06.
+headers may already be taken, so the issue queue holds the headers in
+flight while the scheduler catches up. ``hdr_ready`` falls while three
+headers have been taken and not yet fully issued. Because the count
+includes the headers still on their way to the queue, the queue never
+holds more than three packets and has exactly three entries.
+
+The same count bounds the wait in the queue. When a header is taken at
+edge t, at most two earlier headers are not yet fully issued, and the one
+before them issued its last cycle no later than edge t - 1. Without bank
+conflicts the older of the two then issues by edges t + 1 and t + 2 and
+the younger by t + 3 and t + 4, so the new header starts no later than
+edge t + 5 instead of t + 3. Its result comes at most 16 cycles after it
+was taken. A burst shows the worst case. Headers taken at edges 0, 1 and
+2 issue at edges 3 and 4, 5 and 6, and 7 and 8, and their results come
+14, 15 and 16 cycles after them. The first one leaves the count at edge 4,
+so the fourth header is taken at edge 5, and from then on one is taken
+every two edges with a result 15 cycles later. A limit of four let a
+third packet wait ahead of a header, and every header from the fourth of
+a burst on took 17 cycles.
+
+The limit also sets the rate. A header counts from the edge that takes it
+until its last issue cycle, at least edge 4, and the next header can be
+taken at the following edge. Two would allow only one packet every 2.5
+cycles, and counting only the queue's own entries, with a limit of two,
+gave 2.29, because a header reaches the queue three cycles after the edge
+that takes it. With three, the two packets that remain after a packet
+leaves hold four or more issue cycles, enough to cover the three edges
+before the next header reaches the queue. Four lookups a packet on one
+bank therefore still keep that bank busy in every cycle. Random
+four-label stacks ran at 2.061 cycles a packet with eight banks and 2.222
+with four in the testbench's workload, against 2.1 and 2.25.
 
 Rate
 ----
@@ -87,11 +114,16 @@ the header (edge 0) until the record leaves the queue (edge 15 at the
 earliest, with ``res_ready`` high). The freed credit is registered at the
 south edge and again at the header port (edge 16), counted at edge 17,
 and used by a header at edge 18. At the sustained rate of one packet every
-two cycles this loop of 18 cycles needs 9 credits, and 10 if the two spare
-latency cycles are used. Headers also arrive in bursts of up to one a cycle
-until four are waiting to issue, which brings the need to 14. Queues of 16
-entries cover it. Free credits, credits on their way back and records in
-flight always add up to 16, so no queue can overflow.
+two cycles this loop of 18 cycles needs 9 credits. A header that waits in
+the issue queue holds its credit up to two cycles longer, so the loop is
+at most 20 cycles. Bursts add to this. The issue queue takes headers at
+consecutive edges only until three are waiting, and each later one needs
+an earlier packet to leave, which happens at most once every two edges.
+The (j + 1)th header taken in any window therefore comes at least 2j - 1
+edges after the window's first edge, for j of three or more, and 20 edges
+hold at most 11 headers. Queues of 16 entries cover that with 5 to spare. Free
+credits, credits on their way back and records in flight always add up to
+16, so no queue can overflow.
 
 The reset is registered at the north edge and again beside each bank pair,
 because the raw ``rst_n`` cannot cross the 750 um spine in one cycle

@@ -22,18 +22,20 @@ module spine_admission
   input  logic stat_credit_return
 );
 
-  logic       ready;
-  logic       result_credit_freed;
-  logic       stat_credit_freed;
-  logic [2:0] pending;
-  logic [4:0] result_credits;
-  logic [4:0] stat_credits;
-  logic [2:0] pending_held;
-  logic [4:0] result_credits_held;
-  logic [4:0] stat_credits_held;
-  logic       room_held;
-  logic       room_command;
-  logic       room_packet;
+  localparam int PENDING_W = $clog2(ISSUE_DEPTH + 1);
+
+  logic                 ready;
+  logic                 result_credit_freed;
+  logic                 stat_credit_freed;
+  logic [PENDING_W-1:0] pending;
+  logic [4:0]           result_credits;
+  logic [4:0]           stat_credits;
+  logic [PENDING_W-1:0] pending_held;
+  logic [4:0]           result_credits_held;
+  logic [4:0]           stat_credits_held;
+  logic                 room_held;
+  logic                 room_command;
+  logic                 room_packet;
 
   // The pin stops headers from the first edge of a reset and the registered
   // reset at the second edge, where the pin of a one-edge reset is high
@@ -52,19 +54,19 @@ module spine_admission
     end
 
   // Counts without this edge's header
-  assign pending_held = pending - 3'(issue_pop);
+  assign pending_held = pending - PENDING_W'(issue_pop);
   assign result_credits_held = result_credits + 5'(result_credit_freed);
   assign stat_credits_held = stat_credits + 5'(stat_credit_freed);
 
   // Room for one more header after this edge, for each thing this edge may take.
   // The header's valid and command bit arrive late, so they only select.
-  assign room_held = (pending_held < 3'(ISSUE_DEPTH))
+  assign room_held = (pending_held < PENDING_W'(ISSUE_DEPTH))
                    & (result_credits_held != 5'd0)
                    & (stat_credits_held != 5'd0);
-  assign room_command = (pending_held < 3'(ISSUE_DEPTH - 1))
+  assign room_command = (pending_held < PENDING_W'(ISSUE_DEPTH - 1))
                       & (result_credits_held > 5'd1)
                       & (stat_credits_held != 5'd0);
-  assign room_packet = (pending_held < 3'(ISSUE_DEPTH - 1))
+  assign room_packet = (pending_held < PENDING_W'(ISSUE_DEPTH - 1))
                      & (result_credits_held > 5'd1)
                      & (stat_credits_held > 5'd1);
 
@@ -76,7 +78,7 @@ module spine_admission
       ready <= 1'b0;
     end else begin
       if (accept) begin
-        pending <= pending_held + 3'd1;
+        pending <= pending_held + PENDING_W'(1);
         result_credits <= result_credits_held - 5'd1;
         ready <= ~clearing & (hdr_command ? room_command : room_packet);
       end else begin

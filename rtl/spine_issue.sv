@@ -30,12 +30,15 @@ module spine_issue
   output descriptor_t                   descriptor
 );
 
+  localparam int POINTER_W = $clog2(ISSUE_DEPTH);
+  localparam int COUNT_W = $clog2(ISSUE_DEPTH + 1);
+
   issue_entry_t                         queue [ISSUE_DEPTH];
   logic [ENTRIES-1:0][1:0]              queue_cycle [ISSUE_DEPTH];
   logic [1:0]                           queue_last_cycle [ISSUE_DEPTH];
-  logic [1:0]                           write_pointer;
+  logic [POINTER_W-1:0]                 write_pointer;
   logic [ISSUE_DEPTH-1:0]               read_select;
-  logic [2:0]                           count;
+  logic [COUNT_W-1:0]                   count;
   logic [1:0]                           issue_cycle;
 
   issue_entry_t                         head;
@@ -56,7 +59,7 @@ module spine_issue
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer == 2'(j))),
+      .enable      (push & (write_pointer == POINTER_W'(j))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -91,7 +94,7 @@ module spine_issue
       end
   end
 
-  assign head_valid = count != 3'd0;
+  assign head_valid = count != '0;
   assign pop = head_valid & (issue_cycle == last_cycle);
 
   always_ff @(posedge clk)
@@ -101,10 +104,11 @@ module spine_issue
       count <= '0;
       issue_cycle <= '0;
     end else begin
-      write_pointer <= write_pointer + 2'(push);
+      if (push)
+        write_pointer <= (write_pointer == POINTER_W'(ISSUE_DEPTH - 1)) ? '0 : write_pointer + POINTER_W'(1);
       if (pop)
         read_select <= {read_select[ISSUE_DEPTH-2:0], read_select[ISSUE_DEPTH-1]};
-      count <= count + 3'(push) - 3'(pop);
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
       if (pop || !head_valid)
         issue_cycle <= '0;
       else

@@ -10,10 +10,16 @@ package spine_pkg;
   localparam int BANK_W = 3;
   localparam int RESULT_FIELDS_W = 80;
   localparam int CONTEXT_W = 13;
-  localparam int ISSUE_DEPTH = 4;
   localparam int SIDE_DEPTH = 8;
   localparam int OUTPUT_DEPTH = 16;
   localparam int BANK_LATENCY = 4;
+
+  // Issue queue
+  // It holds every header taken and not yet fully issued, and hdr_ready
+  // counts against it. Three keep headers taken back to back within 16
+  // cycles of their results. With four they waited two cycles more and
+  // took 17.
+  localparam int ISSUE_DEPTH = 3;
 
   localparam logic [31:0] CRC_POLYNOMIAL = 32'h04C1_1DB7;
 
