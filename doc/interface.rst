@@ -413,11 +413,15 @@ Bits        Field
 =========== ==========================================================
 
 With the clear bit set, both counts and the record are zero after the
-read. The counts come from the scrubber alone: each scrub read adds one
-to a count for each way with a corrected or an uncorrectable error. When
-one scrub read finds several uncorrectable ways, the highest way is
-recorded. A word whose write-back was dropped is found and counted again
-on the next pass.
+read. The counts come from the scrubber alone, and every error is counted
+once in each pass over its bucket. A scrub read adds one to a count for
+each way with a corrected or an uncorrectable error. A scrub read that is
+repeated (see below) counts only the way that it hands to the write-back
+buffer and the ways that a request wrote after the read, and the repeat
+counts the rest. A corrected word is written back before the scrubber
+moves on, so it is counted once, while an uncorrectable word is counted
+in every pass. When one scrub read finds several uncorrectable ways, the
+highest way is recorded.
 
 Registers:
 
@@ -502,8 +506,12 @@ A command writes a word or map entry that a lookup uses  acceptance order: a pac
                                                          it the new one
 A command writes CONTEXT                                 classes of packets taken after it use the new
                                                          value
-The scrubber has read a bucket and will write back a     the command wins; the write-back is cancelled
-corrected way, and a command writes to that bucket       and the next scrub pass reads the new word
+A scrub write-back is waiting and a request takes the    the request goes first, and the write-back
+bank's cycle                                             waits for the next cycle without a request
+The scrubber has read a corrected way and not yet        the command wins and the write-back is
+written it back, and a command writes that way           cancelled, so the next scrub pass reads the
+                                                         new word. A write to another way of the
+                                                         bucket cancels nothing
 A lookup reads a word with a single-bit error before     the result is the same either way, only the
 or after the scrubber repairs it                         corrected flag differs: the order is free
 Three or four of a packet's entries on one bank          extra issue cycles, no result is wrong
@@ -513,12 +521,36 @@ A command to a bank at or above NUM_BANKS                reply with NO_BANK, not
 ======================================================== ===============================================
 
 The scrubber reads one bucket (all ways) in each cycle in which its bank
-has no request and no write-back is due, in increasing bucket order from
-bucket 0 after the clear, wrapping after 255. Three cycles later, if the bank again has no request, it
-writes back every way of that bucket that had a corrected error, all in
-that one cycle. If a request takes that cycle, or a write to the bucket
-came in between, the write-back is dropped and the next pass repairs the
-word. With no traffic, every bucket is scrubbed within 4,096 cycles.
+has no request and no write-back is waiting, in increasing bucket order
+from bucket 0 after the clear, wrapping after 255. Three cycles after the
+read, the lowest way with a corrected error is taken into a one-word
+write-back buffer, provided the buffer is empty or is written in that
+cycle. The buffer is written back in the next cycle in which the bank has
+no request, through the write path of a request, so the check bits are
+computed again. When a scrub read finds a corrected way that the buffer
+can't take, or two or more such ways, the younger scrub reads in flight
+are dropped and the bucket is read again once the buffer is free. A
+bucket with k corrected ways is therefore read k times or more.
+
+The repair bound is counted in idle cycles of the bank, which are the
+cycles after the clear that follow an edge at which the bank sampled no
+request. A word with a single-bit error is written back corrected, unless
+a command overwrites it first, within 260 idle cycles from the edge that
+stored the error, plus 5 for every other word that the buffer takes in
+that time. Requests add cycles but never idle cycles, so the bound holds
+whatever the pattern of requests. The 260 cover the reads of the other
+255 buckets and of the word's own bucket, up to three idle cycles before
+that read's corrected flags are known, and the write-back itself. Each other word adds its own write-back and at
+most one repeated read, with up to three younger reads dropped. Unless
+commands plant new errors, at most 2,047 other words can be taken, so no
+word waits more than 10,495 idle cycles. For example, with a lookup in
+every second cycle and no other error in the bank, a single-bit error is
+repaired within 520 cycles.
+
+With no traffic, a pass over all buckets takes 256 cycles, plus one for
+each word written back and four for each write-back after the first in
+one bucket. That is 512 cycles with one corrected way in every bucket and
+at most 9,472 cycles with every word corrected.
 
 Reset
 -----

@@ -1,8 +1,7 @@
 // One way of the bank: its SRAM, read data register, corrector and
-// corrected-word register, placed together in the way's channel. Both
+// corrected-payload register, placed together in the way's channel. Both
 // registers are clock gated and load only in the cycle after a read of this
-// way. A scrub write-back stores the corrected word straight from its
-// register.
+// way.
 module bank_way
   import mpls_pkg::*;
 (
@@ -15,7 +14,6 @@ module bank_way
   input  logic                 write,
   input  logic [7:0]           bucket,
   input  logic [WORD_W-1:0]    write_word,
-  input  logic                 writeback,
 
   // Last word read, corrected
   output logic [PAYLOAD_W-1:0] corrected_payload,
@@ -25,7 +23,6 @@ module bank_way
 
   logic              read_issued;
   logic              data_loaded;
-  logic [WORD_W-1:0] sram_wdata;
   logic [WORD_W-1:0] sram_rdata;
   logic              data_clk;
   logic [WORD_W-1:0] data_word;
@@ -33,7 +30,6 @@ module bank_way
   logic [WORD_W-1:0] correct_word;
   logic              correct_single;
   logic              correct_double;
-  logic [WORD_W-1:0] corrected_word;
 
   // Read tracking
   always_ff @(posedge clk) begin
@@ -47,14 +43,12 @@ module bank_way
   end
 
   // SRAM
-  assign sram_wdata = writeback ? corrected_word : write_word;
-
   sram_256x128 u_sram (
     .clk   (clk),
     .ce    (read | write),
     .we    (write),
     .addr  (bucket),
-    .wdata (sram_wdata),
+    .wdata (write_word),
     .rdata (sram_rdata)
   );
 
@@ -78,7 +72,7 @@ module bank_way
     .uncorrectable  (correct_double)
   );
 
-  // Corrected-word register
+  // Corrected-payload register
   clock_gate u_gate_corrected (
     .clk         (clk),
     .enable      (data_loaded),
@@ -87,11 +81,9 @@ module bank_way
   );
 
   always_ff @(posedge corrected_clk) begin
-    corrected_word <= correct_word;
+    corrected_payload <= correct_word[PAYLOAD_W-1:0];
     corrected <= correct_single;
     uncorrectable <= correct_double;
   end
-
-  assign corrected_payload = corrected_word[PAYLOAD_W-1:0];
 
 endmodule

@@ -1,9 +1,11 @@
 // One table bank: 256 buckets of eight ways, one SRAM a way. Every request
 // passes the same five registers (input, SRAM address, SRAM data, corrected
 // words, response), so its response follows four edges after it is sampled.
-// Idle cycles go to the scrubber, which reads one bucket at a time and
-// writes corrected ways back three cycles after the read. After reset the
-// bank writes zero words to every bucket before it takes requests.
+// Idle cycles go to the scrubber, which reads one bucket at a time. A
+// corrected way that a scrub read finds waits in a one-word write-back buffer
+// for the next idle cycle. A read that finds more than the buffer can take
+// sends the scrub pointer back to its bucket. After reset the bank writes
+// zero words to every bucket before it takes requests.
 module mpls_bank
   import mpls_pkg::*;
 (
@@ -51,12 +53,13 @@ module mpls_bank
   logic                 request_read;
   logic                 request_write;
 
-  logic                 writeback_slot;
-  logic                 writeback_due;
+  logic [WAYS-1:0]      request_way_write;
+  logic                 writeback_issue;
   logic                 scrub_issue;
   logic [7:0]           access_address;
   logic [WAYS-1:0]      way_read;
   logic [WAYS-1:0]      way_write;
+  logic [PAYLOAD_W-1:0] write_payload;
   logic [CHECK_W-1:0]   encoded_check;
   logic [CHECK_W-1:0]   write_check;
   logic [WORD_W-1:0]    write_word;
@@ -72,7 +75,7 @@ module mpls_bank
   logic                 data_tag_clk;
   logic                 data_request;
   logic                 data_scrub;
-  logic                 data_cancel;
+  logic [WAYS-1:0]      data_cancel;
   logic [7:0]           data_scrub_bucket;
   logic [1:0]           data_op;
   logic [2:0]           data_way;
@@ -81,7 +84,7 @@ module mpls_bank
   logic                 check_tag_clk;
   logic                 check_request;
   logic                 check_scrub;
-  logic                 check_cancel;
+  logic [WAYS-1:0]      check_cancel;
   logic [7:0]           check_scrub_bucket;
   logic [1:0]           check_op;
   logic [2:0]           check_way;
@@ -90,6 +93,24 @@ module mpls_bank
   logic [PAYLOAD_W-1:0] way_payload [WAYS];
   logic [WAYS-1:0]      way_corrected;
   logic [WAYS-1:0]      way_uncorrectable;
+
+  logic [WAYS-1:0]      check_overwritten;
+  logic [WAYS-1:0]      repair_needed;
+  logic [WAYS-1:0]      repair_lowest;
+  logic [2:0]           repair_way;
+  logic                 repair_several;
+  logic                 buffer_free;
+  logic                 scrub_capture;
+  logic                 scrub_rewind;
+  logic                 buffer_clk;
+  logic                 buffer_valid;
+  logic                 buffer_cancel;
+  logic [7:0]           buffer_bucket;
+  logic [2:0]           buffer_way;
+  logic [PAYLOAD_W-1:0] buffer_payload;
+  logic [WAYS-1:0]      counted_ways;
+  logic [WAYS-1:0]      counted_corrected;
+  logic [WAYS-1:0]      counted_uncorrectable;
 
   logic [15:0]          corrected_count;
   logic [15:0]          uncorrectable_count;
@@ -108,6 +129,7 @@ module mpls_bank
   logic [WAYS-1:0]      lowest_match;
   logic [2:0]           match_way;
   logic [WAYS-1:0]      way_select;
+  logic [WAYS-1:0]      payload_select;
   logic [PAYLOAD_W-1:0] selected_payload;
   logic [63:0]          counter_data;
   logic                 response_clk;
@@ -121,9 +143,12 @@ module mpls_bank
     end
   end
 
+  // A scrub read that must be repeated takes the pointer back to its bucket
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scrub_bucket <= '0;
+    end else if (scrub_rewind) begin
+      scrub_bucket <= check_scrub_bucket;
     end else if (clear_active | scrub_issue) begin
       scrub_bucket <= scrub_bucket + 8'd1;
     end
@@ -170,44 +195,42 @@ module mpls_bank
   assign request_read = request_valid & (request_op == OP_READ);
   assign request_write = request_valid & (request_op == OP_WRITE);
 
-  // A write-back whose slot is taken by a request is dropped, and the next
-  // pass over the bucket finds the error again. The corrected words are
-  // overwritten by later reads, so they cannot wait. In a write-back slot
-  // every way selects its own corrected word and only the corrected ways are
-  // enabled, which keeps the error flags out of the 1,024 write-data selects.
-  assign writeback_slot = check_scrub & ~request_valid;
-  assign writeback_due = check_scrub & ~check_cancel & (|way_corrected);
-  assign scrub_issue = ~request_valid & ~writeback_due & ~clear_active;
+  assign writeback_issue = buffer_valid & ~request_valid;
+  assign scrub_issue = ~request_valid & ~buffer_valid & ~clear_active;
 
   always_comb begin
     if (request_valid) begin
       access_address = request_bucket;
-    end else if (writeback_due) begin
-      access_address = check_scrub_bucket;
+    end else if (buffer_valid) begin
+      access_address = buffer_bucket;
     end else begin
       access_address = scrub_bucket;
     end
   end
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way_enable
+    assign request_way_write[w] = request_write & (request_way == 3'(w));
     assign way_read[w] = ~scan_en
                        & (scrub_issue
                         | request_lookup
                         | (request_read & (request_way == 3'(w))));
     assign way_write[w] = ~scan_en
                         & (clear_active
-                         | (request_write & (request_way == 3'(w)))
-                         | (writeback_slot & ~check_cancel & way_corrected[w]));
+                         | request_way_write[w]
+                         | (writeback_issue & (buffer_way == 3'(w))));
   end
 
-  // Write word, zero during the clear
+  // Write word, zero during the clear. A write-back takes the write path of
+  // a request, so its check bits are encoded again.
+  assign write_payload = writeback_issue ? buffer_payload : request_wdata;
+
   secded_encode u_encode (
-    .payload (request_wdata),
+    .payload (write_payload),
     .check   (encoded_check)
   );
 
-  assign write_check = request_key[8] ? request_key[7:0] : encoded_check;
-  assign write_word = {write_check, request_wdata} & {WORD_W{~clear_active}};
+  assign write_check = (request_key[8] & ~writeback_issue) ? request_key[7:0] : encoded_check;
+  assign write_word = {write_check, write_payload} & {WORD_W{~clear_active}};
 
   // Ways
   for (genvar w = 0; w < WAYS; w++) begin : g_way
@@ -219,7 +242,6 @@ module mpls_bank
       .write             (way_write[w]),
       .bucket            (access_address),
       .write_word        (write_word),
-      .writeback         (writeback_slot),
       .corrected_payload (way_payload[w]),
       .corrected         (way_corrected[w]),
       .uncorrectable     (way_uncorrectable[w])
@@ -233,7 +255,7 @@ module mpls_bank
       access_scrub <= 1'b0;
     end else begin
       access_request <= request_valid;
-      access_scrub <= scrub_issue;
+      access_scrub <= scrub_issue & ~scrub_rewind;
     end
   end
 
@@ -259,16 +281,15 @@ module mpls_bank
     if (!rst_n) begin
       data_request <= 1'b0;
       data_scrub <= 1'b0;
-      data_cancel <= 1'b0;
     end else begin
       data_request <= access_request;
-      data_scrub <= access_scrub;
-      data_cancel <= request_write & (request_bucket == access_scrub_bucket);
+      data_scrub <= access_scrub & ~scrub_rewind;
     end
   end
 
   always_ff @(posedge clk) begin
     data_scrub_bucket <= access_scrub_bucket;
+    data_cancel <= request_way_write & {WAYS{request_bucket == access_scrub_bucket}};
   end
 
   clock_gate u_gate_data_tag (
@@ -284,22 +305,21 @@ module mpls_bank
     data_key <= access_key;
   end
 
-  // Corrected-word stage. A write to the bucket between its scrub read and
-  // the write-back slot cancels the write-back, so old data never returns.
+  // Corrected-word stage. The cancel masks track the ways that requests
+  // write after the scrub read, whose corrected words are then old data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_request <= 1'b0;
       check_scrub <= 1'b0;
-      check_cancel <= 1'b0;
     end else begin
       check_request <= data_request;
-      check_scrub <= data_scrub;
-      check_cancel <= data_cancel | (request_write & (request_bucket == data_scrub_bucket));
+      check_scrub <= data_scrub & ~scrub_rewind;
     end
   end
 
   always_ff @(posedge clk) begin
     check_scrub_bucket <= data_scrub_bucket;
+    check_cancel <= data_cancel | (request_way_write & {WAYS{request_bucket == data_scrub_bucket}});
   end
 
   clock_gate u_gate_check_tag (
@@ -315,16 +335,74 @@ module mpls_bank
     check_key <= data_key;
   end
 
-  // Error counters, from scrub reads only. Of several uncorrectable ways in
-  // one read, the highest is recorded as the last.
+  // Scrub write-back decision
+  assign check_overwritten = check_cancel | (request_way_write & {WAYS{request_bucket == check_scrub_bucket}});
+  assign repair_needed = way_corrected & ~check_overwritten;
+
+  always_comb begin
+    repair_lowest = '0;
+    repair_way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (repair_needed[w]) begin
+        repair_lowest = WAYS'(1) << w;
+        repair_way = 3'(w);
+      end
+    end
+  end
+
+  assign repair_several = |(repair_needed & ~repair_lowest);
+
+  // The buffer takes the lowest way that needs a write-back if it is empty or
+  // writes in this cycle. A read with ways left behind is repeated, and the
+  // younger scrub reads in flight are dropped so that the pointer stays in
+  // order.
+  assign buffer_free = ~buffer_valid | ~request_valid;
+  assign scrub_capture = check_scrub & (|repair_needed) & buffer_free;
+  assign scrub_rewind = check_scrub & (|repair_needed) & (~buffer_free | repair_several);
+
+  // Write-back buffer. A request that writes its way first cancels it.
+  assign buffer_cancel = request_write & (request_bucket == buffer_bucket) & (request_way == buffer_way);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= 1'b0;
+    end else if (scrub_capture) begin
+      buffer_valid <= 1'b1;
+    end else if (writeback_issue | buffer_cancel) begin
+      buffer_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_gate_buffer (
+    .clk         (clk),
+    .enable      (scrub_capture),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_bucket <= check_scrub_bucket;
+    buffer_way <= repair_way;
+    buffer_payload <= selected_payload;
+  end
+
+  // Error counters, from scrub reads only. A read that is repeated counts
+  // only the ways that the repeat will not see again, the one it captured
+  // and those written since the read, so every error counts once a pass. Of
+  // several uncorrectable ways in one read, the highest is recorded as the
+  // last.
+  assign counted_ways = scrub_rewind ? (check_overwritten | (repair_lowest & {WAYS{scrub_capture}})) : '1;
+  assign counted_corrected = way_corrected & counted_ways;
+  assign counted_uncorrectable = way_uncorrectable & counted_ways;
+
   always_comb begin
     corrected_sum = {1'b0, corrected_count};
     uncorrectable_sum = {1'b0, uncorrectable_count};
     uncorrectable_way = '0;
     for (int w = 0; w < WAYS; w++) begin
-      corrected_sum = corrected_sum + 17'(way_corrected[w]);
-      uncorrectable_sum = uncorrectable_sum + 17'(way_uncorrectable[w]);
-      if (way_uncorrectable[w]) begin
+      corrected_sum = corrected_sum + 17'(counted_corrected[w]);
+      uncorrectable_sum = uncorrectable_sum + 17'(counted_uncorrectable[w]);
+      if (counted_uncorrectable[w]) begin
         uncorrectable_way = 3'(w);
       end
     end
@@ -342,7 +420,7 @@ module mpls_bank
     end else if (check_scrub) begin
       corrected_count <= corrected_sum[16] ? 16'hFFFF : corrected_sum[15:0];
       uncorrectable_count <= uncorrectable_sum[16] ? 16'hFFFF : uncorrectable_sum[15:0];
-      if (|way_uncorrectable) begin
+      if (|counted_uncorrectable) begin
         last_bucket <= check_scrub_bucket;
         last_way <= uncorrectable_way;
         last_recorded <= 1'b1;
@@ -381,10 +459,14 @@ module mpls_bank
     end
   end
 
+  // The scrub write-back shares the payload select, since a cycle's corrected
+  // words come from either a request or a scrub read
+  assign payload_select = way_select | (repair_lowest & {WAYS{check_scrub}});
+
   always_comb begin
     selected_payload = '0;
     for (int w = 0; w < WAYS; w++) begin
-      selected_payload = selected_payload | (way_payload[w] & {PAYLOAD_W{way_select[w]}});
+      selected_payload = selected_payload | (way_payload[w] & {PAYLOAD_W{payload_select[w]}});
     end
   end
 
