@@ -209,8 +209,10 @@ foreach entry $short {
     utl::warn FLW 941 [format "hold ECO: %s left at %.1f ps, setup %.1f ps at SS" $pin_name $slack $setup]
     continue
   }
-  set load [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
-  set location [lmap value [$load getLocation] { expr {$value / double($dbu)} }]
+  # Delay cells go to the load's pin, not to its cell's origin. An SRAM's origin lies up to
+  # 40 um from its pins, and that wire made one delay cell 134 ps slow at SS.
+  lassign [[$block findITerm $pin_name] getAvgXY] found pin_x pin_y
+  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
   for { set i 0 } { $i < $count } { incr i } {
     set name eco_hold_[llength $added]
     set cell [insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pin_name] \
