@@ -165,7 +165,7 @@ set centres $best_centres
 set anchors [anchors $points $centres]
 
 # Longest route shortened by moves
-# While it helps, the cluster whose cells the other clusters cover best moves onto the logic cell
+# While it helps, the cluster whose cells the other clusters cover best moves onto the cover point
 # farthest from any cluster. This reaches the sparse corners that the rounds above leave.
 proc cover {points anchors} {
   set count [llength $anchors]
@@ -200,7 +200,35 @@ proc cover {points anchors} {
   return [list $longest $farthest $costs]
 }
 
-lassign [cover $points $anchors] longest farthest costs
+# Port pins as cover points
+# Repairs after this stage buffer the ports at their pins, which can stand far from the logic, so
+# with SPARE_PORT_PINS set the cover also counts the centre of every signal pin's boxes.
+set targets $points
+if {[info exists ::env(SPARE_PORT_PINS)] && $::env(SPARE_PORT_PINS) == 1} {
+  set pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set boxes 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr boxes
+      }
+    }
+    if {$boxes > 0} {
+      lappend targets [list [expr {$sum_x / $boxes}] [expr {$sum_y / $boxes}]]
+      incr pins
+    }
+  }
+  puts "spare cells: $pins port pins among the cover points"
+}
+
+lassign [cover $targets $anchors] longest farthest costs
 for {set move 0} {$move < $::env(SPARE_MOVES)} {incr move} {
   set cheapest 0
   for {set index 1} {$index < [llength $costs]} {incr index} {
@@ -209,7 +237,7 @@ for {set move 0} {$move < $::env(SPARE_MOVES)} {incr move} {
     }
   }
   set trial [lreplace $anchors $cheapest $cheapest $farthest]
-  lassign [cover $points $trial] trial_longest trial_farthest trial_costs
+  lassign [cover $targets $trial] trial_longest trial_farthest trial_costs
   if {$trial_longest >= $longest} {
     break
   }

@@ -64,6 +64,9 @@ export SPARE_CLOCK = clk
 export SPARE_MOVES = 200
 # Every logic cell lies within SPARE_DISTANCE_UM of a complete cluster (the own check).
 export SPARE_DISTANCE_UM = 70
+# The port pins count as cover points too: repairs after this stage buffer the ports at their
+# pins, and one such buffer on scan_out[17] of the derivative stood 86.2 um from a cluster.
+export SPARE_PORT_PINS = 1
 export SPARE_CLUSTER = NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 \
   AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_R 2
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../../tools/top_place.tcl
