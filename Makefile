@@ -295,7 +295,7 @@ check-unrouted-fault:
 
 # Continuous integration
 # Function checks and the layout flow run side by side; each step records its outcome.
-CI_STEPS := 60
+CI_STEPS := 64
 STEP = scripts/ci_step.sh
 
 ci:
@@ -327,6 +327,8 @@ ci-flow:
 	$(STEP) bank_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_bank scan-shift-fault
 	$(STEP) bank_route $(MAKE) --no-print-directory TOP=mpls_bank final
 	$(STEP) bank_routed scripts/check_routed.sh build/mpls_bank
+	$(STEP) bank_vt_share $(MAKE) --no-print-directory TOP=mpls_bank check-vt-share
+	$(STEP) vt_share_fault $(MAKE) --no-print-directory TOP=mpls_bank check-vt-share-fault
 	$(STEP) bank_spares $(MAKE) --no-print-directory TOP=mpls_bank check-spares
 	$(STEP) bank_spares_fault $(MAKE) --no-print-directory TOP=mpls_bank check-spares-fault
 	$(STEP) bank_unrouted $(MAKE) --no-print-directory TOP=mpls_bank check-unrouted
@@ -348,6 +350,7 @@ ci-lookup-flow:
 	$(STEP) lookup_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift-fault
 	$(STEP) lookup_route $(MAKE) --no-print-directory TOP=mpls_lookup top-final
 	$(STEP) lookup_routed scripts/check_routed.sh build/mpls_lookup build/mpls_lookup/reports/top_final_timing.txt
+	$(STEP) lookup_vt_share $(MAKE) --no-print-directory TOP=mpls_lookup check-vt-share
 	$(STEP) lookup_unrouted $(MAKE) --no-print-directory TOP=mpls_lookup check-unrouted
 	$(STEP) lookup_pins $(MAKE) --no-print-directory TOP=mpls_lookup check-pins
 	$(STEP) pins_fault $(MAKE) --no-print-directory TOP=mpls_lookup check-pins-fault
@@ -373,6 +376,7 @@ ci-derivative-flow:
 	$(STEP) derivative_routed scripts/check_routed.sh build/mpls_lookup_4banks \
 	  build/mpls_lookup_4banks/reports/top_final_timing.txt $(DERIVATIVE_ROUTE_LOG)
 	$(STEP) derivative_unrouted $(DERIVATIVE_MAKE) check-unrouted
+	$(STEP) derivative_vt_share $(DERIVATIVE_MAKE) check-vt-share
 	$(STEP) derivative_pins $(DERIVATIVE_MAKE) check-pins
 	$(STEP) derivative_spares $(DERIVATIVE_MAKE) check-spares
 	$(STEP) derivative_spares_fault $(DERIVATIVE_MAKE) check-spares-fault
@@ -388,7 +392,7 @@ ci-derivative-flow:
 # release bars, whose record check compares the figures with runs/signoff.csv. With RECORD=1 each
 # run writes its figures there instead (sign-off's --record). The project's own checks follow.
 # Then the four-bank derivative is built around the same bank and signed off, with its own checks.
-SIGNOFF_STEPS := 33
+SIGNOFF_STEPS := 36
 SIGNOFF_STEP = STEP_DIR=build/signoff_steps scripts/ci_step.sh
 SIGNOFF_MODE = $(if $(filter 1,$(RECORD)),--record,--release)
 
@@ -406,6 +410,8 @@ signoff:
 	$(SIGNOFF_STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift SCAN_SHIFT_STAGE=final
 	$(SIGNOFF_STEP) bank_floorplan $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan
 	$(SIGNOFF_STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
+	$(SIGNOFF_STEP) bank_vt_share $(MAKE) --no-print-directory TOP=mpls_bank check-vt-share
+	$(SIGNOFF_STEP) lookup_vt_share $(MAKE) --no-print-directory TOP=mpls_lookup check-vt-share
 	$(SIGNOFF_STEP) lookup_pins $(MAKE) --no-print-directory TOP=mpls_lookup check-pins
 	$(SIGNOFF_STEP) bank_spares $(MAKE) --no-print-directory TOP=mpls_bank check-spares
 	$(SIGNOFF_STEP) lookup_spares $(MAKE) --no-print-directory TOP=mpls_lookup check-spares
@@ -424,6 +430,7 @@ signoff:
 	$(SIGNOFF_STEP) derivative_bank_count $(MAKE) --no-print-directory derivative-bank-count
 	$(SIGNOFF_STEP) derivative_scan_shift $(MAKE) --no-print-directory derivative-scan-shift
 	$(SIGNOFF_STEP) derivative_floorplan $(MAKE) --no-print-directory derivative-floorplan
+	$(SIGNOFF_STEP) derivative_vt_share $(DERIVATIVE_MAKE) check-vt-share
 	$(SIGNOFF_STEP) derivative_spares $(DERIVATIVE_MAKE) check-spares
 	$(SIGNOFF_STEP) derivative_equivalence $(MAKE) --no-print-directory derivative-equivalence
 	$(SIGNOFF_STEP) derivative_flat_timing $(MAKE) --no-print-directory derivative-flat-timing

@@ -3,6 +3,8 @@
 # Environment: LEVEL (mpls_bank, mpls_lookup or mpls_lookup_4banks), DEF, LEFS (technology LEF
 # first), MAX_ROUTING_LAYER, HALO_UM.
 
+source [file join [file dirname [info script]] vt_share.tcl]
+
 set level $::env(LEVEL)
 set passed 0
 set failed 0
@@ -33,8 +35,6 @@ set die_h [expr {double([$die dy]) / $dbu}]
 set macros {}
 set banks {}
 set cell_area 0.0
-set slvt 0
-set cells 0
 set scan_flops {}
 set spare_flops {}
 set plain_flops {}
@@ -59,10 +59,6 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[$master getType] eq "CORE_WELLTAP"} {
     continue
-  }
-  incr cells
-  if {[string match "*_ASAP7_75t_SL" $name]} {
-    incr slvt
   }
   if {[string match "SDF*" $name] && [string match spare_* [$inst getName]]} {
     lappend spare_flops $inst
@@ -97,6 +93,7 @@ if {$level eq "mpls_bank"} {
 }
 
 # SLVT share
+lassign [slvt_count $block] cells slvt
 if {$cells == 0} {
   verdict 0 slvt_share "no standard cells found"
 } else {

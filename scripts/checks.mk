@@ -1,6 +1,7 @@
 # Four-state reset, bank count and scan shift checks
 
-.PHONY: reset-xcheck reset-xcheck-fault bank-count bank-count-fault scan-shift scan-shift-fault
+.PHONY: reset-xcheck reset-xcheck-fault bank-count bank-count-fault scan-shift scan-shift-fault \
+  check-vt-share check-vt-share-fault
 
 CHECK_BUILD = $(abspath $(BUILD)/..)
 
@@ -33,6 +34,19 @@ scan-shift:
 
 scan-shift-fault:
 	$(SCAN_SHIFT_ENV) scripts/scan_shift_fault.sh $(CHECK_BUILD)/scan_shift/$(TOP)_fault $(TOP) $(SCAN_SHIFT_DATABASES)
+
+# SLVT share of the final layout, counted as the floorplan check counts it on the placed one
+# The repairs after placement choose SLVT freely, so the limit of the specification (28% of
+# the cells at each level) is held on the final DEF. The fault case turns every LVT cell SLVT.
+SLVT_LIMIT := 28
+VT_SHARE_ENV = LEVEL=$(TOP)$(if $(VARIANT),_$(VARIANT)) LEFS="$(CHECK_LEFS)" SLVT_LIMIT=$(SLVT_LIMIT)
+VT_SHARE_CHECKER = openroad -exit -no_splash -no_init -threads 4 scripts/check_vt_share.tcl
+
+check-vt-share:
+	$(VT_SHARE_ENV) DEF=$(BUILD)/final.def $(VT_SHARE_CHECKER)
+
+check-vt-share-fault:
+	$(VT_SHARE_ENV) scripts/check_vt_share_fault.sh $(BUILD)/final.def $(BUILD)/slvt_turned.def $(VT_SHARE_CHECKER)
 
 # Bump feed points of the top's drop analysis, from its final layout
 .PHONY: bump-sources check-bump-sources check-bump-sources-fault
