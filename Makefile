@@ -323,12 +323,12 @@ ci-flow:
 	$(STEP) bank_slack scripts/check_slack.sh build/mpls_bank/reports/placed_timing.txt -37
 	$(STEP) bank_floorplan $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan
 	$(STEP) bank_floorplan_fault $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan-fault
-	$(STEP) bank_scan_shift $(MAKE) --no-print-directory TOP=mpls_bank scan-shift
-	$(STEP) bank_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_bank scan-shift-fault
 	$(STEP) bank_route $(MAKE) --no-print-directory TOP=mpls_bank final
 	$(STEP) bank_routed scripts/check_routed.sh build/mpls_bank
 	$(STEP) bank_vt_share $(MAKE) --no-print-directory TOP=mpls_bank check-vt-share
 	$(STEP) vt_share_fault $(MAKE) --no-print-directory TOP=mpls_bank check-vt-share-fault
+	$(STEP) bank_scan_shift $(MAKE) --no-print-directory TOP=mpls_bank scan-shift
+	$(STEP) bank_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_bank scan-shift-fault
 	$(STEP) bank_spares $(MAKE) --no-print-directory TOP=mpls_bank check-spares
 	$(STEP) bank_spares_fault $(MAKE) --no-print-directory TOP=mpls_bank check-spares-fault
 	$(STEP) bank_unrouted $(MAKE) --no-print-directory TOP=mpls_bank check-unrouted
@@ -346,11 +346,11 @@ ci-lookup-flow:
 	$(STEP) lookup_slack scripts/check_slack.sh build/mpls_lookup/reports/top_timing.txt -37
 	$(STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
 	$(STEP) lookup_floorplan_fault $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan-fault
-	$(STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift
-	$(STEP) lookup_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift-fault
 	$(STEP) lookup_route $(MAKE) --no-print-directory TOP=mpls_lookup top-final
 	$(STEP) lookup_routed scripts/check_routed.sh build/mpls_lookup build/mpls_lookup/reports/top_final_timing.txt
 	$(STEP) lookup_vt_share $(MAKE) --no-print-directory TOP=mpls_lookup check-vt-share
+	$(STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift
+	$(STEP) lookup_scan_shift_fault $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift-fault
 	$(STEP) lookup_unrouted $(MAKE) --no-print-directory TOP=mpls_lookup check-unrouted
 	$(STEP) lookup_pins $(MAKE) --no-print-directory TOP=mpls_lookup check-pins
 	$(STEP) pins_fault $(MAKE) --no-print-directory TOP=mpls_lookup check-pins-fault
@@ -407,7 +407,7 @@ signoff:
 	$(SIGNOFF_STEP) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
 	$(SIGNOFF_STEP) bank_count $(MAKE) --no-print-directory bank-count
 	$(SIGNOFF_STEP) bank_scan_shift $(MAKE) --no-print-directory TOP=mpls_bank scan-shift
-	$(SIGNOFF_STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift SCAN_SHIFT_STAGE=final
+	$(SIGNOFF_STEP) lookup_scan_shift $(MAKE) --no-print-directory TOP=mpls_lookup scan-shift
 	$(SIGNOFF_STEP) bank_floorplan $(MAKE) --no-print-directory TOP=mpls_bank check-floorplan
 	$(SIGNOFF_STEP) lookup_floorplan $(MAKE) --no-print-directory TOP=mpls_lookup check-floorplan
 	$(SIGNOFF_STEP) bank_vt_share $(MAKE) --no-print-directory TOP=mpls_bank check-vt-share

@@ -22,11 +22,12 @@ bank-count-fault:
 	SIMULATE="$(SIMULATE)" scripts/bank_count_fault.sh $(CHECK_BUILD)/bank_count/fault
 
 # Shift through every chain of the level, the top with its banks' own netlist
-# The databases are taken as they stand: run the level's place first, or its final stage for
-# SCAN_SHIFT_STAGE=final.
-SCAN_SHIFT_STAGE ?= placed
+# The final databases are taken as they stand, so run the level's final stage first. The bank
+# inside the top is the final one that is handed off, after the repairs that follow placement.
+# SCAN_SHIFT_STAGE=placed shifts the placed level instead.
+SCAN_SHIFT_STAGE ?= final
 SCAN_SHIFT_DATABASES = $(BUILD)/$(SCAN_SHIFT_STAGE).odb \
-  $(if $(filter mpls_lookup,$(TOP)),$(CHECK_BUILD)/mpls_bank/placed.odb)
+  $(if $(filter mpls_lookup,$(TOP)),$(CHECK_BUILD)/mpls_bank/final.odb)
 SCAN_SHIFT_ENV = PNR_RUN="$(PNR_RUN)" SIMULATE="$(SIMULATE)" PLATFORM_DIR=$(PLATFORM_DIR)
 
 scan-shift:

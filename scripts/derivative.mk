@@ -36,15 +36,15 @@ derivative-bank-count:
 derivative-bank-count-fault:
 	$(DERIVATIVE_SIMULATION_ENV) scripts/bank_count_fault.sh $(ROOT)/build/bank_count/derivative_fault
 
-# Scan shift through every chain, with the bank's own netlist
+# Scan shift through every chain, with the bank's own final netlist
 derivative-scan-shift:
 	PNR_RUN="$(PNR_RUN)" SIMULATE="$(SIMULATE)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift.sh \
-	  $(ROOT)/build/scan_shift/mpls_lookup_4banks mpls_lookup $(DERIVATIVE_BUILD)/final.odb $(ROOT)/build/mpls_bank/placed.odb
+	  $(ROOT)/build/scan_shift/mpls_lookup_4banks mpls_lookup $(DERIVATIVE_BUILD)/final.odb $(ROOT)/build/mpls_bank/final.odb
 
 derivative-scan-shift-fault:
 	PNR_RUN="$(PNR_RUN)" SIMULATE="$(SIMULATE)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift_fault.sh \
 	  $(ROOT)/build/scan_shift/mpls_lookup_4banks_fault mpls_lookup $(DERIVATIVE_BUILD)/final.odb \
-	  $(ROOT)/build/mpls_bank/placed.odb
+	  $(ROOT)/build/mpls_bank/final.odb
 
 # The derivative's last netlist against its RTL, and the fault case
 derivative-equivalence:

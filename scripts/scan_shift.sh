@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a placed level: scan_shift.sh OUT_DIR TOP DATABASE [BANK_DATABASE]
+# Scan shift simulation of a level: scan_shift.sh OUT_DIR TOP DATABASE [BANK_DATABASE]
 # PNR_RUN runs a layout script, SIMULATE the simulator's bench runner, PLATFORM_DIR is the kit's
 # platform. With SCAN_SHIFT_FAULT=1 two flops of the level trade chains before the run.
 set -euo pipefail

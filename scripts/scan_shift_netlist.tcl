@@ -1,3 +1,3 @@
-# Verilog netlist of a placed database, with its scan chains
+# Verilog netlist of a database, with its scan chains
 read_db $::env(DATABASE)
 write_verilog $::env(NETLIST)
