@@ -15,6 +15,11 @@ set delay_master HB1xp67_ASAP7_75t_R
 # the 22 ps assumed before let them take its setup from the 25 ps kept to -15.9 ps.
 set step_fast 11.0
 set step_slow 34.0
+# Before an SRAM pin (about 5 fF) the same cell adds about 31 ps at FF and 85 ps at SS (context
+# map address pins, first 1.4 build of the top), where the register steps cost one such pin
+# 50 ps of setup below the margin kept.
+set step_fast_macro 31.0
+set step_slow_macro 85.0
 set most $::env(ECO_HOLD_MOST)
 
 # Timing on the routed wires, with the port budgets from this tree's mean arrival
@@ -200,8 +205,14 @@ set skipped 0
 foreach entry $short {
   lassign $entry pin_name slack endpoint
   set setup [worst_slack_at $endpoint max slow]
-  set count [expr {min($most, int(ceil(($target - $slack) / $step_fast)))}]
-  while { $count > 0 && $setup ne "" && $setup - $count * $step_slow < $keep } {
+  set fast $step_fast
+  set slow $step_slow
+  if { [[[[$block findITerm $pin_name] getInst] getMaster] isBlock] } {
+    set fast $step_fast_macro
+    set slow $step_slow_macro
+  }
+  set count [expr {min($most, int(ceil(($target - $slack) / $fast)))}]
+  while { $count > 0 && $setup ne "" && $setup - $count * $slow < $keep } {
     incr count -1
   }
   if { $count == 0 } {
