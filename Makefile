@@ -75,7 +75,7 @@ FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS ?= $(addprefix $(LEVEL_FLOW)/,config.mk macros.tcl pdn.tcl pins.tcl) flow/common/scan_swap.tcl
 PLACE_SCRIPTS ?= $(addprefix $(LEVEL_FLOW)/,config.mk channels_release.tcl) flow/common/scan_stitch.tcl \
-  flow/common/spare_cells.tcl flow/common/placed_repair.tcl
+  flow/common/spare_cells.tcl flow/common/placed_repair.tcl flow/bank/placed_thresholds.tcl flow/top/route_thresholds.tcl
 FLOORPLAN_INPUTS = $(NETLIST) $(BUILD)/synth/$(TOP).sdc $(FLOORPLAN_SCRIPTS) tools/tools.mk
 PLACE_INPUTS = $(BUILD)/floorplan.odb $(BUILD)/synth/$(TOP).sdc $(PLACE_SCRIPTS) tools/tools.mk
 TIMING_INPUTS = $(BUILD)/placed.odb $(SDC_FUNC) flow/common/placed_timing.tcl tools/tools.mk
