@@ -188,7 +188,7 @@ foreach path [find_timing_paths -path_delay min -corner fast -through [get_ports
   if { [get_property $pin is_port] } {
     continue
   }
-  lappend short [list [get_full_name $pin] [get_property $path slack] $pin]
+  lappend short [list [get_full_name $pin] [get_property $path slack] $pin shift]
   incr enable_short
 }
 set_case_analysis 0 [get_ports scan_en]
@@ -202,38 +202,103 @@ utl::info FLW 940 [format "hold ECO: %d endpoints under %.1f ps at FF, worst %.1
 global_route -start_incremental
 set added {}
 set skipped 0
+# A pin on an endpoint's shortest path, nearest the endpoint, whose own setup at SS allows the
+# given delay cells. Where the short and long paths to a register split, a pin on the short
+# branch can take the cells that the register's own input cannot.
+proc hold_side_pin { endpoint cells step keep } {
+  set path [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0]
+  foreach point [lrange [lreverse [get_property $path points]] 1 end] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set worst [lindex [find_timing_paths -through $pin -path_delay max -corner slow] 0]
+    if { $worst eq "" } {
+      continue
+    }
+    if { [get_property $worst slack] - $cells * $step >= $keep } {
+      return [get_full_name $pin]
+    }
+  }
+  return ""
+}
+
+# Delay cells in front of one pin, placed at the pin rather than at its cell's origin. An SRAM's
+# origin lies up to 40 um from its pins, and that wire made one delay cell 134 ps slow at SS.
+proc add_delay_cells { block master pin_name count first } {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$block findITerm $pin_name] getAvgXY] found pin_x pin_y
+  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  set cells {}
+  for { set i 0 } { $i < $count } { incr i } {
+    set name eco_hold_[expr {$first + $i}]
+    set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin_name] \
+      -location $location -buffer_name $name -net_name $name]
+    # The command appends a number to the name, so the cell is found by what it returns.
+    lappend cells [$block findInst [get_full_name $cell]]
+  }
+  return $cells
+}
+
+set side 0
 foreach entry $short {
-  lassign $entry pin_name slack endpoint
+  lassign $entry pin_name slack endpoint mode
+  set to_port [expr {[string first / [get_full_name $endpoint]] < 0}]
+  # Cells on a short branch may already have served this endpoint. Scan enable inputs keep the
+  # slack of the shift mode.
+  if { $mode ne "shift" } {
+    set now [worst_slack_at $endpoint min fast]
+    if { $now ne "" } {
+      set slack $now
+    }
+    if { $slack >= $target } {
+      continue
+    }
+  }
   set setup [worst_slack_at $endpoint max slow]
   set fast $step_fast
   set slow $step_slow
-  if { [[[[$block findITerm $pin_name] getInst] getMaster] isBlock] } {
+  set macro [[[[$block findITerm $pin_name] getInst] getMaster] isBlock]
+  if { $macro } {
     set fast $step_fast_macro
     set slow $step_slow_macro
   }
-  set count [expr {min($most, int(ceil(($target - $slack) / $fast)))}]
+  set want [expr {min($most, int(ceil(($target - $slack) / $fast)))}]
+  set count $want
   while { $count > 0 && $setup ne "" && $setup - $count * $slow < $keep } {
     incr count -1
   }
-  if { $count == 0 } {
+  if { $count > 0 } {
+    lappend added {*}[add_delay_cells $block $delay_master $pin_name $count [llength $added]]
+  }
+  # What the endpoint's setup can't take goes on the short branches of its path, one branch a
+  # round, since the next shortest path then takes over. On layout top-14d the ECO could give
+  # u_result_queue.read_index[3] one cell of the four it needed, and hold stayed at -1.4 ps at
+  # FF, while a pin on the short branch had 96 ps of setup.
+  set rounds 0
+  while { $count < $want && $rounds < 4 && !$macro && !$to_port && $mode ne "shift" } {
+    set slack [worst_slack_at $endpoint min fast]
+    if { $slack >= $target } {
+      break
+    }
+    set need [expr {min($most, int(ceil(($target - $slack) / $fast)))}]
+    set branch [hold_side_pin $endpoint $need $slow $keep]
+    if { $branch eq "" } {
+      break
+    }
+    lappend added {*}[add_delay_cells $block $delay_master $branch $need [llength $added]]
+    incr rounds
+  }
+  if { $rounds > 0 } {
+    incr side
+  } elseif { $count == 0 } {
     incr skipped
     utl::warn FLW 941 [format "hold ECO: %s left at %.1f ps, setup %.1f ps at SS" $pin_name $slack $setup]
-    continue
-  }
-  # Delay cells go to the load's pin, not to its cell's origin. An SRAM's origin lies up to
-  # 40 um from its pins, and that wire made one delay cell 134 ps slow at SS.
-  lassign [[$block findITerm $pin_name] getAvgXY] found pin_x pin_y
-  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  for { set i 0 } { $i < $count } { incr i } {
-    set name eco_hold_[llength $added]
-    set cell [insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pin_name] \
-      -location $location -buffer_name $name -net_name $name]
-    # The command appends a number to the name, so the cell is found by what it returns.
-    lappend added [$block findInst [get_full_name $cell]]
   }
 }
 utl::info FLW 942 [format "hold ECO: %d delay cells before %d endpoints, %d left for setup" \
   [llength $added] [expr {[llength $short] - $skipped}] $skipped]
+utl::info FLW 947 "hold ECO: $side endpoints took their delay cells on the short branch of their path"
 
 if { [llength $added] > 0 || [llength $removed_buffers] > 0 } {
   # Room for the delay cells: the decap and filler cells under and beside each are taken out
