@@ -852,6 +852,73 @@ module mpls_bank_tb;
     counters_known = 1'b0;
   endtask
 
+  // Repair under a lookup in every second cycle: the scrubber has only the cycles between the lookups,
+  // and must still repair a word with a single-bit error and count it once. A second word is read back
+  // one idle cycle after the repair bound of 260 idle cycles.
+  localparam int REPAIR_LOOKUPS_BEFORE = 100;
+  localparam int REPAIR_LOOKUPS_AFTER = 5000;
+  localparam int REPAIR_IDLE = 260;
+  localparam bit [2:0] REPAIR_WAY = 3'd5;
+
+  task automatic lookups_every_second_cycle(bit [7:0] bucket, bit [35:0] key, int count);
+    repeat (count) begin
+      drive(OP_LOOKUP, bucket, 3'($urandom()), key, '0);
+      hold_idle(1);
+    end
+  endtask
+
+  // A word with one bit inverted, then lookups of another bucket, then a read of the word, which must
+  // be repaired, and of the counters, which must have counted it once
+  task automatic repair_case(bit [7:0] bucket, bit [35:0] key, bit [7:0] planted_bucket, int lookups,
+                             int count_expected);
+    bit [119:0] planted;
+    bit [119:0] wdata;
+    bit [7:0] check;
+    int position;
+
+    planted = valid_payload();
+    check = check_bits(planted);
+    wdata = planted;
+    position = $urandom_range(127);
+    if (position < 120) begin
+      wdata[position] ^= 1'b1;
+    end else begin
+      check ^= 8'(1) << (position - 120);
+    end
+    drive(OP_WRITE, planted_bucket, REPAIR_WAY, {27'd0, 1'b1, check}, wdata);
+    lookups_every_second_cycle(bucket, key, lookups);
+
+    words[planted_bucket][REPAIR_WAY] = encode_word(planted);
+    single_error[planted_bucket][REPAIR_WAY] = 1'b0;
+    may_repair[planted_bucket][REPAIR_WAY] = 1'b0;
+    drive(OP_READ, planted_bucket, REPAIR_WAY, '0, '0);
+    counters_known = 1'b1;
+    counters_value = '0;
+    counters_value[15:0] = 16'(count_expected);
+    counters_mask = '1;
+    drive(OP_COUNTERS, '0, '0, '0, '0);
+    hold_idle(RESPONSE_SEEN + 2);
+    counters_known = 1'b0;
+    $display("repair: bit %0d of bucket %0d way %0d inverted, read back after %0d lookups of bucket %0d, one every second cycle",
+             position, planted_bucket, REPAIR_WAY, lookups, bucket);
+  endtask
+
+  task automatic run_repair();
+    bit [119:0] payload;
+    bit [7:0] bucket;
+
+    drive(OP_COUNTERS, '0, '0, 36'd1, '0);
+    bucket = 8'($urandom());
+    payload = valid_payload();
+    drive(OP_WRITE, bucket, 3'd0, '0, payload);
+    lookups_every_second_cycle(bucket, payload[118:83], REPAIR_LOOKUPS_BEFORE);
+    repair_case(bucket, payload[118:83], bucket + 8'd128, REPAIR_LOOKUPS_AFTER, 1);
+    lookups_every_second_cycle(bucket, payload[118:83], REPAIR_LOOKUPS_BEFORE);
+    repair_case(bucket, payload[118:83], bucket + 8'd128, REPAIR_IDLE + 1, 2);
+    drive(OP_COUNTERS, '0, '0, 36'd1, '0);
+    hold_idle(RESPONSE_SEEN + 2);
+  endtask
+
   task automatic read_all_zero();
     // A read of every way of a few buckets after the clear
     for (int i = 0; i < 64; i++) begin
@@ -901,6 +968,7 @@ module mpls_bank_tb;
         run_workload();
       end
       "scrub": begin
+        run_repair();
         run_scrub();
       end
       "writeback": begin
@@ -908,6 +976,9 @@ module mpls_bank_tb;
       end
       "saturation": begin
         run_saturation();
+      end
+      "repair": begin
+        run_repair();
       end
       "reset": begin
         // Reset in the middle of traffic with error flags in flight, then the clear again

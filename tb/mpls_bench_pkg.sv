@@ -65,6 +65,11 @@ package mpls_bench_pkg;
     int unsigned accept_cycle [int];
     int extra_cycles [int];
 
+    // Edge at which each result first showed, and whether res_ready was low since its header was taken
+    int unsigned result_shown [int];
+    bit result_held [int];
+    int unsigned ready_low_at_accept [int];
+
     // Table loader
     bit [7:0] loader_ways [MAX_BANKS][BUCKETS];
     bit loader_keys [bit [35:0]];

@@ -148,6 +148,9 @@ module mpls_lookup_tb;
   int unsigned stall_cycles = 0;
   bit transfer_seen = 1'b0;
 
+  // Edges so far at which res_ready was low, for results that a stalled port held back
+  int unsigned res_ready_low_edges = 0;
+
   // Reporting
   function automatic void fail(string message);
     bench.fail(message);
@@ -176,6 +179,9 @@ module mpls_lookup_tb;
     observe_edge(header_taken);
     drive_inputs(header_taken);
     watch_progress(header_taken);
+    if (res_ready !== 1'b1) begin
+      res_ready_low_edges++;
+    end
   end
 
   function automatic void check_through_bus();
@@ -299,6 +305,7 @@ module mpls_lookup_tb;
     id = presented_id;
     headers_accepted++;
     bench.accept_cycle[id] = cycle;
+    bench.ready_low_at_accept[id] = res_ready_low_edges;
     transfer_seen = 1'b1;
     if (header[168]) begin
       model.accept_command(header, result, mask);
@@ -321,6 +328,11 @@ module mpls_lookup_tb;
         result_waiting = 1'b1;
         result_first_seen = cycle;
         result_held = res_data;
+        if (!reset_window) begin
+          bench.result_shown[result_expected[0].id] = cycle - 1;
+          bench.result_held[result_expected[0].id] =
+              res_ready_low_edges != bench.ready_low_at_accept[result_expected[0].id];
+        end
       end else if (res_data !== result_held) begin
         fail("res_data changed while res_valid was high without a transfer");
       end
@@ -540,6 +552,179 @@ module mpls_lookup_tb;
     end
   endtask
 
+  // Conflict-free packets offered at a given spacing, one lookup each, packet i on bank (first + i) mod
+  // NUM_BANKS. A header taken behind others may wait in the issue queue, but every result must show within
+  // the requirement's 16 cycles.
+  localparam int LATENCY_LIMIT = 16;
+  localparam int BURST_PACKETS = 40;
+
+  int stream_worst [NUM_BANKS];
+
+  // Headers offered in every cycle to an idle block are taken at edges 0, 1, 2, 5, 7, 9 and so on,
+  // and their results show 14, 15, 16 and then 15 cycles after them
+  function automatic int burst_edge(int n);
+    return (n < 3) ? n : 5 + 2 * (n - 3);
+  endfunction
+
+  function automatic int burst_latency(int n);
+    return (n < 3) ? LATENCY + n : LATENCY + 1;
+  endfunction
+
+  task automatic latency_stream(bit [15:0] table_id, bit [7:0] interface_index, int first_bank, int spacing,
+                                int gap_percent, bit per_bank);
+    bit [3:0][19:0] labels;
+    int ids [BURST_PACKETS];
+    int banks [BURST_PACKETS];
+    int latency;
+    int worst;
+    string taken;
+    string shown;
+    int late;
+    int pattern_misses;
+
+    wait_idle();
+    header_spacing = spacing;
+    header_gap_percent = gap_percent;
+    for (int i = 0; i < BURST_PACKETS; i++) begin
+      banks[i] = (first_bank + i) % NUM_BANKS;
+      labels = '0;
+      labels[0] = bench.find_label(table_id, banks[i], -1);
+      ids[i] = bench.send_stack(labels, 0, interface_index);
+    end
+    wait_idle();
+    header_spacing = 0;
+    header_gap_percent = 0;
+
+    worst = 0;
+    late = 0;
+    pattern_misses = 0;
+    taken = "";
+    shown = "";
+    for (int i = 0; i < BURST_PACKETS; i++) begin
+      latency = bench.result_latency[ids[i]];
+      if (i < 6) begin
+        taken = {taken, $sformatf(" %0d", bench.accept_cycle[ids[i]] - bench.accept_cycle[ids[0]])};
+        shown = {shown, $sformatf(" %0d", latency)};
+      end
+      if (bench.extra_cycles[ids[i]] != 0) begin
+        fail($sformatf("stream packet %0d has %0d extra issue cycles in the model", i, bench.extra_cycles[ids[i]]));
+      end
+      if (spacing <= 1 && gap_percent == 0
+          && (bench.accept_cycle[ids[i]] - bench.accept_cycle[ids[0]] != burst_edge(i) || latency != burst_latency(i))) begin
+        if (pattern_misses == 0) begin
+          fail($sformatf("stream from bank %0d offered in every cycle: packet %0d taken at edge %0d with its result after %0d cycles, the specification gives edge %0d and %0d cycles",
+                         first_bank, i, bench.accept_cycle[ids[i]] - bench.accept_cycle[ids[0]], latency, burst_edge(i),
+                         burst_latency(i)));
+        end
+        pattern_misses++;
+      end
+      if (latency < LATENCY || latency > LATENCY_LIMIT) begin
+        if (late == 0) begin
+          fail($sformatf("stream from bank %0d, spacing %0d: packet %0d on bank %0d, without a bank conflict, shows its result %0d cycles after its header, the limit is %0d to %0d",
+                         first_bank, spacing, i, banks[i], latency, LATENCY, LATENCY_LIMIT));
+        end
+        late++;
+      end
+      if (bench.stat_latency[ids[i]] != latency) begin
+        fail($sformatf("stream packet %0d: statistics record %0d cycles after the header, result %0d", i,
+                       bench.stat_latency[ids[i]], latency));
+      end
+      worst = (latency > worst) ? latency : worst;
+      if (per_bank && latency > stream_worst[banks[i]]) begin
+        stream_worst[banks[i]] = latency;
+      end
+    end
+    $display("stream from bank %0d, spacing %0d, gaps %0d%%: first headers taken at edges%s, results after%s cycles, worst %0d over %0d packets in %0d cycles, %0d out of limits",
+             first_bank, spacing, gap_percent, taken, shown, worst, BURST_PACKETS,
+             bench.accept_cycle[ids[BURST_PACKETS - 1]] - bench.accept_cycle[ids[0]], late);
+  endtask
+
+  // Back to back from every bank, so that each bank takes every place in a burst, then at wider and
+  // random spacings
+  task automatic latency_streams();
+    void'(bench.map_write(0, 1, 32'h8000_0002));
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      stream_worst[b] = 0;
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      latency_stream(16'h0002, 8'h01, b, 0, 0, 1'b1);
+    end
+    for (int spacing = 2; spacing <= 4; spacing++) begin
+      latency_stream(16'h0002, 8'h01, $urandom_range(NUM_BANKS - 1), spacing, 0, 1'b0);
+    end
+    latency_stream(16'h0002, 8'h01, $urandom_range(NUM_BANKS - 1), 0, 40, 1'b0);
+  endtask
+
+  task automatic run_latency();
+    int worst;
+    latency_streams();
+    latency_over_run(worst);
+    if (worst > LATENCY_LIMIT) begin
+      fail($sformatf("a result without a bank conflict showed %0d cycles after its header, the limit is %0d", worst,
+                     LATENCY_LIMIT));
+    end
+  endtask
+
+  // Worst latency over every result of the run. Packets with a third or fourth issue cycle are left out,
+  // and so are the two headers taken after each of them, which it can delay, and results that res_ready
+  // low held back. Command replies count like packet results.
+  task automatic latency_over_run(output int worst);
+    int behind_conflict;
+    int latency;
+    int packets;
+    int replies;
+    int conflicting;
+    int delayed;
+    int held;
+    int worst_packet;
+    int worst_reply;
+
+    behind_conflict = 0;
+    packets = 0;
+    replies = 0;
+    conflicting = 0;
+    delayed = 0;
+    held = 0;
+    worst_packet = 0;
+    worst_reply = 0;
+    for (int id = 0; id < bench.headers_pushed; id++) begin
+      if (!bench.accept_cycle.exists(id)) begin
+        continue;
+      end
+      if (!bench.result_shown.exists(id) || !bench.result_latency.exists(id)) begin
+        fail($sformatf("header %0d was taken and its result never showed", id));
+        continue;
+      end
+      if (bench.extra_cycles.exists(id) && bench.extra_cycles[id] > 0) begin
+        conflicting++;
+        behind_conflict = 2;
+        continue;
+      end
+      if (behind_conflict > 0) begin
+        behind_conflict--;
+        delayed++;
+        continue;
+      end
+      if (bench.result_held[id]) begin
+        held++;
+        continue;
+      end
+      latency = bench.result_latency[id];
+      if (bench.extra_cycles.exists(id)) begin
+        packets++;
+        worst_packet = (latency > worst_packet) ? latency : worst_packet;
+      end else begin
+        replies++;
+        worst_reply = (latency > worst_reply) ? latency : worst_reply;
+      end
+    end
+    worst = (worst_packet > worst_reply) ? worst_packet : worst_reply;
+    $display("latency_cycles is the worst of %0d packet results (worst %0d) and %0d command replies (worst %0d)",
+             packets, worst_packet, replies, worst_reply);
+    $display("latency_cycles leaves out %0d packets with a third or fourth issue cycle, the %0d headers taken in the two places behind them, and %0d results held by res_ready low",
+             conflicting, delayed, held);
+  endtask
+
   // Rate of random four-label stacks that the requirement sets: 2.1 cycles a packet with eight banks
   // and 2.25 with four. It names no figure between, so five to seven banks are held to the four-bank one.
   function automatic real rate_limit();
@@ -565,8 +750,11 @@ module mpls_lookup_tb;
     int saved;
     int min_latency;
     int max_latency;
+    int max_stream;
     int unsigned window;
     real cycles_per_packet;
+
+    latency_streams();
 
     tables[0] = 16'h1000 + 16'($urandom_range(255));
     tables[1] = 16'h2000 + 16'($urandom_range(255));
@@ -634,15 +822,21 @@ module mpls_lookup_tb;
 
     window = bench.accept_cycle[last_id] - bench.accept_cycle[first_id];
     cycles_per_packet = real'(window) / real'(PACKETS - 1);
-    min_latency = bank_latency[0];
-    max_latency = bank_latency[0];
-    for (int b = 1; b < NUM_BANKS; b++) begin
-      min_latency = (bank_latency[b] < min_latency) ? bank_latency[b] : min_latency;
-      max_latency = (bank_latency[b] > max_latency) ? bank_latency[b] : max_latency;
+    // Latency spread over the banks' worst in the back-to-back streams
+    min_latency = stream_worst[0];
+    max_stream = 0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      min_latency = (stream_worst[b] < min_latency) ? stream_worst[b] : min_latency;
+      max_stream = (stream_worst[b] > max_stream) ? stream_worst[b] : max_stream;
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
-      $display("BANK %0d latency_cycles=%0d single_lookup_cycles_per_packet=%0.3f bank_lookups_per_cycle=%0.3f workload_lookups_per_cycle=%0.3f",
-               b, bank_latency[b], single_rate[b], 4.0 / full_rate[b], real'(model.bank_lookups[b]) / real'(window));
+      $display("BANK %0d latency_cycles=%0d alone_latency_cycles=%0d single_lookup_cycles_per_packet=%0.3f bank_lookups_per_cycle=%0.3f workload_lookups_per_cycle=%0.3f",
+               b, stream_worst[b], bank_latency[b], single_rate[b], 4.0 / full_rate[b],
+               real'(model.bank_lookups[b]) / real'(window));
+    end
+    if (max_stream != min_latency) begin
+      fail($sformatf("the banks' worst latencies in the back-to-back streams range from %0d to %0d cycles",
+                     min_latency, max_stream));
     end
     $display("workload: %0d packets in %0d cycles with %0d banks, %0.3f cycles a packet against %0.2f", PACKETS, window,
              NUM_BANKS, cycles_per_packet, rate_limit());
@@ -651,8 +845,16 @@ module mpls_lookup_tb;
                      cycles_per_packet, NUM_BANKS, rate_limit()));
     end
     $display("FIGURE cycles_per_packet %0.3f", cycles_per_packet);
+
+    // Latency over every conflict-free result of the run
+    latency_over_run(max_latency);
+    if (max_latency > LATENCY_LIMIT) begin
+      fail($sformatf("a result without a bank conflict showed %0d cycles after its header, the limit is %0d",
+                     max_latency, LATENCY_LIMIT));
+    end
     $display("FIGURE latency_cycles %0d", max_latency);
-    $display("FIGURE latency_spread_cycles %0d", max_latency - min_latency);
+    $display("latency_spread_cycles is taken over each bank's worst result in the back-to-back streams");
+    $display("FIGURE latency_spread_cycles %0d", max_stream - min_latency);
     $display("FIGURE workload_start_ns %0.3f", edge_ns(bench.accept_cycle[first_id]));
     $display("FIGURE workload_end_ns %0.3f", edge_ns(bench.accept_cycle[last_id]));
   endtask
@@ -1220,6 +1422,95 @@ module mpls_lookup_tb;
     wait_idle();
   endtask
 
+  // A single-bit error on a bank that takes a lookup in every second cycle. One-entry packets on one
+  // bank are offered in every cycle and taken every two, so the bank is idle in every other cycle. The
+  // scrubber must still repair the word, and count it once, since a corrected word is written back
+  // before the scrubber moves on. The repair bound is 260 idle cycles of the bank, about 520 cycles
+  // here, so a second word is read back 262 packets after it was planted.
+  localparam int SCRUB_LOOKUPS_BEFORE = 100;
+  localparam int SCRUB_LOOKUPS_AFTER = 5000;
+  localparam int SCRUB_REPAIR_IDLE = 260;
+  localparam bit [2:0] SCRUB_WAY = 3'd5;
+
+  function automatic void check_repaired(int bank, int bucket, int flip, bit [119:0] payload, int plant_id,
+                                         int read_id, int count_id, int unsigned count_expected);
+    bit [127:0] reply;
+    int unsigned count;
+    int unsigned cycles;
+    reply = bench.replies[read_id];
+    count = bench.corrected_count(bench.replies[count_id]);
+    cycles = bench.accept_cycle[read_id] - bench.accept_cycle[plant_id];
+    if (reply[REPLY_FLAGS + FLAG_CORRECTED] !== 1'b0 || reply[REPLY_DATA +: 64] != payload[63:0]) begin
+      fail($sformatf("bank %0d bucket %0d way %0d, bit %0d inverted: %0d cycles later, with a lookup in every second one, the word reads flags %b data %h (written %h), so it was not repaired",
+                     bank, bucket, SCRUB_WAY, flip, cycles, reply[REPLY_FLAGS +: 3], reply[REPLY_DATA +: 64],
+                     payload[63:0]));
+    end
+    if (count != count_expected) begin
+      fail($sformatf("bank %0d: corrected count %0d after %0d words with a single-bit error, each counted once", bank,
+                     count, count_expected));
+    end
+    $display("bank %0d bucket %0d way %0d, bit %0d inverted under a lookup every second cycle: flags %b %0d cycles later, corrected count %0d",
+             bank, bucket, SCRUB_WAY, flip, reply[REPLY_FLAGS +: 3], cycles, count);
+  endfunction
+
+  function automatic bit [127:0] flipped_word(bit [119:0] payload, output int flip);
+    bit [127:0] word;
+    word = encode_word(payload);
+    flip = $urandom_range(127);
+    word[flip] = ~word[flip];
+    return word;
+  endfunction
+
+  task automatic scrub_under_lookups();
+    localparam bit [15:0] TABLE_ID = 16'h00C0;
+    localparam bit [7:0] INTERFACE_INDEX = 8'h19;
+    bit [19:0] label;
+    bit [119:0] payload;
+    int bank;
+    int bucket;
+    int planted_bucket;
+    int flip;
+    int plant_id;
+    int read_id;
+    int count_id;
+
+    bank = $urandom_range(NUM_BANKS - 1);
+    label = bench.find_label(TABLE_ID, bank, -1);
+    bucket = key_bucket({TABLE_ID, label});
+    planted_bucket = (bucket + BUCKETS / 2) % BUCKETS;
+    wait_idle();
+
+    // The word read back after 5,000 lookups
+    void'(bench.map_write(0, INTERFACE_INDEX, 32'h8000_00C0));
+    void'(bench.word_write(bank, 0, bucket, bench.random_payload(TABLE_ID, label)));
+    repeat (SCRUB_LOOKUPS_BEFORE) void'(bench.send_lookup(label, INTERFACE_INDEX));
+    payload = bench.random_payload(TABLE_ID, 20'($urandom));
+    plant_id = bench.word_write_raw(bank, SCRUB_WAY, planted_bucket, flipped_word(payload, flip));
+    repeat (SCRUB_LOOKUPS_AFTER) void'(bench.send_lookup(label, INTERFACE_INDEX));
+    read_id = bench.word_read(0, bank, SCRUB_WAY, planted_bucket);
+    count_id = bench.counter_read(bank, 1'b0);
+    repeat (8) void'(bench.send_lookup(label, INTERFACE_INDEX));
+    wait_idle();
+    check_repaired(bank, planted_bucket, flip, payload, plant_id, read_id, count_id, 1);
+
+    // A second word read back just after the repair bound, in the same flow
+    repeat (SCRUB_LOOKUPS_BEFORE) void'(bench.send_lookup(label, INTERFACE_INDEX));
+    payload = bench.random_payload(TABLE_ID, 20'($urandom));
+    plant_id = bench.word_write_raw(bank, SCRUB_WAY, planted_bucket, flipped_word(payload, flip));
+    repeat (SCRUB_REPAIR_IDLE + 2) void'(bench.send_lookup(label, INTERFACE_INDEX));
+    read_id = bench.word_read(0, bank, SCRUB_WAY, planted_bucket);
+    count_id = bench.counter_read(bank, 1'b0);
+    repeat (8) void'(bench.send_lookup(label, INTERFACE_INDEX));
+    wait_idle();
+    check_repaired(bank, planted_bucket, flip, payload, plant_id, read_id, count_id, 2);
+
+    // Leave the bank clean for the cases that follow
+    void'(bench.word_write(bank, SCRUB_WAY, planted_bucket, payload));
+    wait_idle();
+    void'(bench.counter_read(bank, 1'b1));
+    wait_idle();
+  endtask
+
   // Planted errors, duplicates, scrubbing and the error counters
   task automatic run_errors();
     bit [15:0] table_id;
@@ -1262,6 +1553,8 @@ module mpls_lookup_tb;
     end
     bench.map_interface(interface_index, table_id);
     wait_idle();
+
+    scrub_under_lookups();
 
     // Single-bit errors in matching words
     for (int n = 0; n < 16; n++) begin
@@ -3161,6 +3454,7 @@ module mpls_lookup_tb;
 
     case (test_name)
       "workload": run_workload();
+      "latency": run_latency();
       "conflicts": run_conflicts();
       "backpressure": run_backpressure();
       "config": run_config();
@@ -3173,6 +3467,7 @@ module mpls_lookup_tb;
       "sweep": run_sweep();
       "counters": run_counters();
       "uncorrectable": run_uncorrectable();
+      "scrub_lookups": scrub_under_lookups();
       "implicit_null": run_implicit_null();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
