@@ -609,8 +609,9 @@ module mpls_bank_tb;
 
   // Scrub run: a single-bit error at each of the 128 bit positions in every way, in buckets 0 to 127
   localparam int SCRUB_BUCKETS = 128;
-  // Every bucket is scrubbed within 4,096 cycles without traffic
-  localparam int SCRUB_IDLE = 4096 + 64;
+  // Without traffic a pass takes 256 cycles, one more for each word written back and four more for each
+  // write-back after the first in a bucket: 4,864 cycles with eight corrected ways in 128 buckets
+  localparam int SCRUB_IDLE = 256 + 128 * 8 + 4 * 128 * 7 + 64;
   // Two uncorrectable ways in one bucket, counted at every pass and never repaired
   localparam bit [7:0] UNCORRECTABLE_BUCKET = 8'd200;
   localparam bit [2:0] UNCORRECTABLE_LOW_WAY = 3'd2;
@@ -796,47 +797,105 @@ module mpls_bank_tb;
     drive(OP_COUNTERS, '0, '0, '0, '0);
     hold_idle(RESPONSE_SEEN + 2);
     counters_known = 1'b0;
+    repeated_read_count();
   endtask
 
-  // Saturation run: both error counts driven to 0xFFFF and held there. Every way of every
-  // bucket first holds a corrected word, and each group of three scrub reads is followed by
-  // three requests, which take the three write-back slots, so no word is repaired and each
-  // read counts eight. Then every way holds an uncorrectable word and the bank stays idle.
-  localparam int SATURATION_GROUPS = 3300;
+  // A scrub read that finds ways 0, 3 and 7 corrected hands way 0 to the buffer and is repeated. Way 7
+  // is written between the read and the repeat, so the first read counts ways 0 and 7 and the repeat
+  // way 3: three in all. As in the trials, both candidate buckets are planted, and the other one has
+  // its way 7 rewritten before it is read, so it counts two.
+  localparam bit [2:0] REPEATED_WAYS [3] = '{3'd0, 3'd3, 3'd7};
+
+  task automatic repeated_read_count();
+    bit [7:0] bucket [2];
+    bit [119:0] old_payload [2][3];
+    bit [119:0] new_payload [2];
+
+    bucket[0] = 8'(scrub_slots);
+    bucket[1] = 8'(scrub_slots - 1);
+    for (int i = 0; i < 2; i++) begin
+      for (int n = 0; n < 3; n++) begin
+        old_payload[i][n] = valid_payload();
+        drive(OP_WRITE, bucket[i], REPEATED_WAYS[n], {27'd0, 1'b1, check_bits(old_payload[i][n]) ^ 8'h01},
+              old_payload[i][n]);
+      end
+    end
+    hold_idle(1);
+    for (int i = 0; i < 2; i++) begin
+      new_payload[i] = valid_payload();
+      drive(OP_WRITE, bucket[i], 3'd7, '0, new_payload[i]);
+    end
+    hold_idle(1024);
+
+    // Every way repaired, and five words counted
+    for (int i = 0; i < 2; i++) begin
+      for (int n = 0; n < 2; n++) begin
+        words[bucket[i]][REPEATED_WAYS[n]] = encode_word(old_payload[i][n]);
+        single_error[bucket[i]][REPEATED_WAYS[n]] = 1'b0;
+        may_repair[bucket[i]][REPEATED_WAYS[n]] = 1'b0;
+      end
+      for (int n = 0; n < 3; n++) begin
+        drive(OP_READ, bucket[i], REPEATED_WAYS[n], '0, '0);
+      end
+    end
+    counters_known = 1'b1;
+    counters_value = '0;
+    counters_value[15:0] = 16'(WINDOW_TRIALS + 5);
+    counters_mask = '1;
+    drive(OP_COUNTERS, '0, '0, '0, '0);
+    hold_idle(RESPONSE_SEEN + 2);
+    counters_known = 1'b0;
+    $display("repeated scrub read: ways 0, 3 and 7 corrected in buckets %0d and %0d, way 7 written after the read",
+             bucket[0], bucket[1]);
+  endtask
+
+  // Saturation run: both error counts driven to 0xFFFF and held there. A repaired word is counted once,
+  // so single-bit errors are written again in rounds, one way of every bucket at a time, each followed by
+  // the 512 idle cycles in which a pass repairs one corrected way in every bucket (and a few more for the
+  // read latency). Every round adds exactly 2,048 to the corrected count until it holds at 0xFFFF. Then
+  // every way holds an uncorrectable word and the bank stays idle.
+  localparam int SATURATION_ROUNDS = 33;
+  localparam int WAY_PASS_CYCLES = 512 + 8;
   localparam int UNCORRECTABLE_IDLE = 9000;
 
   task automatic plant_everywhere(bit [7:0] flip);
+    for (int w = 0; w < 8; w++) begin
+      plant_way(3'(w), flip);
+    end
+  endtask
+
+  task automatic plant_way(bit [2:0] way, bit [7:0] flip);
     bit [119:0] payload;
     for (int b = 0; b < 256; b++) begin
-      for (int w = 0; w < 8; w++) begin
-        payload = valid_payload();
-        drive(OP_WRITE, 8'(b), 3'(w), {27'd0, 1'b1, check_bits(payload) ^ flip}, payload);
-      end
+      payload = valid_payload();
+      drive(OP_WRITE, 8'(b), way, {27'd0, 1'b1, check_bits(payload) ^ flip}, payload);
     end
   endtask
 
   task automatic run_saturation();
+    cycle_limit = 260000;
     drive(OP_COUNTERS, '0, '0, 36'd1, '0);
 
-    plant_everywhere(8'b0000_0001);
-    repeat (SATURATION_GROUPS) begin
-      hold_idle(3);
+    for (int round = 1; round <= SATURATION_ROUNDS; round++) begin
+      for (int w = 0; w < 8; w++) begin
+        plant_way(3'(w), 8'b0000_0001);
+        hold_idle(WAY_PASS_CYCLES);
+      end
+      counters_known = 1'b1;
+      counters_value = '0;
+      counters_value[15:0] = (round * 2048 > 32'hFFFF) ? 16'hFFFF : 16'(round * 2048);
+      counters_mask = '1;
+      uncorrectable_range = 1'b0;
+      drive(OP_COUNTERS, '0, '0, '0, '0);
+      counters_known = 1'b0;
       begin
         bit [7:0] bucket;
         bucket = 8'($urandom());
         drive(OP_LOOKUP, bucket, '0, words[bucket][$urandom_range(7)][118:83], '0);
       end
-      repeat (2) begin
-        drive(OP_READ, 8'($urandom()), 3'($urandom()), '0, '0);
-      end
     end
     hold_idle(RESPONSE_SEEN + 2);
     counters_known = 1'b1;
-    counters_value = '0;
-    counters_value[15:0] = 16'hFFFF;
-    counters_mask = '1;
-    uncorrectable_range = 1'b0;
-    drive(OP_COUNTERS, '0, '0, '0, '0);
 
     plant_everywhere(8'b0000_0011);
     hold_idle(UNCORRECTABLE_IDLE);

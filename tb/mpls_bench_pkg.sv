@@ -576,7 +576,9 @@ package mpls_bench_pkg;
       end
     endfunction
 
-    // Two counter reads of one bank, at least one idle scrub pass apart
+    // Two counter reads of one bank, at least one idle scrub pass apart. Every word with a single-bit
+    // error stored since the counts were last zero is counted exactly once, since it is written back
+    // before the scrubber moves on.
     function void check_counter_growth(int bank, bit [127:0] first, bit [127:0] second, int unsigned cycles,
                                                  int corrected_words, int uncorrectable_words);
       int unsigned first_uncorrectable;
@@ -586,9 +588,9 @@ package mpls_bench_pkg;
       $display("bank %0d: corrected %0d then %0d (%0d words repaired), uncorrectable %0d then %0d (%0d words) over %0d cycles",
                bank, corrected_count(first), corrected_count(second), corrected_words, first_uncorrectable,
                second_uncorrectable, uncorrectable_words, cycles);
-      if (corrected_count(first) < corrected_words) begin
-        fail($sformatf("bank %0d: corrected count %0d after %0d words with a single-bit error were scrubbed", bank,
-                       corrected_count(first), corrected_words));
+      if (corrected_count(first) != corrected_words) begin
+        fail($sformatf("bank %0d: corrected count %0d after %0d words with a single-bit error were scrubbed, each counted once",
+                       bank, corrected_count(first), corrected_words));
       end
       if (corrected_count(second) != corrected_count(first)) begin
         fail($sformatf("bank %0d: corrected count moved from %0d to %0d after every word was repaired", bank,

@@ -1511,6 +1511,45 @@ module mpls_lookup_tb;
     wait_idle();
   endtask
 
+  // Command writes against a waiting write-back, on every bank. The only word with an error in the bank
+  // sits in one way of one bucket and is written again and again, each time with a new error, and read
+  // back after each write. Packets with one to four lookups on the bank hold the write-back for up to
+  // four cycles, so writes land before, while and after the scrubber holds the word. The write must win,
+  // so a write-back that it failed to cancel shows on the read as the older word.
+  localparam int BUFFER_ITEMS = 1200;
+
+  task automatic writes_against_write_back(bit [15:0] table_id, bit [7:0] interface_index);
+    bit [3:0][19:0] labels;
+    int bucket;
+    int way;
+    int lookups;
+
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bucket = $urandom_range(BUCKETS - 1);
+      way = $urandom_range(3);
+      for (int n = 0; n < BUFFER_ITEMS; n++) begin
+        case ($urandom_range(7))
+          0, 1, 2: begin
+            lookups = ($urandom_range(3) == 0) ? $urandom_range(3, 1) : 4;
+            labels = '0;
+            for (int i = 0; i < lookups; i++) begin
+              labels[i] = bench.find_label(table_id, b, -1);
+            end
+            void'(bench.send_stack(labels, lookups - 1, interface_index));
+          end
+          3, 4, 5: begin
+            void'(bench.word_write_raw(b, way, bucket, single_error_word(bench.random_payload(table_id, 20'($urandom)))));
+            void'(bench.word_read($urandom_range(1), b, way, bucket));
+          end
+          6: void'(bench.word_write(b, way, $urandom_range(BUCKETS - 1), bench.random_payload(table_id, 20'($urandom))));
+          default: void'(bench.word_write(b, way + 4, bucket, bench.random_payload(table_id, 20'($urandom))));
+        endcase
+      end
+      void'(bench.word_write(b, way, bucket, bench.random_payload(table_id, 20'($urandom))));
+    end
+    wait_idle();
+  endtask
+
   // Planted errors, duplicates, scrubbing and the error counters
   task automatic run_errors();
     bit [15:0] table_id;
@@ -1555,6 +1594,11 @@ module mpls_lookup_tb;
     wait_idle();
 
     scrub_under_lookups();
+    writes_against_write_back(table_id, interface_index);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      void'(bench.counter_read(b, 1'b1));
+    end
+    wait_idle();
 
     // Single-bit errors in matching words
     for (int n = 0; n < 16; n++) begin
@@ -2189,6 +2233,8 @@ module mpls_lookup_tb;
     bit in_error [BUCKETS];
     int buckets [$];
     int error_bit [SINGLE_WORDS];
+    bit [7:0] planted_bucket [NUM_BANKS][WAYS][SINGLE_WORDS];
+    bit [6:0] planted_bit [NUM_BANKS][WAYS][SINGLE_WORDS];
     bit [119:0] payload;
     bit [127:0] word;
     bit [19:0] label;
@@ -2206,6 +2252,9 @@ module mpls_lookup_tb;
 
     run_cancel_probes();
     bench.map_interface(INTERFACE_INDEX, TABLE_ID);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      void'(bench.counter_read(b, 1'b1));
+    end
     wait_idle();
 
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -2250,6 +2299,8 @@ module mpls_lookup_tb;
           word = encode_word(payload);
           word[error_bit[i]] = ~word[error_bit[i]];
           void'(bench.word_write_raw(b, w, buckets[i], word));
+          planted_bucket[b][w][i] = 8'(buckets[i]);
+          planted_bit[b][w][i] = 7'(error_bit[i]);
         end
 
         // Double-bit errors, one of them a key, where no single-bit error is
@@ -2287,8 +2338,9 @@ module mpls_lookup_tb;
       uncorrectable_words[b] = model.error_words(b, 1'b1);
     end
 
-    // Idle: the scrubber repairs every single-bit error
-    wait_cycles(SCRUB_PASS_CYCLES + 512);
+    // Idle: the scrubber repairs every single-bit error. A pass takes 256 cycles, one more for each word
+    // written back and four more for each further write-back in a bucket, so at most five a word here.
+    wait_cycles(BUCKETS + 5 * SINGLE_WORDS * WAYS + 512);
     for (int b = 0; b < NUM_BANKS; b++) begin
       first_read[b] = bench.counter_read(b, 1'b0);
     end
@@ -2305,6 +2357,18 @@ module mpls_lookup_tb;
         void'(bench.send_lookup(double_label[b][w], INTERFACE_INDEX));
         void'(bench.word_read(0, b, w, lookup_bucket[b][w]));
         void'(bench.word_read(1, b, w, double_bucket[b][w]));
+      end
+    end
+    wait_idle();
+
+    // Every repaired word, in the half that held its inverted bit, so that each bit of each way's
+    // correction is seen in the word that the scrubber wrote back
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        for (int i = 0; i < SINGLE_WORDS; i++) begin
+          void'(bench.word_read((planted_bit[b][w][i] < 64) ? 0 : (planted_bit[b][w][i] < 120) ? 1 : $urandom_range(1),
+                                b, w, planted_bucket[b][w][i]));
+        end
       end
     end
     wait_idle();
@@ -2494,89 +2558,111 @@ module mpls_lookup_tb;
     previous_cycle = bench.accept_cycle[id];
   endfunction
 
-  // A single-bit error in every word of one bank, and a request to the bank in every other cycle: each
-  // scrub read then has its write-back slot taken, so every scrub read adds eight to the corrected count.
-  task automatic saturate_corrected(int bank, bit [15:0] table_id, bit [15:0] fill_table, bit [7:0] interface_index);
-    localparam int CHUNK = 128;
-    localparam int SATURATION_LIMIT = 40000;
-    bit [19:0] labels [8];
-    int read_ids [$];
-    int checked;
-    int saturated_reads;
+  // The corrected count past 0xFFFF, on two banks at once. A repaired word is counted once, so in each
+  // round a single-bit error is written again into every word of both banks, way by way and the banks in
+  // turn. The round ends when both counts have grown by one for each word, which an idle pass with every
+  // word corrected brings within 9,472 cycles. Every count read then gives exactly 2,048 for each round
+  // so far, until it holds at 0xFFFF. After a last round that waits for a full pass, every word is
+  // repaired, so a clearing read leaves zero.
+  localparam int SATURATION_ROUNDS = 33;
+  localparam int SATURATION_POLL = 256;
+  localparam int FULL_PASS_CYCLES = 9472;
+
+  task automatic saturate_corrected(int first_bank, int second_bank, bit [15:0] fill_table);
+    int banks [2];
+    int unsigned previous [2];
+    int unsigned previous_cycle [2];
+    int saturated_reads [2];
+    int ids [2];
+    int id_clear [2];
+    int id_after [2];
+    int unsigned counts [2];
+    int unsigned target;
     int unsigned start;
-    int unsigned previous;
-    int unsigned previous_cycle;
-    int unsigned saturated_cycle;
-    int id_clear;
-    int id_after;
-    int lookups;
-    bit [127:0] reply;
-    int unsigned count;
+    int unsigned idle_start;
+    bit done;
+    bit late;
 
-    for (int i = 0; i < 8; i++) begin
-      labels[i] = bench.find_label(table_id, bank, -1);
+    banks[0] = first_bank;
+    banks[1] = second_bank;
+    wait_idle();
+    for (int k = 0; k < 2; k++) begin
+      id_clear[k] = bench.counter_read(banks[k], 1'b1);
     end
     wait_idle();
-    id_clear = bench.counter_read(bank, 1'b1);
-    wait_idle();
+    for (int k = 0; k < 2; k++) begin
+      previous[k] = 0;
+      previous_cycle[k] = bench.accept_cycle[id_clear[k]];
+      saturated_reads[k] = 0;
+    end
 
-    // Commands to this bank alone, then single lookups on it, with a counter read after every chunk
     start = cycle;
-    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+    late = 1'b0;
+    for (int round = 1; round <= SATURATION_ROUNDS && !late; round++) begin
       for (int way = 0; way < WAYS; way++) begin
-        void'(bench.word_write_raw(bank, way, bucket, single_error_word(bench.random_payload(fill_table, 20'($urandom)))));
-      end
-    end
-    read_ids.push_back(bench.counter_read(bank, 1'b0));
-    previous = 0;
-    previous_cycle = bench.accept_cycle[id_clear];
-    checked = 0;
-    saturated_reads = 0;
-    saturated_cycle = 0;
-    lookups = 0;
-    while (saturated_reads < 4) begin
-      if (bench.header_queue.size() < 2 * CHUNK) begin
-        repeat (CHUNK) void'(bench.send_lookup(labels[$urandom_range(7)], interface_index));
-        lookups += CHUNK;
-        read_ids.push_back(bench.counter_read(bank, 1'b0));
-      end
-      while (checked < read_ids.size() && bench.replies.exists(read_ids[checked])) begin
-        check_corrected_step(bank, read_ids[checked], previous, previous_cycle, saturated_reads);
-        if (saturated_reads == 1 && saturated_cycle == 0) begin
-          saturated_cycle = bench.accept_cycle[read_ids[checked]];
+        for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+          for (int k = 0; k < 2; k++) begin
+            void'(bench.word_write_raw(banks[k], way, bucket,
+                                       single_error_word(bench.random_payload(fill_table, 20'($urandom)))));
+          end
         end
-        checked++;
       end
-      if (cycle - start > SATURATION_LIMIT) begin
-        fail($sformatf("bank %0d: corrected count %0d, not saturated %0d cycles after a single-bit error was planted in each of its 2048 words",
-                       bank, previous, cycle - start));
-        break;
+      target = (round * BUCKETS * WAYS > 32'hFFFF) ? 32'hFFFF : round * BUCKETS * WAYS;
+      wait_idle();
+
+      // Past 0xFFFF the counts can't tell when the round is scrubbed, so the last round waits for a full pass
+      if (round == SATURATION_ROUNDS) begin
+        wait_cycles(FULL_PASS_CYCLES);
       end
-      @(posedge clk);
+
+      // Counts read every few hundred idle cycles until both reach the round's total
+      idle_start = cycle;
+      done = 1'b0;
+      while (!done) begin
+        for (int k = 0; k < 2; k++) begin
+          ids[k] = bench.counter_read(banks[k], 1'b0);
+        end
+        wait_idle();
+        done = 1'b1;
+        for (int k = 0; k < 2; k++) begin
+          check_corrected_step(banks[k], ids[k], previous[k], previous_cycle[k], saturated_reads[k]);
+          counts[k] = bench.corrected_count(bench.replies[ids[k]]);
+          if (counts[k] > target) begin
+            fail($sformatf("bank %0d: corrected count %0d after %0d rounds of 2048 words with a single-bit error, each counted once",
+                           banks[k], counts[k], round));
+          end
+          done &= (counts[k] >= target);
+        end
+        if (!done && cycle - idle_start > FULL_PASS_CYCLES + SATURATION_POLL) begin
+          fail($sformatf("round %0d: corrected counts %0d and %0d of banks %0d and %0d, not %0d, %0d idle cycles after the last word with a single-bit error was written",
+                         round, counts[0], counts[1], banks[0], banks[1], target, cycle - idle_start));
+          late = 1'b1;
+          done = 1'b1;
+        end
+        if (!done) begin
+          wait_cycles(SATURATION_POLL);
+        end
+      end
     end
 
-    // Clear behind the stream, while the count holds at 0xFFFF
-    id_clear = bench.counter_read(bank, 1'b1);
-    id_after = bench.counter_read(bank, 1'b0);
+    // Clear while the counts hold at 0xFFFF
+    for (int k = 0; k < 2; k++) begin
+      id_clear[k] = bench.counter_read(banks[k], 1'b1);
+      id_after[k] = bench.counter_read(banks[k], 1'b0);
+    end
     wait_idle();
-    while (checked < read_ids.size()) begin
-      check_corrected_step(bank, read_ids[checked], previous, previous_cycle, saturated_reads);
-      checked++;
-    end
-    reply = bench.replies[id_clear];
-    if (bench.corrected_count(reply) != 16'hFFFF) begin
-      fail($sformatf("bank %0d: clearing read gave corrected count %0d, not the saturated count", bank,
-                     bench.corrected_count(reply)));
-    end
-    count = bench.corrected_count(bench.replies[id_after]);
-    if (count > WAYS * (bench.accept_cycle[id_after] - bench.accept_cycle[id_clear] + 16)) begin
-      fail($sformatf("bank %0d: corrected count %0d just after the clear", bank, count));
-    end
-    if (saturated_cycle != 0) begin
-      $display("bank %0d: corrected count 0xFFFF %0d cycles after planting began, %0d lookups, read as 0xFFFF %0d times before the clear",
-               bank, saturated_cycle - start, lookups, saturated_reads);
-    end else begin
-      $display("bank %0d: corrected count never read as 0xFFFF, %0d lookups", bank, lookups);
+    for (int k = 0; k < 2; k++) begin
+      check_corrected_step(banks[k], id_clear[k], previous[k], previous_cycle[k], saturated_reads[k]);
+      if (bench.corrected_count(bench.replies[id_clear[k]]) != 16'hFFFF || saturated_reads[k] < 2) begin
+        fail($sformatf("bank %0d: clearing read gave corrected count %0d, with 0xFFFF read %0d times before", banks[k],
+                       bench.corrected_count(bench.replies[id_clear[k]]), saturated_reads[k]));
+      end
+      if (bench.corrected_count(bench.replies[id_after[k]]) != 0) begin
+        fail($sformatf("bank %0d: corrected count %0d just after the clear, with every word repaired", banks[k],
+                       bench.corrected_count(bench.replies[id_after[k]])));
+      end
+      $display("bank %0d: corrected count read as 0xFFFF %0d times, %0d cycles after the first round of planted words began",
+               banks[k], saturated_reads[k], cycle - start);
     end
   endtask
 
@@ -2595,6 +2681,7 @@ module mpls_lookup_tb;
     int first_bit;
     int second_bit;
 
+    cycle_limit = 500000;
     bench.map_interface(INTERFACE_INDEX, TABLE_ID);
 
     // One uncorrectable word in each bank, in the bucket of a key of the table
@@ -2650,8 +2737,7 @@ module mpls_lookup_tb;
     end
 
     // The corrected count past 0xFFFF, on the last bank and the first
-    saturate_corrected(NUM_BANKS - 1, TABLE_ID, FILL_TABLE, INTERFACE_INDEX);
-    saturate_corrected(0, TABLE_ID, FILL_TABLE, INTERFACE_INDEX);
+    saturate_corrected(NUM_BANKS - 1, 0, FILL_TABLE);
   endtask
 
   task automatic run_classes();
