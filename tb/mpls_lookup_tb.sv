@@ -1550,6 +1550,52 @@ module mpls_lookup_tb;
     wait_idle();
   endtask
 
+  // Two corrected ways in one bucket of every bank, otherwise clean. The scrub read hands the lower way to
+  // the buffer and must be repeated for the higher one, so both are repaired within the bound of 260 idle
+  // cycles, and 5 for the other word, from the edge that stored the second error. Both are read back 10
+  // cycles after that.
+  localparam int TWO_WAY_READ_CYCLES = SCRUB_REPAIR_IDLE + 5 + 10;
+
+  task automatic two_ways_in_one_bucket(bit [15:0] table_id);
+    int bucket [NUM_BANKS];
+    int plant_id [NUM_BANKS];
+    int read_id [NUM_BANKS][2];
+    bit [119:0] payload [NUM_BANKS][2];
+    bit [127:0] reply;
+    int flip;
+    int unsigned cycles;
+
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bucket[b] = $urandom_range(BUCKETS - 1);
+      for (int n = 0; n < 2; n++) begin
+        payload[b][n] = bench.random_payload(table_id, 20'($urandom));
+        plant_id[b] = bench.word_write_raw(b, 3 * n, bucket[b], flipped_word(payload[b][n], flip));
+      end
+    end
+    wait_idle();
+    wait_cycles(TWO_WAY_READ_CYCLES - (cycle - bench.accept_cycle[plant_id[0]]));
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int n = 0; n < 2; n++) begin
+        read_id[b][n] = bench.word_read(0, b, 3 * n, bucket[b]);
+      end
+    end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int n = 0; n < 2; n++) begin
+        reply = bench.replies[read_id[b][n]];
+        cycles = bench.accept_cycle[read_id[b][n]] - bench.accept_cycle[plant_id[b]];
+        if (reply[REPLY_FLAGS + FLAG_CORRECTED] !== 1'b0 || reply[REPLY_DATA +: 64] != payload[b][n][63:0]) begin
+          fail($sformatf("bank %0d bucket %0d, ways 0 and 3 with one bit inverted: way %0d reads flags %b %0d idle cycles after the second error was stored, so it was not repaired within the bound",
+                         b, bucket[b], 3 * n, reply[REPLY_FLAGS +: 3], cycles));
+        end
+      end
+      void'(bench.word_write(b, 0, bucket[b], payload[b][0]));
+      void'(bench.word_write(b, 3, bucket[b], payload[b][1]));
+    end
+    wait_idle();
+  endtask
+
   // Planted errors, duplicates, scrubbing and the error counters
   task automatic run_errors();
     bit [15:0] table_id;
@@ -1595,6 +1641,7 @@ module mpls_lookup_tb;
 
     scrub_under_lookups();
     writes_against_write_back(table_id, interface_index);
+    two_ways_in_one_bucket(table_id);
     for (int b = 0; b < NUM_BANKS; b++) begin
       void'(bench.counter_read(b, 1'b1));
     end
