@@ -60,9 +60,7 @@ specification.
        headers taken back to back waited three issue cycles and their
        results came 17 cycles after them. With three the wait is at most
        two cycles and the latency at most 16 (plan, Pipeline).
-     - ``conflicts``; the rate figure of ``workload``. The bench measures
-       latency on an idle block only, so the back-to-back latency has no
-       run of its own yet.
+     - ``conflicts``; the bursts and the latency figure of ``workload``
    * - 5
      - A credit is held about 16 cycles, so eight queue entries just
        sustain two cycles a packet, and one more stage in the loop misses
@@ -622,8 +620,11 @@ specification's rule as of 1.4 and the patches in eco/ were read against
 the requirements before any ECO script was written. The figures come from
 the 1.3 netlists, the kit's SS Liberty (NAND2x1 about 5.1 ps a fF, one
 spare level with its local wire about 26 ps) and the spare clusters of
-1.3. None of these rows is covered by a run yet; each stays open until
-release 1.4's ECO stage runs.
+1.3. Release 1.4 was then laid out again at every level from RTL that
+carries the rule in the form of row 47, so no ECO stage was written. The
+rows stand as found, and those marked "not needed" close with the
+respin, since every register of the RTL, the four compares included, is
+scanned and placed by the flow.
 
 .. list-table::
    :header-rows: 1
@@ -645,7 +646,7 @@ release 1.4's ECO stage runs.
      - Map onto the clusters' complex gates and count the complete
        clusters within reach of ``u_header.stage[44]`` on the 1.3.1
        database before choosing a mapping.
-     - open (release 1.4)
+     - not needed (respin)
    * - 46
      - The fix lies six to seven spare levels deep, about 150 to 190 ps
        before routes, and 300 ps or more with legs near the 70 um limit,
@@ -654,7 +655,7 @@ release 1.4's ECO stage runs.
      - serious
      - The flag cannot be formed in the classify stage. Re-derive the
        spare costs from Liberty in the plan.
-     - open (release 1.4)
+     - not needed (respin)
    * - 47
      - The plan's fallback, a spare flop carrying the finished flag one
        stage later, saves only the final OR and one leg. A fallback that
@@ -670,9 +671,8 @@ release 1.4's ECO stage runs.
        on the clock alone beside the header stage, selected by the
        registered pop count and ORed into ``side_entry.early`` in the
        hash stage. ``stage[44]`` stays as in 1.3.1.
-     - Patched bench, coverage and mutants at both bank counts, reset and
-       bank-count checks (``make eco-sources`` and scripts/eco.mk); the
-       ECO stage is open (release 1.4)
+     - The bench, coverage and mutants at both bank counts, with the
+       rule in ``rtl/`` from release 1.4
    * - 48
      - Moving the driver of the ``early`` net instead of the single
        ``stage[44]/D`` pin also changes ``stage[42]`` and ``stage[43]``
@@ -681,7 +681,7 @@ release 1.4's ECO stage runs.
      - serious
      - The script moves only the D pin. The patched bench checks the
        action field of every label 3 case.
-     - open (release 1.4); patched bench
+     - the bench checks the action field of every label 3 case
    * - 49
      - Four working flops outside the scan chains break full scan, and
        no check would show it, since the shift simulation walks only the
@@ -689,7 +689,7 @@ release 1.4's ECO stage runs.
      - serious
      - Stitch them into a chain in metal (an even count per chain keeps
        the inversion), or list them open with the reason.
-     - open (release 1.4)
+     - ``make scan-shift`` on each level's final database
    * - 50
      - Sign-off's frozen layers are whole layers, and M1 to M7 and V1 to
        V6 carry power shapes as well as signals, so only M8, M9, V7 and V8
@@ -698,4 +698,63 @@ release 1.4's ECO stage runs.
      - serious
      - Name M8, M9, V7 and V8 frozen and compare the power wiring below
        them in the ECO's own step. State the spare rule after an ECO.
-     - open (release 1.4)
+     - not needed (respin)
+
+Release 1.4: faults found in the delivered design
+-------------------------------------------------
+
+Each row below was found in the layouts of release 1.3.1 or in the
+checks around them, with the input that shows it. Release 1.4 mends all
+of them in one new layout of every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - A scrub write-back had one slot, three cycles after its read, and
+       the corrected words wait in registers that the next read
+       overwrites. With a lookup in every second cycle that slot always
+       holds a request, so a single-bit error was never repaired (the
+       corrected count of such a word rose by one each pass).
+     - serious
+     - A one-word write-back buffer written in the bank's next idle
+       cycle, a command write to the word cancelling it, and a repeated
+       read of a bucket whose corrected ways the buffer can't take. The
+       interface specification states the repair bound in idle cycles.
+     - ``errors`` (``+test=scrub_lookups`` alone) at eight and four banks;
+       the bank bench's ``scrub`` run
+   * - 52
+     - Headers offered back to back gave their conflict-free results 17
+       cycles after they were taken (row 4).
+     - serious
+     - Three headers taken and not fully issued at most (plan, Issue
+       queue).
+     - the bursts and the latency figure of ``workload``
+   * - 53
+     - The bench's latency figure timed one header on an idle block per
+       bank, so a result that waited in the issue queue was never judged.
+     - serious
+     - The figure is the worst latency over every conflict-free result
+       of the run, a stream of headers offered in every cycle on every
+       bank included.
+     - ``workload``
+   * - 54
+     - The SLVT share was counted on the placed layout only, and the
+       repairs after placement may choose SLVT freely.
+     - moderate
+     - The share is counted on each level's final layout and fails above
+       28%.
+     - ``make check-vt-share`` in CI and ``make signoff``
+   * - 55
+     - Scan shift ran on the bank's placed database, at the bank and
+       inside both tops, not on the bank that is handed off.
+     - moderate
+     - Scan shift runs on the final database of every level, with the
+       bank's final netlist inside both tops.
+     - ``make scan-shift`` and ``derivative-scan-shift``

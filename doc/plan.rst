@@ -583,13 +583,15 @@ FF in its own view, which covers the 8.8 ps by which flat timing's
 reference (the mean over the banks' registers too) comes earlier. The
 layouts and their figures are in the record top-1.3.1.
 
-**Release 1.4, as reviewed.** The classify stage cannot form the label 3
-flag through spares: the netlist compares no label with 3, and the fix
-there is six to seven spare levels deep against about 55 ps of slack
-(design review rows 45 to 50). The patch in ``eco/`` therefore registers
-the four compares of each entry's label with 3 on the clock alone beside
-the header stage, in four spare flops, and selects the terminating
-entry's compare with the registered pop count in the hash stage, where
-it is ORed into the early flag that the side queue takes. The four flops
-need two cluster gates with a constant-high enable, which the paragraph
-above allows; whether they join a scan chain is still open.
+**Release 1.4.** The classify stage cannot form the label 3 flag through
+spares, since the netlist compares no label with 3 and the fix there is
+six to seven spare levels deep against about 55 ps of slack (design
+review rows 45 to 50). Release 1.4 therefore carries the rule in the RTL.
+The four compares of each entry's label with 3 are registered on the
+clock alone beside the header stage, and the hash stage selects the
+terminating entry's compare with the registered pop count and ORs it
+into the early flag that the side queue takes. With the bank's
+write-back buffer and the issue queue of three packets, the bank and
+both tops are laid out again from these sources. The patches in ``eco/``
+and ``scripts/eco.mk`` are kept outside the build and run at commit
+500219f.
