@@ -38,5 +38,5 @@ expect_failure() {
 fault_copy missing_bank_ok spine_command.sv 's/status = STATUS_NO_BANK;/status = STATUS_OK;/'
 expect_failure missing_bank_ok config 'expected reply .* status=1 opcode=(3|4|5|8)$'
 
-fault_copy two_in_flight spine_admission.sv 's/\(pending_held < 3.\(ISSUE_DEPTH\)\)/(pending_held < 3'"'"'(2))/'
+fault_copy two_in_flight spine_admission.sv 's/\(pending_held < PENDING_W.\(ISSUE_DEPTH\)\)/(pending_held < PENDING_W'"'"'(2))/'
 expect_failure two_in_flight workload 'random four-label stacks at [0-9.]+ cycles a packet with 4 banks'
