@@ -407,7 +407,10 @@ Bank   Latency   One-lookup        Lookups a cycle,   Workload lookups
 ====== ========= ================= ================== ==================
 
 The latency is below the limit of 16 cycles, and its spread over the banks
-is zero. Built with four or six banks, the block gives the same latency
+is zero. With headers offered in every cycle, a conflict-free result
+shows within 16 cycles on every bank, the worst that the workload run's
+bursts give from release 1.4 on (interface specification, Order and
+timing). Built with four or six banks, the block gives the same latency
 and stream figures on every bank, and takes the random stacks every 2.218
 and 2.101 cycles against 2.25 (``make bank-count`` at the same commit).
 
@@ -499,8 +502,8 @@ register timed in one run and not in the other fails flat timing.
 
 ``make TOP=mpls_lookup budget-table`` writes the tables below from
 ``build/flat/flat_timing.txt`` into ``doc/bank_port_budgets.inc``. The
-figures are those of layout top-1331c and its bank (bank-13g), from
-flat timing in the repository (record top-1.3.1). Scan gets a row for
+figures are those of layout top-14f and its bank (bank-14b), from
+flat timing in the repository (record top-1.4). Scan gets a row for
 each mode, because its budget differs by mode, and the other groups'
 margins are the same in both modes. Flat timing fails when a judged
 budget misses in any placement, unless signoff/pending lists it.
@@ -561,16 +564,18 @@ Layers                           as the top: signals on M2 to M7, supply mesh on
                                  and M9
 Scan chains                      36: 0 to 15 the spine's, 16 + 5b to 20 + 5b bank b's
 Through-bus stages               at 40% and 20% of the height
-Rate, random stacks (bench)      2.189 cycles a packet, limit 2.25 (sign-off's bench)
-Latency and spread (bench)       14 cycles on every bank, spread 0
+Rate, random stacks (bench)      2.203 cycles a packet, limit 2.25 (sign-off's bench)
+Latency and spread (bench)       16 cycles, the worst over every conflict-free result,
+                                 spread 0
 Mean clock arrival at registers  455.7 ps at SS (443.2 on layout top4-b)
 Static drop at the bump grid     1.442% on VDD, 1.223% on VSS (estimate)
-Flat timing across both levels   +41.5 ps setup at SS, +11.8 ps hold at FF
+Flat timing across both levels   +27.4 ps setup at SS, +14.3 ps hold at FF
 ================================ ===================================================
 
-The figures come from the derivative's sign-off in run make-signoff-6
-(SIGNOFF PASS with 30 checks and the release bars) and, for flat timing,
-from its ``make derivative-flat-timing`` step on the same layout.
+Rate and latency come from the record run rec-top4-14 of release 1.4
+(layout top4-14d), flat timing from ``make derivative-flat-timing`` on
+that layout (record top-1.4). The mean clock arrival and the drop are
+those of release 1.3 (layout top4-13f, run make-signoff-6).
 
 Because the derivative stands in the eight-bank top's column of the chip,
 the parser's drivers and the header editor's receivers meet the same pins
@@ -613,8 +618,8 @@ That run took the 2,000 random stacks at 2.218 cycles a packet. On layout
 top4-13f (release 1.3) the response budget's hold, whose minimum is 65
 ps before the edge, missed by 2.1 ps at ``rsp_err[0]`` of ``bank[1]`` at
 SS, where the flat path itself kept +30.4 ps, and flat timing passed. On
-layout top4-1331c every budget holds in all four placements, the
-response hold with +26.2 ps at the same port:
+layout top4-14d every budget holds in all four placements, the response
+hold with +28.8 ps at ``rsp_way[2]`` of ``bank[2]``:
 
 .. include:: bank_port_budgets_4banks.inc
 
@@ -700,12 +705,11 @@ Open items
 - A build at five to seven banks needs the design review's fix 13 and a
   timing run at that count.
 - Hold margins are thin at the eight-bank top's ready inputs: flat
-  timing reads +0.4 ps at FF at ``u_result_queue.count[2]``, where the
-  route ECO kept the path's setup (top-1331c). The top alone reads +8.5
-  ps, the derivative +14.5 ps flat.
+  timing reads +2.4 ps at FF at ``u_result_queue.write_index[3]``, whose
+  register sees the clock about 70 ps after the ports' reference
+  (top-14f). The derivative reads +14.3 ps flat.
 - A chip that takes the four-bank derivative in place of the top must
   balance its clock tree again, about 118 ps earlier at SS (Four-bank
   derivative).
-- The spare clusters have not yet served a fix. The next release is to
-  prove them with a metal-only ECO on the eight-bank top (plan, Spare
-  cells).
+- The spare clusters have not yet served a fix. Release 1.4 was laid
+  out again instead of made as a metal-only ECO (plan, Release 1.4).
