@@ -856,3 +856,168 @@ that decided something has a record in this folder.
      - 0 (DRC deck, sign-off's windows)
      - 5,341
      - top-1.3.1
+   * - bank-14a
+     - 84170ac
+     - mpls_bank
+     - final, release 1.4 RTL (flow report); placed SLVT 28.1% fails the floorplan check
+     - +27.8
+     - 0
+     - +12.3
+     - n/a
+     - n/a
+     - n/a
+     - top-1.4
+   * - bank-14b
+     - 2742812
+     - mpls_bank
+     - final, SLVT given back after the placed repair (flow report); placed SLVT 26.0%, final 13.33%
+     - +29.9
+     - 0
+     - +12.5
+     - n/a
+     - n/a
+     - 2,137
+     - top-1.4
+   * - top-14a
+     - (work)
+     - mpls_lookup
+     - final on bank-14a (flow report): route ECO delay cells at SRAM origins
+     - -34.3
+     - -55.2
+     - +5.9
+     - n/a
+     - n/a
+     - n/a
+     - top-1.4
+   * - top-14b
+     - c41ce37
+     - mpls_lookup
+     - final (flow report): delay cells at their load's pin
+     - +3.0
+     - 0
+     - +6.0
+     - n/a
+     - n/a
+     - n/a
+     - top-1.4
+   * - top-14c
+     - 7ce8493
+     - mpls_lookup
+     - final (flow report); SRAM pins at their own delay cell cost; flat +16.9 / +7.2
+     - +18.4
+     - 0
+     - +10.2
+     - n/a
+     - n/a
+     - n/a
+     - top-1.4
+   * - top-14d
+     - 2742812
+     - mpls_lookup
+     - final on bank-14b (flow report); flat +36.1 / -11.1, top alone -1.4 hold
+     - +21.7
+     - 0
+     - +3.3
+     - n/a
+     - n/a
+     - n/a
+     - top-1.4
+   * - top-14e
+     - (work)
+     - mpls_lookup
+     - final (flow report), ECO cells on one short branch; flat hold -12.9
+     - +21.7
+     - 0
+     - +3.3
+     - n/a
+     - n/a
+     - n/a
+     - top-1.4
+   * - top-14f
+     - 76f1ef5
+     - mpls_lookup
+     - final (flow report), ECO cells on the short branches in rounds; flat +36.1 / +2.4
+     - +18.0
+     - 0
+     - +3.2
+     - n/a
+     - n/a
+     - n/a
+     - top-1.4
+   * - top4-14a
+     - 7ce8493
+     - mpls_lookup_4banks
+     - final on bank-14a (flow report); flat +39.1 / +13.9
+     - +35.5
+     - 0
+     - +18.4
+     - n/a
+     - n/a
+     - n/a
+     - top-1.4
+   * - top4-14b
+     - 2742812
+     - mpls_lookup_4banks
+     - final on bank-14b (flow report); flat +27.4 / +14.3
+     - +25.3
+     - 0
+     - +16.2
+     - n/a
+     - n/a
+     - n/a
+     - top-1.4
+   * - top4-14d
+     - 76f1ef5
+     - mpls_lookup_4banks
+     - final (flow report), as top-14f; flat +27.4 / +14.3
+     - +25.3
+     - 0
+     - +16.2
+     - n/a
+     - n/a
+     - n/a
+     - top-1.4
+   * - rec-bank-14
+     - afd733d
+     - mpls_bank
+     - signoff run --record, every check, on bank-14b in the repository: SIGNOFF PASS, 28 checks; power 84.55 mW
+     - +44.4
+     - 0
+     - +14.3
+     - n/a
+     - 0 (DRC deck, sign-off's windows)
+     - 2,137
+     - top-1.4
+   * - rec-top4-14
+     - 76f1ef5, afd733d
+     - mpls_lookup_4banks
+     - signoff run --record --only size,placement,routing,slack,exceptions,constrained, then bench,power: all passed; power 377.86 mW
+     - +28.6
+     - 0
+     - +17.7
+     - n/a
+     - n/a
+     - 5,211
+     - top-1.4
+   * - rec-top-14
+     - 76f1ef5, afd733d
+     - mpls_lookup
+     - signoff run --record --only size,placement,routing,slack,exceptions,constrained on top-14f, then bench,power with rec-bank-14's report: all passed; power 725.07 mW, latency 16, 2.053 cycles a packet
+     - +28.7
+     - 0
+     - +14.4
+     - n/a
+     - n/a
+     - 7,039
+     - top-1.4
+   * - ci-1.4a
+     - afd733d
+     - all
+     - CI trial, clean clone, empty HOME, beside the record runs: 63 of 64 steps passed in 32 min; bank_count_fault failed (its edit of the admission limit no longer matched the RTL), mended in 4fb3974
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
