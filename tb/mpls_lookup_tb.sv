@@ -1596,6 +1596,102 @@ module mpls_lookup_tb;
     wait_idle();
   endtask
 
+  // Corrected words in neighbouring buckets of bank 0 while packets of three lookups on the bank are taken
+  // one every six cycles. Between packets the bank has three idle cycles, so the scrubber reads three
+  // buckets in a row, and the next packet holds the first word in the write-back buffer when the second
+  // read reaches its check. That read must be repeated after the write-back rather than replace the
+  // waiting word. Two groups of four buckets, half the buckets apart, are planted so that the scrub
+  // pointer can pass through at most one group while the errors are written. Every word must read back
+  // repaired after the bound of 260 idle cycles and 5 for each other word, and the corrected count must be
+  // exactly one a word, then and after a further idle pass.
+  localparam int NEIGHBOUR_GROUPS = 2;
+  localparam int NEIGHBOUR_BUCKETS = 4;
+  localparam int NEIGHBOUR_WORDS = NEIGHBOUR_GROUPS * NEIGHBOUR_BUCKETS;
+  localparam int NEIGHBOUR_BOUND_IDLE = SCRUB_REPAIR_IDLE + 5 * (NEIGHBOUR_WORDS - 1);
+  localparam int NEIGHBOUR_SPACING = 6;
+  localparam int NEIGHBOUR_LOOKUPS = 3;
+  localparam int NEIGHBOUR_PACKETS = NEIGHBOUR_BOUND_IDLE / (NEIGHBOUR_SPACING - NEIGHBOUR_LOOKUPS) + 2;
+
+  task automatic neighbour_buckets_under_bursts(bit [15:0] table_id, bit [7:0] interface_index);
+    bit [3:0][19:0] labels;
+    int bucket [NEIGHBOUR_WORDS];
+    int way [NEIGHBOUR_WORDS];
+    bit [119:0] payload [NEIGHBOUR_WORDS];
+    int read_id [NEIGHBOUR_WORDS];
+    int last_plant_id;
+    int first_count_id;
+    int second_count_id;
+    int first_bucket;
+    int flip;
+    int unsigned cycles;
+    int unsigned count;
+    bit [127:0] reply;
+
+    wait_idle();
+    void'(bench.counter_read(0, 1'b1));
+    wait_idle();
+
+    // Errors in both groups
+    first_bucket = $urandom_range(BUCKETS - 1);
+    header_spacing = NEIGHBOUR_SPACING;
+    for (int n = 0; n < NEIGHBOUR_WORDS; n++) begin
+      bucket[n] = (first_bucket + (n / NEIGHBOUR_BUCKETS) * (BUCKETS / 2) + n % NEIGHBOUR_BUCKETS) % BUCKETS;
+      way[n] = $urandom_range(WAYS - 1);
+      payload[n] = bench.random_payload(table_id, 20'($urandom));
+      last_plant_id = bench.word_write_raw(0, way[n], bucket[n], flipped_word(payload[n], flip));
+    end
+
+    // Bursts of three lookups, each followed by three idle cycles of the bank
+    labels = '0;
+    for (int n = 0; n < NEIGHBOUR_PACKETS; n++) begin
+      for (int i = 0; i < NEIGHBOUR_LOOKUPS; i++) begin
+        labels[i] = bench.find_label(table_id, 0, -1);
+      end
+      void'(bench.send_stack(labels, NEIGHBOUR_LOOKUPS - 1, interface_index));
+    end
+
+    // Read back past the bound
+    for (int n = 0; n < NEIGHBOUR_WORDS; n++) begin
+      read_id[n] = bench.word_read(0, 0, way[n], bucket[n]);
+    end
+    first_count_id = bench.counter_read(0, 1'b0);
+    wait_idle();
+    header_spacing = 0;
+    wait_cycles(SCRUB_PASS_CYCLES);
+    second_count_id = bench.counter_read(0, 1'b0);
+    wait_idle();
+
+    cycles = bench.accept_cycle[read_id[0]] - bench.accept_cycle[last_plant_id];
+    if (cycles < 2 * NEIGHBOUR_BOUND_IDLE) begin
+      fail($sformatf("bank 0: the words were read back %0d cycles after the last error was stored, before the repair bound of %0d idle cycles",
+                     cycles, NEIGHBOUR_BOUND_IDLE));
+    end
+    for (int n = 0; n < NEIGHBOUR_WORDS; n++) begin
+      reply = bench.replies[read_id[n]];
+      if (reply[REPLY_FLAGS + FLAG_CORRECTED] !== 1'b0 || reply[REPLY_DATA +: 64] != payload[n][63:0]) begin
+        fail($sformatf("bank 0 bucket %0d way %0d, one bit inverted beside corrected words in neighbouring buckets: reads flags %b data %h (written %h) %0d cycles after the last error was stored, with three lookups every six cycles, so it was not repaired within the bound",
+                       bucket[n], way[n], reply[REPLY_FLAGS +: 3], reply[REPLY_DATA +: 64], payload[n][63:0],
+                       bench.accept_cycle[read_id[n]] - bench.accept_cycle[last_plant_id]));
+      end
+    end
+    for (int n = 0; n < 2; n++) begin
+      count = bench.corrected_count(bench.replies[n == 0 ? first_count_id : second_count_id]);
+      if (count != NEIGHBOUR_WORDS) begin
+        fail($sformatf("bank 0: corrected count %0d %s, after %0d words with a single-bit error, each counted once",
+                       count, n == 0 ? "past the repair bound" : "after a further idle pass", NEIGHBOUR_WORDS));
+      end
+    end
+    $display("bank 0 buckets %0d to %0d and %0d to %0d, one bit inverted in each, under three lookups every six cycles: corrected count %0d past the bound and %0d a pass later",
+             bucket[0], bucket[NEIGHBOUR_BUCKETS - 1], bucket[NEIGHBOUR_BUCKETS], bucket[NEIGHBOUR_WORDS - 1],
+             bench.corrected_count(bench.replies[first_count_id]), bench.corrected_count(bench.replies[second_count_id]));
+
+    // Leave the bank clean for the cases that follow
+    for (int n = 0; n < NEIGHBOUR_WORDS; n++) begin
+      void'(bench.word_write(0, way[n], bucket[n], payload[n]));
+    end
+    wait_idle();
+  endtask
+
   // Planted errors, duplicates, scrubbing and the error counters
   task automatic run_errors();
     bit [15:0] table_id;
@@ -1642,6 +1738,7 @@ module mpls_lookup_tb;
     scrub_under_lookups();
     writes_against_write_back(table_id, interface_index);
     two_ways_in_one_bucket(table_id);
+    neighbour_buckets_under_bursts(table_id, interface_index);
     for (int b = 0; b < NUM_BANKS; b++) begin
       void'(bench.counter_read(b, 1'b1));
     end
