@@ -1021,3 +1021,25 @@ that decided something has a record in this folder.
      - n/a
      - n/a
      - n/a
+   * - ci-1.4b
+     - 943f6c8
+     - all
+     - CI trial, clean clone, empty HOME, beside make-signoff-7: 64 of 64 steps passed in 32 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - make-signoff-7
+     - 943f6c8
+     - all
+     - make signoff with the release bars on a clean clone, empty HOME: SIGNOFF PASS at the bank (29 checks), the top (30) and the derivative (30), record checks passing, 36 of 36 steps, 2 h 50 min; top drop 1.179% VDD, derivative 1.474% VDD
+     - +28.7 (top)
+     - 0
+     - +14.4 (top)
+     - n/a
+     - 0 (DRC deck, sign-off's windows)
+     - 7,039 (top)
+     - make-signoff-7
