@@ -417,12 +417,14 @@ Bits        Field
 
 With the clear bit set, both counts and the record are zero after the
 read. The counts come from the scrubber alone, and every error is counted
-once in each pass over its bucket. A scrub read adds one to a count for
-each way with a corrected or an uncorrectable error. A scrub read that is
-repeated (see below) counts only the way that it hands to the write-back
-buffer and the ways that a request wrote after the read, and the repeat
-counts the rest. A corrected word is written back before the scrubber
-moves on, so it is counted once, while an uncorrectable word is counted
+at most once in each pass over its bucket. A scrub read adds one to a
+count for each way with a corrected or an uncorrectable error. A scrub
+read that is repeated (see below) counts only the way that it hands to
+the write-back buffer and the ways that a request wrote in the three
+cycles after the read, and the repeat counts the rest that it finds. An
+error that a command overwrites between a read and its repeat is not
+counted. A corrected word is written back before the scrubber moves on,
+so it is counted in one pass only, while an uncorrectable word is counted
 in every pass. When one scrub read finds several uncorrectable ways, the
 highest way is recorded.
 
